@@ -1,0 +1,750 @@
+Superprimitive builder specification
+====================================
+
+The superprimitive builder (SPB) of one barrel sector takes drift-tube (DT)
+hits from the eight phi superlayers of the sector and clusters from two
+resistive-plate (RPC) streams. It fits straight segments in each superlayer,
+matches them with RPC clusters and sends superprimitives to the track finder.
+The trigger system has 60 of these chips, one per sector (5 wheels x 12
+sectors). The block is hardened in ASAP7 at 1.0 GHz as a top level (module
+``spb_top``, sign-off name ``spb``) that holds eight copies of one hardened fit
+tile (``fit_tile``), ten 256x32 single-port SRAMs (``fakeram7_256x32``) and its
+own logic.
+
+Ports, registers, resets and the outcome of colliding requests are given in
+the interface specification. This document gives the function, the fixed-point
+arithmetic, the pipeline, clocking, the floorplan and the derived budgets.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - sign-off name
+     - own cells (estimate)
+     - copies
+   * - top
+     - spb_top
+     - spb
+     - 16,000
+     - 1
+   * - fit tile
+     - fit_tile
+     - fit_tile
+     - 24,000
+     - 8
+
+The number of fit lanes per tile, ``FIT_LANES``, is the one sizing parameter.
+It is a parameter of ``fit_tile`` set in the RTL and never overridden at
+instantiation. Two lanes evaluate 50 hypotheses a crossing, below the 75 that
+the throughput target asks for, so the value is 3 or 4, whichever brings the
+tile nearer 24,000 cells at its first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - copies
+     - function
+   * - crossing_timer
+     - top
+     - 1
+     - cycle in crossing, crossing number and crossing sequence, aligned by bc0
+   * - dt_feeder
+     - top
+     - 8
+     - skid register, channel mask, write FIFO, slot counts, SRAM write
+   * - rpc_feeder
+     - top
+     - 2
+     - the same for RPC clusters
+   * - hit_sram
+     - top
+     - 10
+     - wrapper around fakeram7_256x32
+   * - dt_reader
+     - top
+     - 8
+     - per-crossing slot read to the tile's hit port
+   * - rpc_reader
+     - top
+     - 2
+     - per-crossing cluster read into the cluster history
+   * - rpc_matcher
+     - top
+     - 1
+     - cluster history, 32 pair comparisons, time and angle refinement
+   * - sp_output
+     - top
+     - 1
+     - arbiter onto the superprimitive stream, latency monitor
+   * - axi_regs
+     - top
+     - 1
+     - AXI4-Lite slave, shadow and active configuration (axi_clk)
+   * - config_bus
+     - top
+     - 1
+     - repeating broadcast of the active configuration to the tiles
+   * - status_counters
+     - top
+     - 1
+     - event counters of feeders, tiles and matcher
+   * - hit_window
+     - tile
+     - 1
+     - hits of the last 17 crossings, per layer
+   * - candidate_former
+     - tile
+     - 1
+     - 4-hit and 3-hit combinations and their lateralities
+   * - fit_lane
+     - tile
+     - FIT_LANES
+     - pipelined mean-timer fit and best-segment register
+   * - segment_queue
+     - tile
+     - 1
+     - eight-entry output queue
+   * - tile_config
+     - tile
+     - 1
+     - configuration staging, active set and per-lane copies
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``hit_sram``,
+``clock_gate`` and ``sync_cell``. The simulation model of the SRAM is the
+project's own, written from the macro's Liberty and LEF pins.
+
+Time base
+---------
+
+A bunch crossing is 25 core_clk cycles (25 ns). An orbit is 3564 crossings.
+Hit and cluster times are 17-bit unsigned counts of 1/32 crossing
+(0.78125 ns) within the orbit, so a time ``t`` is crossing ``t[16:5]`` at
+phase ``t[4:0]``, and times run from 0 to 114,047. A time whose crossing field
+is 3564 or more is invalid.
+
+The crossing timer counts the cycle in the crossing (0 to 24), the crossing
+number (0 to 3563) and a crossing sequence number that counts every crossing
+and does not restart at the orbit. Every ring at the top (the DT and RPC slot
+rings and the cluster history) is indexed by the low bits of the sequence
+number, never by the crossing number, because 3564 is not a power of two.
+Differences between crossing numbers are taken modulo 3564.
+
+The bc0 input marks one crossing of every orbit. The crossing that it marks is
+the BC0_CROSSING register (default 0). The timer is not aligned after a core
+reset, and the feeders accept nothing until it is. The first bc0 loads the
+timer. A later bc0 is expected in the cycle in which the timer itself reaches
+cycle 0 of crossing BC0_CROSSING. A bc0 that arrives in any other cycle is
+counted in BC0_ERRORS and realigns the timer, and the datapath is then flushed
+(see Realignment).
+
+Data formats
+------------
+
+.. list-table:: DT hit (dt_data stream word, 32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - time
+     - hit time, 1/32 crossing
+   * - 18:17
+     - layer
+     - layer 0 to 3 within the superlayer, 0 nearest the beam
+   * - 25:19
+     - cell
+     - cell (wire) number 0 to 127 within the layer
+   * - 31:26
+     - spare
+     - stored and read back with the hit, not used by the fit
+
+.. list-table:: RPC cluster (rpc_data stream word, 32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - time
+     - cluster time, 1/32 crossing
+   * - 30:17
+     - position
+     - 14-bit two's complement, 1/4 mm, in the sector frame
+   * - 31
+     - spare
+     - stored, not used
+
+Positions are 16-bit two's complement at 1/16 mm in the sector frame. Slopes
+are 12-bit two's complement values of dx/dz (tangent of the local angle) at
+1/512. Chi-square is 16-bit unsigned and saturates at 65,535. Every product
+and quotient is truncated toward minus infinity (``floor``), which is an
+arithmetic shift right of the two's complement product.
+
+.. list-table:: Segment (seg_data at the tile port, 62 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - t0
+     - fitted crossing time, 1/32 crossing; the fitted crossing is t0[16:5]
+   * - 32:17
+     - position
+     - sector frame, 1/16 mm, at the superlayer's middle plane
+   * - 44:33
+     - slope
+     - dx/dz, 1/512
+   * - 60:45
+     - chi2
+     - chi-square, 0 for a 3-hit segment
+   * - 61
+     - four_hit
+     - 1 for a 4-hit segment
+
+.. list-table:: Superprimitive (sp_data, 64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - time
+     - the cluster time if matched, else the segment's t0
+   * - 32:17
+     - position
+     - the segment's position
+   * - 44:33
+     - slope
+     - the refined slope if matched, else the segment's slope
+   * - 56:45
+     - chi2
+     - min(chi2 >> 4, 4095)
+   * - 59:57
+     - superlayer
+     - tile index k (station k/2 + 1, superlayer k mod 2)
+   * - 60
+     - four_hit
+     - from the segment
+   * - 61
+     - matched
+     - a cluster was matched
+   * - 62
+     - rpc_stream
+     - stream of the matched cluster, 0 when unmatched
+   * - 63
+     - history_miss
+     - the segment's crossing had left the cluster history
+
+Data flow
+---------
+
+Feeders and SRAM rings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the ten streams is taken through a skid register, so that its ready
+output is a register. A DT hit whose channel is masked (DT_MASK bit
+``layer*8 + cell[6:4]``) is dropped and counted in MASKED. An RPC cluster is
+masked by RPC_MASK bit ``position[13:9]``. The other words enter a 16-entry
+write FIFO, which holds a burst of one full slot.
+
+A DT SRAM is a ring of 16 slots of 16 hits, at address ``{slot, index}``. The
+slot of a hit is the low four bits of the sequence number of its crossing. A
+count per slot records how many hits the slot holds. The SRAM has one port,
+and every hit costs one write and one read, so a stream sustains 12 hits a
+crossing (25 port cycles). A read has priority over a write in the same
+cycle, and the FIFO absorbs the wait.
+
+The window check is made when a hit leaves the FIFO for the SRAM. With
+``age = (current crossing - hit crossing) mod 3564`` and the reader lag
+``L`` (LAG register, taken at the end of core reset):
+
+* a hit with an invalid time, or with ``age >= L``, is late: its slot has
+  been read or lies outside the ring, and the hit is dropped and counted in
+  DROP_LATE;
+* a hit whose slot already holds 16 hits is dropped and counted in DROP_FULL;
+* any other hit is written at index ``count`` of its slot, and the count
+  increments. It is counted in ACCEPTED.
+
+An RPC SRAM is organised in the same way, with at most two clusters a slot.
+A third cluster of a crossing is dropped and counted in DROP_FULL. The RPC
+late rule is ``age >= L - 1``, because its reader runs one crossing ahead.
+
+Readers
+~~~~~~~
+
+At the start of every crossing ``C`` each DT reader reads the slot of crossing
+``C - L`` completely, in index order, and clears its count. The reads take at
+most 16 of the crossing's 25 SRAM cycles. The hits go to the tile's hit port
+one per cycle, in the order in which they were written, and the batch ends with
+a ``hit_end`` marker that carries the batch's crossing number. A marker is sent
+for every crossing, with or without hits, and consecutive markers are 25
+cycles apart.
+
+The lag covers the front end's latency and the FIFO wait. With a latency of
+``F`` crossings between a hit's time and its arrival at the pin, the lag must
+be at least ``F + 2`` (one crossing of FIFO wait, one for the read). The
+default lag is 6.
+
+Each RPC reader reads, at the start of crossing ``C``, the slot of crossing
+``C - L + 1``, one crossing ahead of the DT readers, and writes its clusters
+into the cluster history at the matcher. A segment of batch ``X`` therefore
+always finds the clusters of crossing ``X + 1`` in the history. The RPC ring's
+late rule is accordingly ``age >= L - 1``.
+
+Hit window
+~~~~~~~~~~
+
+The tile keeps the hits of the last 17 crossings, the 16-crossing drift window
+and the crossing of hit phase. Each of the four layers has a circular buffer of
+16 entries, so the entries of a layer are always in arrival order. A hit that
+finds its layer full is dropped and counted (window overflow). The tile counts
+batches with its own five-bit batch sequence number, which every entry keeps.
+Entries of batch ``X - 16`` are removed when the enumeration of batch ``X``
+completes.
+
+For the batch being enumerated, crossing ``X``, the relative time of a hit of
+batch age ``d = X - batch`` (0 to 16) is
+
+``r = 32 * (16 - d) + phase``
+
+where ``phase`` is the hit time's bits 4:0. Relative times run from 0 to 543,
+so the fit works on ten-bit values, free of the orbit wrap. The base time of
+the crossing is ``B = (32 * (X - 16)) mod 114048``.
+
+Candidate former
+~~~~~~~~~~~~~~~~
+
+A combination is a set of three or four hits, one a layer, whose newest hit
+(the anchor) belongs to crossing ``X``, and whose cells all lie within the
+eight-cell window ``c_anchor - 4 <= c <= c_anchor + 3``. The other hits of a
+combination arrived before the anchor: they belong to older batches, or to
+batch ``X`` ahead of the anchor. Every combination is so formed exactly once.
+
+For each combination the former issues every left-right laterality
+hypothesis, 16 for four hits and 8 for three. Hypotheses are numbered in one
+canonical order per crossing:
+
+1. Pass 1 takes the anchors in arrival order and, for each, every 4-hit
+   combination, iterating the other three layers with the lowest layer
+   outermost and each layer's hits in arrival order.
+2. Pass 2 takes the anchors again in arrival order and, for each, every 3-hit
+   combination: the anchor with two of the other three layers, the layer pairs
+   in ascending order, each layer's hits in arrival order.
+3. Within a combination, hypothesis ``k`` (0 to 15, or 0 to 7) gives the hit
+   of the ``j``-th present layer, in ascending layer order, the laterality
+   ``s_j = +1`` (right) where bit ``j`` of ``k`` is 1, else ``-1``.
+
+The first ``25 * FIT_LANES`` hypotheses of this order are evaluated. The rest
+are dropped and counted, 4-hit and 3-hit apart, so the tile never falls behind
+the crossing clock. With three lanes the 75 evaluated hypotheses cover four
+full 4-hit combinations and all 4-hit hypotheses are issued before any 3-hit
+one. The former keeps every lane busy in every cycle while it has hypotheses,
+across crossing boundaries too, and follows the end of a batch by an
+end-of-crossing marker to every lane.
+
+Fit lanes
+~~~~~~~~~
+
+A fit lane takes one hypothesis a cycle. The tile's configuration gives the
+half-cell drift time ``TMAX`` in time units and the derived constants listed
+under Configuration. Each hypothesis carries the values of the set in force
+when the first hypothesis of its crossing was issued, down the whole lane.
+
+Layers are at ``z = 2i - 3`` (-3, -1, 1, 3) in units of half the layer pitch
+(6.5 mm). Layers 1 and 3 are staggered by half a cell, ``st = i mod 2``. For
+each present layer ``i`` with cell ``c``, relative time ``r`` and laterality
+``s``:
+
+``Y_i = (2c + st) * TMAX + s * r``
+
+**Crossing time.** The layer set chooses the orthogonal vectors of the table
+below. For three layers ``N = e . Y`` and ``D = e . s``. For four layers
+``a = e1 . s``, ``b = e2 . s``, ``N = 5a (e1 . Y) + b (e2 . Y)`` and
+``D = 5a^2 + b^2``. Where ``D`` is negative, both signs are changed. A
+hypothesis with ``D = 0`` is invalid. Otherwise
+
+``T0 = floor(N * R(D) / 2^16)``, with ``R(D) = floor((2^17 + D) / (2D))``
+
+.. list-table:: Fit weights by layer set
+   :header-rows: 1
+
+   * - layers
+     - T0 vector(s)
+     - intercept w0 / d0
+     - slope w1 / d1
+   * - 0 1 2 3
+     - e1 = (1,-1,-1,1), e2 = (-1,3,-3,1)
+     - (1,1,1,1) / 4
+     - (-3,-1,1,3) / 20
+   * - 0 1 2
+     - (1,-2,1)
+     - (1,4,7) / 12
+     - (-1,0,1) / 4
+   * - 1 2 3
+     - (1,-2,1)
+     - (7,4,1) / 12
+     - (-1,0,1) / 4
+   * - 0 1 3
+     - (2,-3,1)
+     - (8,9,11) / 28
+     - (-4,-1,5) / 28
+   * - 0 2 3
+     - (1,-3,2)
+     - (11,9,8) / 28
+     - (-5,1,4) / 28
+
+These are the least-squares solutions of ``Y_i - s_i T0 = x0 + m z_i`` for the
+unknown crossing time, intercept and slope. For three layers the solution is
+exact and the vector is the one orthogonal to (1, z) over the present layers.
+
+**Drift times and positions.** ``delta_i = r_i - T0`` and
+``x_i = (2c_i + st_i) * TMAX + s_i * delta_i``, in time units. The hypothesis
+is invalid unless every ``-16 <= delta_i <= TMAX + 16`` and
+``0 <= T0 <= 543``.
+
+**Chi-square.** For four hits, with ``S0 = sum x_i`` and ``S1 = sum z_i x_i``,
+``q_i = 20 x_i - 5 S0 - z_i S1``. If any ``|q_i| > 4095`` the chi-square is
+65,535, else ``chi2 = min(65535, floor(sum q_i^2 / 256))``. A 3-hit fit has
+no degree of freedom and its chi-square is 0. A 4-hit hypothesis with
+``chi2 > CHI2_CUT`` is invalid.
+
+**Outputs.** With ``P0 = w0 . x`` and ``P1 = w1 . x``:
+
+* ``t0 = (B + T0) mod 114048``;
+* ``position = sat16(floor(P0 * VP(d0) / 2^16) + WIRE_OFFSET)``;
+* ``slope = sat12(floor(P1 * VS(d1) / 2^16))``.
+
+``sat16`` and ``sat12`` clamp to the two's complement range.
+
+**Key.** A valid result has the 20-bit key ``{quality[3:0], chi2[15:0]}`` with
+quality 0 for four hits and 1 for three. A lower key is better.
+
+Best-segment register
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane ends in a best-segment register that is compared and replaced in
+every cycle. A valid result replaces the register's content when the register
+is empty or the result's key is strictly lower. The lane's last pipeline
+stage registers the key so that the loop holds only the register, a 20-bit
+magnitude compare and a 2:1 select. Every hypothesis carries its crossing tag,
+and the register is captured and restarted where the end-of-crossing marker
+reaches the lane's output, so that no result moves into another crossing.
+
+The captured bests of all lanes for one crossing are merged: the lowest key
+wins, and between equal keys the lowest canonical hypothesis number wins.
+The winner, if any, enters the eight-entry segment queue. A segment that finds
+the queue full is dropped and counted.
+
+RPC matcher
+~~~~~~~~~~~
+
+The top pops each tile's queue into a matcher lane of its own, one segment in
+flight a lane. The cluster history holds 32 crossings, written by the RPC
+readers at crossing ``C - L + 1``, each slot tagged with its crossing number and
+holding up to four clusters (two a stream). The history covers the 17-crossing
+window, the tile's pipeline and eight crossings of queue wait, with one
+crossing on each side.
+
+For a segment of fitted crossing ``F``, with ``H`` the newest crossing in the
+history, ``age = (H - F) mod 3564``. If ``age > 31`` the crossing has left the
+history: the segment goes out unmatched with history_miss set, and is counted
+in HISTORY_MISS. Otherwise up to four clusters are selected, first those of
+crossing ``F``, then ``F - 1``, then ``F + 1``, each crossing in the order
+stream 0 first and then stream 1, each stream in arrival order. A segment for
+which more than four clusters qualified is counted in CLUSTER_OVERFLOW.
+
+Each selected cluster is compared in position, with
+``dpos = 4 * cluster position - segment position`` (17 bits). A cluster
+matches when ``|dpos| <= MATCH_WINDOW``. The matched cluster is the one of
+smallest ``|dpos|``, the earlier in selection order between equals. The 32
+comparisons of eight lanes and four clusters run in parallel. A matched
+segment takes the cluster's time and the refined slope
+
+``slope' = sat12(slope + floor(dpos * MATCH_GAIN / 1024))``
+
+Output
+~~~~~~
+
+The output stage arbitrates the eight matcher lanes round robin onto the
+64-bit superprimitive stream, starting after the lane last granted. The
+latency from a segment leaving a tile's queue (the cycle of its seg_valid and
+seg_ready transfer) to its superprimitive at the output port (the cycle of its
+sp_valid and sp_ready transfer) is at most 9 cycles without contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - tile queue output register to the collector register beside the tile
+     - 1
+   * - transport along the band to the matcher
+     - 1
+   * - cluster selection from the history by the segment's crossing
+     - 1
+   * - pair compare and best-match select
+     - 2
+   * - time and angle refinement
+     - 1
+   * - output arbitration
+     - 1
+   * - transport to the north edge and output register
+     - 1
+   * - spare
+     - 1
+
+The LATENCY register records the largest and the last latency seen, in
+cycles, counted by an age field that travels with each segment.
+
+Configuration
+-------------
+
+Software writes the shadow set and makes it active with one write of
+CONTROL.COMMIT. The active set drives the top's units directly. The config bus
+repeats the tile part of the active set without pause, one word a crossing, so
+it costs little idle power. A commit, an AXI reset and the end of a core reset
+each restart the pass at word 0. The tile stages the words of a pass and takes
+the set only after it has received words 0 to 8 in order without a restart,
+at the next crossing strobe. A tile therefore never holds a mixture of two
+sets, and every fit of one crossing uses one set.
+
+.. list-table:: Config bus words
+   :header-rows: 1
+
+   * - word
+     - value
+   * - 0
+     - TMAX
+   * - 1
+     - CHI2_CUT
+   * - 2
+     - WIRE_OFFSET of this tile
+   * - 3
+     - VP(4) = floor(VDRIFT * 16384 / 2^16)
+   * - 4
+     - VP(12) = floor(VDRIFT * 5461 / 2^16)
+   * - 5
+     - VP(28) = floor(VDRIFT * 2341 / 2^16)
+   * - 6
+     - VS(4) = floor(VDRIFT * 80660 / 2^16)
+   * - 7
+     - VS(20) = floor(VDRIFT * 16132 / 2^16)
+   * - 8
+     - VS(28) = floor(VDRIFT * 11523 / 2^16)
+
+VP(d) is the drift velocity over the intercept divisor, and VS(d) the drift
+velocity times 512 over 104 (the half layer pitch in 1/16 mm) and the slope
+divisor, so that each fitted value needs one product. The constants are
+``round(2^16 / d)`` and ``round(2^16 * 512 / (104 d))``. VDRIFT and TMAX
+must agree: ``TMAX * VDRIFT / 2^16`` is the half cell, 336 (21 mm).
+
+A full pass takes 9 crossings. After a core reset the feeders stay not ready
+until the timer is aligned and one whole pass has been sent since the tiles
+left reset.
+
+The reader lag is taken only when core_rst_n ends, because a change moves
+hits between slots.
+
+Realignment
+~~~~~~~~~~~
+
+An unexpected bc0 realigns the timer, and every ring, window and queue then
+holds data of the old time base. The top therefore flushes the datapath for
+16 cycles: the feeders go not ready and discard their FIFOs and slot counts,
+the readers stop, the tiles are held in reset (window, former, lanes and
+queue), and the cluster history and matcher lanes are cleared. Counters and
+configuration are kept. The feeders then wait, as after a core reset, for a
+whole configuration pass. Hits in flight at the realignment are lost and not
+counted.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - source
+   * - core_clk
+     - core_clk
+     - 1.0 ns
+     - board PLL
+   * - axi_clk
+     - axi_clk
+     - 2.0 ns
+     - board PLL, divided from core_clk, rising with every other rising edge of core_clk
+
+axi_clk enters on its own port, so it keeps running through a core reset and
+the board's AXI master shares it. The two clocks are timed together. The board
+must hold the skew between the two clock pins within 50 ps, and the
+constraints add 50 ps of inter-clock uncertainty, for setup and for hold, in
+both directions, because an ideal alignment would hide a hold failure at the
+boundary. Only the top has axi_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - use
+   * - core_rst_n
+     - core_clk
+     - 16 core_clk cycles
+     - timer, feeders, readers, tiles, matcher, output, counters, config bus
+   * - axi_rst_n
+     - axi_clk
+     - 8 axi_clk cycles
+     - AXI slave and configuration registers
+
+Both resets are active low and asynchronous at the pins. Each passes through a
+two-stage synchronizer in its own domain and acts synchronously from then on,
+because ASAP7's scan flops have no asynchronous reset. Only control state is
+reset. Every clock gate of a domain is forced open while its reset acts, so
+gated registers see it. The minimum lengths cover the synchronizer (2 cycles),
+the distribution registers (2 at the top, 1 in the tile), one cycle for the
+gates to open and the deepest handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - scan_en
+   * - func
+     - core_clk 1.0 ns, axi_clk 2.0 ns
+     - 0
+   * - shift
+     - core_clk and axi_clk at 4.0 ns (250 MHz)
+     - 1
+
+Scan is full. The chains are per clock domain, no chain crosses clocks and no
+chain ends on a synchronizer's first stage. The tile has two chains
+(scan_in[1:0], scan_out[1:0]). The top has nine: chains 0 to 7 are core_clk
+chains, chain k running through both chains of tile k, and chain 8 holds the
+axi_clk registers. The scan ports are declared in the RTL of both levels, with
+outputs tied low until stitching.
+
+Clock gating is used throughout, with ICG cells behind ``clock_gate`` and their
+test enable on scan_en. Leaf gates hold each register group. Because the idle
+target counts the clock tree above the leaf gates, each tile has a root gate
+over its lanes, former and window, enabled by tile activity (hits held in the
+window, a batch in progress, hypotheses in flight or a segment queued), and
+the top gates each feeder and reader group the same way.
+
+Pipeline and timing
+-------------------
+
+Every tile port is registered on the tile side, and every top port has a
+register within reach of its edge. Drift-velocity and geometry values reach
+each tile through the registered config bus, and each lane keeps its own copy,
+so no net fans out to every lane. No multicycle path is planned.
+
+The best-segment loop is a register, a 20-bit magnitude compare and a 2:1
+select back into the register, in one cycle. The fit lanes are pipelined so
+that no stage holds more than one partial product tree. Their depth is set by
+placed timing at the slow corner with scan flops, clock gates, 5% OCV and
+uncertainty in.
+
+.. list-table:: Timing targets
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps
+   * - hit and RPC inputs, bc0, sp_ready
+     - 500 ps input delay
+   * - dt_ready, rpc_ready, sp_valid, sp_data
+     - 450 ps output delay
+   * - AXI inputs and outputs, against axi_clk
+     - 0.8 ns
+   * - corners
+     - setup at SS, 0.63 V, 100 C; hold at SS and FF
+   * - derates
+     - 5% early and late; 10% on the SRAMs, which have a typical view only
+
+Port budgets count from the mean clock arrival at the registers, and minimum
+delays are 0 ns.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle. The tiles stand in two rows of four, the lower row
+T0 to T3 and the upper row T4 to T7, west to east, with plain vertical channels
+of at most 12 um between tile columns. A central band between the rows holds
+the ten SRAMs and most of the top's logic. The SRAMs are turned R90 and stand
+in two sub-rows, the lower sub-row with its pins facing down to the lower tiles
+and the upper sub-row facing up to the upper tiles. Each DT SRAM lies beside
+its own tile, with its feeder and reader. The two RPC SRAMs lie near the
+centre of the band, one in each sub-row. The matcher, the output stage, the
+crossing timer and the configuration registers fill the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - orientation
+     - all signal pins face
+   * - T0 to T3
+     - R0
+     - the central band (north)
+   * - T4 to T7
+     - MX
+     - the central band (south)
+
+In its own frame the tile has all its signal pins on its north edge. Its power
+pins are placed so that a mirrored copy still lands on the top's grid.
+
+The south edge carries the dt_, rpc_ and bc0 pins, each stream under the tile
+column whose band position holds its SRAM. The north edge carries sp_, s_axi_,
+clocks and resets near its centre. Scan pins sit on the west and east edges.
+The clock enters at the centre of the north edge and runs as a trunk to the
+centre of the band, then along it.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - level
+     - signals
+     - power
+   * - fit_tile
+     - M1 to M6
+     - rails, straps up to M6, pins on M6
+   * - spb_top
+     - M1 to M7, M7 only over tiles
+     - M7 straps, M8 and M9 mesh, feed points on M9
+
+The outline follows from the utilization targets at the first synthesis. The
+tile core is its cell area over 0.58. The top's free area is the core less the
+tiles, the SRAMs and their halos, and the top's standard cells fill 52% of it.
+The fakeram7_256x32 is 8.36 um by 42.0 um, so turned R90 it is 42.0 um wide
+and 8.36 um tall, five to a sub-row (210 um), and the band is about 21 um tall
+with halos.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail across both levels: 1.0% in the tile
+and 2.0% at the top. Each SRAM counts as 3 mW. Idle standard-cell power
+(no hits for 2,000 cycles, clocks running) is at most 15% of full load.
+
+Open items of the specification
+-------------------------------
+
+The best segment is chosen per crossing of its newest hit, as the
+requirements state. One muon can therefore give a 3-hit segment in one batch
+and a 4-hit segment in a later one, and two muons whose newest hits share a
+crossing compete for one result. Keeping a best segment for each fitted
+crossing would change the tile's architecture, and stands as an open item of
+the design review.
