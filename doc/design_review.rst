@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the change made and the test or run that covers it. Rows R1 to R6
+were found while the specification was written from the plan, and rows S1 to
+S6 come from a second reading of the plan. Bench runs are named by their
+``+test`` argument.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - One clean track whose hits share the newest crossing costs 16
+       hypotheses for its 4-hit combination and 32 for its four 3-hit subsets.
+       Two tracks need 96 against a budget of 75, and with no issue order the
+       4-hit hypotheses can be dropped.
+     - serious
+     - All 4-hit combinations of a crossing are issued before any 3-hit one,
+       and drops are counted for 4-hit and 3-hit apart.
+     - bench ``+test=review``: four clean 4-hit tracks in one tile and
+       crossing, 64 hypotheses evaluated, no 4-hit drop
+   * - DR2
+     - A muon's segments leave two tiles in different crossings, and one RPC
+       window per batch can be right for only one of them.
+     - serious
+     - Segments carry their fitted crossing, and the matcher selects clusters
+       from a crossing-tagged history.
+     - bench ``+test=review``: one muon in two tiles, both matched to one
+       cluster
+   * - DR3
+     - Hits at B + 0.7 and B + 16.3 crossings put the combination at B + 16,
+       which needs a hit from B; a 16-crossing window has dropped it.
+     - serious
+     - The hit window keeps 17 crossings.
+     - bench ``+test=review``: a track spanning 17 crossings of arrival
+   * - DR4
+     - A single-port SRAM needs a write and a read per hit, so 16 hits a
+       crossing need 32 port cycles of 25.
+     - serious
+     - A stream sustains 12 hits a crossing, the FIFO holds a 16-hit burst,
+       the window check is made at the SRAM write, and the lag covers the FIFO
+       wait.
+     - bench ``+test=bursts``: bursts above 12 a crossing, late hits dropped
+       and counted
+   * - DR5
+     - Two lanes come nearest 24,000 cells but evaluate only 50 hypotheses a
+       crossing.
+     - serious
+     - The lane count is 3 or 4; the size estimate is corrected instead.
+     - bench ``+test=workload`` prints hypotheses_per_crossing, held by the
+       sign-off goal
+   * - DR6
+     - A crossing whose hypotheses are all worse than the last crossing's best
+       would push the old best again.
+     - minor
+     - Hypotheses carry their crossing tag, and the best-segment register is
+       captured and restarted at the end-of-crossing marker.
+     - bench ``+test=review``
+   * - DR7
+     - A drift velocity written in mid-crossing reaches a lane while older
+       hypotheses are still in it.
+     - serious
+     - Shadow set with one commit; a tile takes a set only at a crossing
+       boundary, and each hypothesis carries its set down the lane.
+     - bench ``+test=config``: commits in each cycle position of a crossing
+       under load
+   * - DR8
+     - After a core reset alone the timer restarts while the front end keeps
+       stamping hits in the old time base.
+     - serious
+     - bc0 aligns the timer; the feeders accept nothing until it is aligned.
+     - bench ``+test=resets``
+   * - DR9
+     - Configuration written during a core reset, or reset to defaults by an
+       AXI reset, never reaches the tiles.
+     - serious
+     - The config bus repeats the whole active set, and the feeders wait for a
+       whole pass after a core reset.
+     - bench ``+test=resets``
+   * - DR10
+     - A synchronous reset cannot reach registers behind a closed clock gate.
+     - serious
+     - Every reset forces the gates of its domain open.
+     - sign-off gate simulation from random starts; the project's four-state
+       simulation after reset
+   * - DR11
+     - sp_ready low for 12 crossings fills the queues, and late matching reads
+       clusters of a later crossing.
+     - serious
+     - Queue drops are counted; clusters are tagged; a segment whose crossing
+       left the history goes out unmatched and counted.
+     - bench ``+test=stall``
+   * - DR12
+     - A 2:1 outline with five full-height SRAM columns leaves the top's cells
+       at 25 to 32% of the free area.
+     - serious
+     - SRAMs turned R90 in a central band of two sub-rows.
+     - the project's floorplan check in CI
+
+Findings while writing the specification
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With both readers at lag L, a segment of batch X fitted to crossing X
+       can reach the matcher before the clusters of crossing X + 1 are in the
+       history, so the result depends on the tile's timing.
+     - serious
+     - The RPC readers run one crossing ahead of the DT readers, with the late
+       rule at age L - 1.
+     - bench ``+test=review``: DR2 case and a track fitted to its newest
+       crossing
+   * - R2
+     - An exactly determined 3-hit fit has zero chi-square, so many 3-hit
+       hypotheses share one key and the lane that wins depends on issue timing.
+     - minor
+     - Equal keys are resolved by the canonical hypothesis number when the
+       lanes are merged.
+     - bench runs, compared bit-exact with the model
+   * - R3
+     - The latency and throughput figures are internal to the block, and the
+       bench may observe only ports.
+     - minor
+     - The LATENCY register and the HYPOTHESES counters expose them.
+     - bench ``+test=latency`` and ``+test=workload``
+   * - R4
+     - A shared orbit time base makes a hit's slot depend on an orbit crossing
+       number, which is not a power of two (covered with S1).
+     - serious
+     - Rings use the crossing sequence number.
+     - bench ``+test=wrap``
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Hit times wrap at 114,048, not 2^17. Hits at crossings 3560 and 2 are
+       192 counts apart, but a 17-bit difference gives 17,216. Crossings 3552
+       and 0 share ring slot 0 only 12 crossings apart.
+     - serious
+     - Rings are indexed by the crossing sequence number. The tile fits on
+       times relative to the batch and converts T0 back modulo 114,048. Window
+       checks and the matcher take differences modulo 3564.
+     - bench ``+test=wrap``, with BC0_CROSSING set near the end of the orbit
+   * - S2
+     - A muon whose 3-hit subset completes in one batch and its 4-hit
+       combination in a later one gives two segments of one crossing, and two
+       muons whose newest hits share a crossing compete for one result.
+     - serious
+     - None yet. A best segment for each fitted crossing changes the tile's
+       architecture and needs its own review. Listed as an open item.
+     - open; listed in signoff/pending
+   * - S3
+     - core_clk and axi_clk arrive on separate pins, and 100 ps of skew
+       between them breaks hold at the boundary while static timing with
+       aligned sources passes.
+     - serious
+     - The board holds the pin skew within 50 ps, and the constraints add
+       50 ps of inter-clock uncertainty for setup and hold in both directions.
+     - sign-off timing in both modes
+   * - S4
+     - An unexpected bc0 realigns the timer but leaves old hits in the rings,
+       which go out as hits of new crossings.
+     - serious
+     - The datapath is flushed on an unexpected bc0, and the feeders wait for
+       a whole configuration pass.
+     - bench ``+test=resets``: unexpected bc0 under traffic
+   * - S5
+     - A commit in mid-pass gives the tiles words of two sets.
+     - serious
+     - Every commit, AXI reset and core reset restarts the pass at word 0, and
+       a tile takes a set only after a whole pass.
+     - bench ``+test=config``
+   * - S6
+     - Up to twelve clusters qualify for a segment, and the plan does not say
+       which four are compared.
+     - serious
+     - The segment's own crossing is taken first, then the previous and the
+       next, each by stream and arrival order; overflows are counted.
+     - bench ``+test=review``: four noise clusters in crossing F - 1 and the
+       match in crossing F
