@@ -307,8 +307,13 @@ and the crossing of hit phase. Each of the four layers has a circular buffer of
 16 entries, so the entries of a layer are always in arrival order. A hit that
 finds its layer full is dropped and counted (window overflow). The tile counts
 batches with its own five-bit batch sequence number, which every entry keeps.
-Entries of batch ``X - 16`` are removed when the enumeration of batch ``X``
-completes.
+Entries of batch ages 16 to 23, counted from batch ``X``, leave the window
+when the end-of-crossing marker of ``X`` leaves the former. The hits of batch
+``X + 1`` start to arrive while ``X`` is still being enumerated, so whether an
+early hit of ``X + 1`` finds the entries of ``X - 16`` still present depends
+on the former's load. The overflow check counts the entries that are present.
+A layer overflows only when 16 hits fall into it within 17 crossings, which
+is far above the occupancy of a working chamber.
 
 For the batch being enumerated, crossing ``X``, the relative time of a hit of
 batch age ``d = X - batch`` (0 to 16) is
@@ -348,7 +353,17 @@ the crossing clock. With three lanes the 75 evaluated hypotheses cover four
 full 4-hit combinations and all 4-hit hypotheses are issued before any 3-hit
 one. The former keeps every lane busy in every cycle while it has hypotheses,
 across crossing boundaries too, and follows the end of a batch by an
-end-of-crossing marker to every lane.
+end-of-crossing marker to every lane. It issues one row of ``FIT_LANES``
+hypotheses a cycle, so a full budget takes 25 cycles, and it counts the
+combinations of each anchor as the hits arrive, so the dropped hypotheses are
+known without being enumerated.
+
+The former holds up to four batches. A batch that ends while two earlier
+batches are not yet fully issued is skipped: none of its hypotheses is
+evaluated, all are counted as dropped, and its marker and statistics still
+follow in order. A batch that finds all four places taken is lost, and its
+dropped hypotheses are added to the next report. Neither can happen while the
+feeders' port limit of 12.5 hits a crossing holds, but both are defined.
 
 Fit lanes
 ~~~~~~~~~
@@ -424,6 +439,11 @@ no degree of freedom and its chi-square is 0. A 4-hit hypothesis with
 
 ``sat16`` and ``sat12`` clamp to the two's complement range.
 
+The configuration set in force for a crossing is the one active when the
+former issues that crossing's first row of hypotheses. Position and slope are
+needed only for the winner, so they are computed once a crossing, after the
+lanes' results are merged.
+
 **Key.** A valid result has the 20-bit key ``{quality[3:0], chi2[15:0]}`` with
 quality 0 for four hits and 1 for three. A lower key is better.
 
@@ -441,7 +461,9 @@ reaches the lane's output, so that no result moves into another crossing.
 The captured bests of all lanes for one crossing are merged: the lowest key
 wins, and between equal keys the lowest canonical hypothesis number wins.
 The winner, if any, enters the eight-entry segment queue. A segment that finds
-the queue full is dropped and counted.
+the queue full is dropped and counted. The queue is full by its count before
+a pop in the same cycle, so a segment that arrives with a pop of a full queue
+is dropped too.
 
 RPC matcher
 ~~~~~~~~~~~
