@@ -362,8 +362,9 @@ The former holds up to four batches. A batch that ends while two earlier
 batches are not yet fully issued is skipped: none of its hypotheses is
 evaluated, all are counted as dropped, and its marker and statistics still
 follow in order. A batch that finds all four places taken is lost, and its
-dropped hypotheses are added to the next report. Neither can happen while the
-feeders' port limit of 12.5 hits a crossing holds, but both are defined.
+dropped hypotheses are added to the next report. A full budget takes exactly
+the 25 cycles between batches, so neither is expected in operation, but both
+are defined and counted.
 
 Fit lanes
 ~~~~~~~~~
