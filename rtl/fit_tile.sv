@@ -1,0 +1,514 @@
+module fit_tile
+  import spb_pkg::*;
+#(
+  parameter int FIT_LANES = 3
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  input  logic        hit_valid,
+  input  logic        hit_end,
+  input  logic [25:0] hit_data,
+
+  output logic        seg_valid,
+  input  logic        seg_ready,
+  output logic [61:0] seg_data,
+
+  input  logic        cfg_valid,
+  input  logic [3:0]  cfg_addr,
+  input  logic [16:0] cfg_data,
+  input  logic        xing_strobe,
+
+  output logic        stat_valid,
+  output logic [7:0]  stat_hypotheses,
+  output logic [15:0] stat_drop4,
+  output logic [15:0] stat_drop3,
+  output logic [4:0]  stat_overflow,
+  output logic        stat_queue_drop,
+  output logic        stat_segment,
+
+  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]  scan_out
+);
+
+  // scan chains are stitched in the layout, which connects scan_in
+  assign scan_out = 2'b00;
+
+  // reset distribution and input registers
+  logic        rst;
+  logic        hit_valid_in;
+  logic        hit_end_in;
+  logic [25:0] hit_data_in;
+  logic        cfg_valid_in;
+  logic [3:0]  cfg_addr_in;
+  logic [16:0] cfg_data_in;
+  logic        xing_in;
+
+  always_ff @(posedge core_clk) begin
+    rst <= !core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      hit_valid_in <= 1'b0;
+      hit_end_in   <= 1'b0;
+      cfg_valid_in <= 1'b0;
+      xing_in      <= 1'b0;
+    end else begin
+      hit_valid_in <= hit_valid;
+      hit_end_in   <= hit_end;
+      cfg_valid_in <= cfg_valid;
+      xing_in      <= xing_strobe;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    hit_data_in <= hit_data;
+    cfg_addr_in <= cfg_addr;
+    cfg_data_in <= cfg_data;
+  end
+
+  // configuration
+  fit_config_t active_config;
+  logic        take;
+
+  tile_config u_config (
+    .clk         (core_clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .cfg_valid   (cfg_valid_in),
+    .cfg_addr    (cfg_addr_in),
+    .cfg_data    (cfg_data_in),
+    .xing_strobe (xing_in),
+    .active      (active_config),
+    .take        (take)
+  );
+
+  // root gate over window, former, lanes and merge
+  logic root_clk;
+  logic window_occupied;
+  logic former_busy;
+  logic [FIT_LANES-1:0] lane_busy;
+  logic merge_busy;
+
+  clock_gate u_root_gate (
+    .clk         (core_clk),
+    .enable      (rst || hit_valid_in || hit_end_in || take || window_occupied || former_busy ||
+                  (|lane_busy) || merge_busy),
+    .test_enable (scan_en),
+    .gated_clock (root_clk)
+  );
+
+  // hit window
+  logic                  stored;
+  logic [1:0]            stored_layer;
+  logic [3:0]            stored_position;
+  logic [6:0]            stored_cell;
+  logic [4:0]            stored_batch;
+  logic                  dropped;
+  logic                  batch_end;
+  logic [11:0]           batch_crossing;
+  logic [4:0]            batch_sequence;
+  logic                  remove;
+  logic [4:0]            remove_batch;
+  logic [3:0][15:0]      entry_valid;
+  logic [3:0][15:0][6:0] entry_cell;
+  logic [3:0][15:0][4:0] entry_phase;
+  logic [3:0][15:0][4:0] entry_batch;
+  logic [3:0][15:0][3:0] entry_index;
+  logic [3:0][3:0]       head;
+
+  hit_window u_window (
+    .clk             (root_clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .hit_valid       (hit_valid_in),
+    .hit_end         (hit_end_in),
+    .hit_data        (hit_data_in),
+    .stored          (stored),
+    .stored_layer    (stored_layer),
+    .stored_position (stored_position),
+    .stored_cell     (stored_cell),
+    .stored_batch    (stored_batch),
+    .dropped         (dropped),
+    .batch_end       (batch_end),
+    .batch_crossing  (batch_crossing),
+    .batch_sequence  (batch_sequence),
+    .remove          (remove),
+    .remove_batch    (remove_batch),
+    .entry_valid     (entry_valid),
+    .entry_cell      (entry_cell),
+    .entry_phase     (entry_phase),
+    .entry_batch     (entry_batch),
+    .entry_index     (entry_index),
+    .head            (head),
+    .occupied        (window_occupied)
+  );
+
+  // candidate former
+  logic [FIT_LANES-1:0]         slot_valid;
+  logic [FIT_LANES-1:0]         slot_end;
+  logic [FIT_LANES-1:0]         slot_end_after;
+  logic [FIT_LANES-1:0]         slot_load;
+  hypothesis_t [FIT_LANES-1:0]  slot_hypothesis;
+  // the batch number and skip flag of the report serve the former alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  batch_info_t                  report_info;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                         report_taken;
+
+  candidate_former #(
+    .LANES (FIT_LANES)
+  ) u_former (
+    .clk             (root_clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .stored          (stored),
+    .stored_layer    (stored_layer),
+    .stored_position (stored_position),
+    .stored_cell     (stored_cell),
+    .stored_batch    (stored_batch),
+    .batch_end       (batch_end),
+    .batch_crossing  (batch_crossing),
+    .batch_sequence  (batch_sequence),
+    .entry_valid     (entry_valid),
+    .entry_cell      (entry_cell),
+    .entry_phase     (entry_phase),
+    .entry_batch     (entry_batch),
+    .entry_index     (entry_index),
+    .head            (head),
+    .remove          (remove),
+    .remove_batch    (remove_batch),
+    .take            (take),
+    .slot_valid      (slot_valid),
+    .slot_end        (slot_end),
+    .slot_end_after  (slot_end_after),
+    .slot_load       (slot_load),
+    .slot_hypothesis (slot_hypothesis),
+    .report_info     (report_info),
+    .report_taken    (report_taken),
+    .busy            (former_busy)
+  );
+
+  // fit lanes
+  // every lane sees the end marker in the same cycle, so lane 0's capture flags stand for all
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [FIT_LANES-1:0]         capture_valid;
+  logic [FIT_LANES-1:0]         capture_new_set;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FIT_LANES-1:0]         capture_found;
+  fit_result_t [FIT_LANES-1:0]  capture_result;
+
+  for (genvar n = 0; n < FIT_LANES; n++) begin : g_lane
+    fit_lane u_lane (
+      .clk             (root_clk),
+      .rst             (rst),
+      .scan_en         (scan_en),
+      .slot_valid      (slot_valid[n]),
+      .slot_end        (slot_end[n]),
+      .slot_end_after  (slot_end_after[n]),
+      .slot_load       (slot_load[n]),
+      .slot_hypothesis (slot_hypothesis[n]),
+      .active_tmax     (active_config.tmax),
+      .active_chi2_cut (active_config.chi2_cut),
+      .capture_valid   (capture_valid[n]),
+      .capture_found   (capture_found[n]),
+      .capture_new_set (capture_new_set[n]),
+      .capture_result  (capture_result[n]),
+      .busy            (lane_busy[n])
+    );
+  end
+
+  // merge: lowest key, then lowest hypothesis number
+  logic        winner_found;
+  fit_result_t winner;
+
+  always_comb begin
+    winner_found = 1'b0;
+    winner       = capture_result[0];
+    for (int n = 0; n < FIT_LANES; n++) begin
+      if (capture_found[n] && (!winner_found || ({capture_result[n].key, capture_result[n].number} <
+                                                  {winner.key, winner.number}))) begin
+        winner_found = 1'b1;
+        winner       = capture_result[n];
+      end
+    end
+  end
+
+  assign report_taken = capture_valid[0];
+
+  // merge pipeline: weighted sums, velocity products, saturation
+  typedef struct packed {
+    logic [7:0]  hypotheses;
+    logic [15:0] drop4;
+    logic [15:0] drop3;
+  } batch_stats_t;
+
+  logic             m1_valid;
+  logic             m1_found;
+  logic             m1_new_set;
+  logic [19:0]      m1_key;
+  logic [9:0]       m1_t0;
+  logic [3:0]       m1_present;
+  logic [3:0][19:0] m1_position;
+  logic [11:0]      m1_crossing;
+  batch_stats_t     m1_stats;
+  logic        m2_valid;
+  logic        m2_found;
+  logic        m2_new_set;
+  logic        m3_valid;
+  logic        m3_found;
+  logic        merge_clk;
+
+  assign merge_busy = m1_valid || m2_valid || m3_valid;
+
+  always_ff @(posedge root_clk) begin
+    if (rst) begin
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+      m3_valid <= 1'b0;
+    end else begin
+      m1_valid <= capture_valid[0];
+      m2_valid <= m1_valid;
+      m3_valid <= m2_valid;
+    end
+  end
+
+  clock_gate u_merge_gate (
+    .clk         (root_clk),
+    .enable      (capture_valid[0] || m1_valid || m2_valid || rst),
+    .test_enable (scan_en),
+    .gated_clock (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    if (capture_valid[0]) begin
+      m1_found   <= winner_found;
+      m1_new_set <= capture_new_set[0];
+      m1_key      <= winner.key;
+      m1_t0       <= winner.t0;
+      m1_present  <= winner.present;
+      m1_position <= winner.position;
+      m1_crossing <= report_info.crossing;
+      m1_stats    <= '{hypotheses: report_info.hypotheses, drop4: report_info.drop4, drop3: report_info.drop3};
+    end
+  end
+
+  logic signed [19:0] x [4];
+  logic signed [4:0]  w0 [4];
+  logic signed [4:0]  w1 [4];
+  logic [11:0]        base_crossing;
+  logic [17:0]        t0_sum;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      x[i] = $signed(m1_position[i]);
+    end
+    case (m1_present)
+      4'b1111: begin
+        w0 = '{5'sd1, 5'sd1, 5'sd1, 5'sd1};
+        w1 = '{-5'sd3, -5'sd1, 5'sd1, 5'sd3};
+      end
+      4'b0111: begin
+        w0 = '{5'sd1, 5'sd4, 5'sd7, 5'sd0};
+        w1 = '{-5'sd1, 5'sd0, 5'sd1, 5'sd0};
+      end
+      4'b1110: begin
+        w0 = '{5'sd0, 5'sd7, 5'sd4, 5'sd1};
+        w1 = '{5'sd0, -5'sd1, 5'sd0, 5'sd1};
+      end
+      4'b1011: begin
+        w0 = '{5'sd8, 5'sd9, 5'sd0, 5'sd11};
+        w1 = '{-5'sd4, -5'sd1, 5'sd0, 5'sd5};
+      end
+      default: begin
+        w0 = '{5'sd11, 5'sd0, 5'sd9, 5'sd8};
+        w1 = '{-5'sd5, 5'sd0, 5'sd1, 5'sd4};
+      end
+    endcase
+  end
+
+  // t0 = (32 (X - 16) + T0) mod 114048, with X - 16 taken mod 3564
+  assign base_crossing = (m1_crossing >= 12'd16) ? m1_crossing - 12'd16 : m1_crossing + 12'(ORBIT_CROSSINGS - 16);
+  assign t0_sum        = {1'b0, base_crossing, 5'd0} + 18'(m1_t0);
+
+  logic signed [23:0] m2_p0;
+  logic signed [22:0] m2_p1;
+  logic [1:0]         m2_class;
+  logic [16:0]        m2_t0;
+  logic [19:0]        m2_key;
+  batch_stats_t       m2_stats;
+
+  always_ff @(posedge merge_clk) begin
+    if (m1_valid) begin
+      m2_found   <= m1_found;
+      m2_new_set <= m1_new_set;
+      m2_p0      <= 24'(w0[0]) * 24'(x[0]) + 24'(w0[1]) * 24'(x[1]) + 24'(w0[2]) * 24'(x[2]) + 24'(w0[3]) * 24'(x[3]);
+      m2_p1      <= 23'(24'(w1[0]) * 24'(x[0]) + 24'(w1[1]) * 24'(x[1]) + 24'(w1[2]) * 24'(x[2]) +
+                        24'(w1[3]) * 24'(x[3]));
+      m2_class   <= (&m1_present) ? 2'd0 : ((!m1_present[1] || !m1_present[2]) ? 2'd2 : 2'd1);
+      m2_t0      <= (t0_sum >= 18'(ORBIT_TIME)) ? 17'(t0_sum - 18'(ORBIT_TIME)) : t0_sum[16:0];
+      m2_key     <= m1_key;
+      m2_stats   <= m1_stats;
+    end
+  end
+
+  // merge copies of the velocity constants follow the crossing that brings a new set
+  logic        velocity_clk;
+  logic        offset_clk;
+  logic [13:0] vp4;
+  logic [12:0] vp12;
+  logic [11:0] vp28;
+  logic [16:0] vs4;
+  logic [13:0] vs20;
+  logic [13:0] vs28;
+  logic [15:0] wire_offset;
+
+  clock_gate u_velocity_gate (
+    .clk         (root_clk),
+    .enable      ((m1_valid && m1_new_set) || rst),
+    .test_enable (scan_en),
+    .gated_clock (velocity_clk)
+  );
+
+  always_ff @(posedge velocity_clk) begin
+    vp4  <= active_config.vp4;
+    vp12 <= active_config.vp12;
+    vp28 <= active_config.vp28;
+    vs4  <= active_config.vs4;
+    vs20 <= active_config.vs20;
+    vs28 <= active_config.vs28;
+  end
+
+  clock_gate u_offset_gate (
+    .clk         (root_clk),
+    .enable      ((m2_valid && m2_new_set) || rst),
+    .test_enable (scan_en),
+    .gated_clock (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    wire_offset <= active_config.wire_offset;
+  end
+
+  logic [13:0]        velocity_position;
+  logic [16:0]        velocity_slope;
+  logic signed [21:0] position_product;
+  logic signed [23:0] slope_product;
+
+  always_comb begin
+    case (m2_class)
+      2'd0: begin
+        velocity_position = vp4;
+        velocity_slope    = 17'(vs20);
+      end
+      2'd1: begin
+        velocity_position = 14'(vp12);
+        velocity_slope    = vs4;
+      end
+      default: begin
+        velocity_position = 14'(vp28);
+        velocity_slope    = 17'(vs28);
+      end
+    endcase
+  end
+
+  assign position_product = 22'((38'(m2_p0) * 38'({1'b0, velocity_position})) >>> 16);
+  assign slope_product    = 24'((40'(m2_p1) * 40'({1'b0, velocity_slope})) >>> 16);
+
+  logic signed [21:0] m3_position_scaled;
+  logic signed [23:0] m3_slope_scaled;
+  logic [16:0]        m3_t0;
+  logic [19:0]        m3_key;
+  batch_stats_t       m3_stats;
+
+  always_ff @(posedge merge_clk) begin
+    if (m2_valid) begin
+      m3_found           <= m2_found;
+      m3_position_scaled <= position_product;
+      m3_slope_scaled    <= slope_product;
+      m3_t0              <= m2_t0;
+      m3_key             <= m2_key;
+      m3_stats           <= m2_stats;
+    end
+  end
+
+  logic signed [22:0] position_sum;
+  logic [15:0]        position;
+  logic [11:0]        slope;
+  logic [61:0]        segment;
+  logic               queue_full;
+
+  assign position_sum = 23'(m3_position_scaled) + 23'($signed(wire_offset));
+
+  always_comb begin
+    if (position_sum > 23'sd32767) begin
+      position = 16'h7fff;
+    end else if (position_sum < -23'sd32768) begin
+      position = 16'h8000;
+    end else begin
+      position = position_sum[15:0];
+    end
+    if (m3_slope_scaled > 24'sd2047) begin
+      slope = 12'h7ff;
+    end else if (m3_slope_scaled < -24'sd2048) begin
+      slope = 12'h800;
+    end else begin
+      slope = m3_slope_scaled[11:0];
+    end
+  end
+
+  assign segment = {(m3_key[19:16] == 4'd0), m3_key[15:0], slope, position, m3_t0};
+
+  // output queue
+  segment_queue u_queue (
+    .clk       (core_clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (m3_valid && m3_found),
+    .push_data (segment),
+    .full      (queue_full),
+    .seg_valid (seg_valid),
+    .seg_data  (seg_data),
+    .seg_ready (seg_ready)
+  );
+
+  // statistics, one report a batch
+  logic [4:0] overflow_count;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      stat_valid     <= 1'b0;
+      overflow_count <= '0;
+    end else begin
+      stat_valid <= m3_valid;
+      if (m3_valid) begin
+        overflow_count <= {4'd0, dropped};
+      end else if (dropped && (overflow_count != 5'd31)) begin
+        overflow_count <= overflow_count + 5'd1;
+      end
+    end
+  end
+
+  logic stat_clk;
+
+  clock_gate u_stat_gate (
+    .clk         (core_clk),
+    .enable      (m3_valid || rst),
+    .test_enable (scan_en),
+    .gated_clock (stat_clk)
+  );
+
+  always_ff @(posedge stat_clk) begin
+    stat_hypotheses <= m3_stats.hypotheses;
+    stat_drop4      <= m3_stats.drop4;
+    stat_drop3      <= m3_stats.drop3;
+    stat_overflow   <= overflow_count;
+    stat_queue_drop <= m3_found && queue_full;
+    stat_segment    <= m3_found && !queue_full;
+  end
+
+endmodule
