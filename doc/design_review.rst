@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each row gives the failing case, its
-severity, the change made and the test or run that covers it. Rows R1 to R6
-were found while the specification was written from the plan, and rows S1 to
-S6 come from a second reading of the plan. Bench runs are named by their
+severity, the change made and the test or run that covers it. Rows R1 to R4
+were found while the specification was written from the plan, rows F1 to F3
+at the first floorplan, and rows S1 to S6 come from a second reading of the
+plan. Bench runs are named by their
 ``+test`` argument.
 
 Findings on the plan
@@ -105,7 +106,8 @@ Findings on the plan
      - A 2:1 outline with five full-height SRAM columns leaves the top's cells
        at 25 to 32% of the free area.
      - serious
-     - SRAMs turned R90 in a central band of two sub-rows.
+     - SRAMs turned R90 in a central band of two sub-rows; replaced by F1 and
+       F2.
      - the project's floorplan check in CI
 
 Findings while writing the specification
@@ -148,6 +150,47 @@ Findings while writing the specification
      - serious
      - Rings use the crossing sequence number.
      - bench ``+test=wrap``
+
+Findings of the first floorplan
+-------------------------------
+
+The floorplan changed the plan's SRAM band, so the change was worked through
+the same cases: area against the outline, pin access and routing across the
+band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Turned R90, each SRAM pin's M4 via enclosure overlaps the macro's own
+       M4 obstruction: a route of the SRAM nets alone gave 1,243 to 1,675
+       violations.
+     - serious
+     - SRAMs stand upright.
+     - route of the SRAM nets at the first floorplan (runs/)
+   * - F2
+     - Upright in the band, the SRAMs make it 44 um tall, and the top's cells
+       fill about 22% of the free area against 52%.
+     - serious
+     - SRAMs stand upright in the 12 um channels between tile columns, beside
+       their tiles; the band holds logic only.
+     - the project's floorplan check in CI
+   * - F3
+     - At 52% of the free area the band's horizontal tracks overflow at global
+       route (1,292 overflows with a trial placement), driven by the segment,
+       statistics and RPC buses that cross the middle of the band, and the
+       north edge strip overflows where the AXI and link pins enter.
+     - serious
+     - Open. A band of about 31 um removed the overflow at 46%; placing the
+       per-tile counters beside their tiles and spreading the north pins are
+       the changes that keep 52%.
+     - global route of the top (runs/)
 
 Findings of the second reading
 ------------------------------

@@ -704,14 +704,51 @@ Floorplan
 ---------
 
 The top is a 2:1 rectangle. The tiles stand in two rows of four, the lower row
-T0 to T3 and the upper row T4 to T7, west to east, with plain vertical channels
-of at most 12 um between tile columns. A central band between the rows holds
-the ten SRAMs and most of the top's logic. The SRAMs are turned R90 and stand
-in two sub-rows, the lower sub-row with its pins facing down to the lower tiles
-and the upper sub-row facing up to the upper tiles. Each DT SRAM lies beside
-its own tile, with its feeder and reader. The two RPC SRAMs lie near the
-centre of the band, one in each sub-row. The matcher, the output stage, the
-crossing timer and the configuration registers fill the centre.
+T0 to T3 and the upper row T4 to T7, west to east, with vertical channels of
+at most 12 um between tile columns. A central band between the rows holds the
+top's logic: feeders and readers beside their SRAMs, and the matcher, the
+output stage, the crossing timer and the configuration registers in the
+centre.
+
+The SRAMs stand upright (8.36 um wide, 42.0 um tall) in the channels between
+tile columns, each beside its own tile and at the end of its channel nearest
+the band. An SRAM with its 1 um halo fits a 12 um channel and leaves a gap of
+about 2.6 um on its pin side, where the pin wires run along the channel to the
+band.
+
+.. list-table:: SRAM places
+   :header-rows: 1
+
+   * - channel
+     - SRAMs, band end first
+     - pins face
+   * - T0 and T1
+     - DT0, DT1
+     - west
+   * - T1 and T2
+     - RPC0
+     - west
+   * - T2 and T3
+     - DT2, DT3
+     - east
+   * - T4 and T5
+     - DT4, DT5
+     - west
+   * - T5 and T6
+     - RPC1
+     - west
+   * - T6 and T7
+     - DT6, DT7
+     - east
+
+The plan turned the SRAMs R90 into two sub-rows of the band. That does not
+route: turned, the SRAM's M4 pins lie along a horizontal edge, and the M4
+enclosure of every access via runs into the macro's own M4 obstruction (1,243
+to 1,675 violations in a route of the SRAM nets alone, against none upright).
+Upright SRAMs in the band would make it 44 um tall and leave the top's cells
+at about 22% of the free area. In the channels they take no area that the
+tiles do not already leave, and a route of the SRAM nets alone had no
+violation, with the farthest pin 87 um from the band.
 
 .. list-table::
    :header-rows: 1
@@ -727,13 +764,14 @@ crossing timer and the configuration registers fill the centre.
      - the central band (south)
 
 In its own frame the tile has all its signal pins on its north edge. Its power
-pins are placed so that a mirrored copy still lands on the top's grid.
+pins on M6 run the full width of the tile, so a mirrored copy still crosses
+the top's M7 straps.
 
 The south edge carries the dt_, rpc_ and bc0 pins, each stream under the tile
-column whose band position holds its SRAM. The north edge carries sp_, s_axi_,
-clocks and resets near its centre. Scan pins sit on the west and east edges.
-The clock enters at the centre of the north edge and runs as a trunk to the
-centre of the band, then along it.
+column beside its SRAMs. The north edge carries sp_, s_axi_, clocks and resets
+near its centre. Scan pins sit on the west and east edges. The clock enters at
+the centre of the north edge and runs as a trunk to the centre of the band,
+then along it.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -748,12 +786,13 @@ centre of the band, then along it.
      - M1 to M7, M7 only over tiles
      - M7 straps, M8 and M9 mesh, feed points on M9
 
-The outline follows from the utilization targets at the first synthesis. The
-tile core is its cell area over 0.58. The top's free area is the core less the
-tiles, the SRAMs and their halos, and the top's standard cells fill 52% of it.
-The fakeram7_256x32 is 8.36 um by 42.0 um, so turned R90 it is 42.0 um wide
-and 8.36 um tall, five to a sub-row (210 um), and the band is about 21 um tall
-with halos.
+The outline follows from the utilization targets. The tile core is its cell
+area over 0.58. The top's free area is the core less the tiles, the SRAMs and
+their halos, and the lengths of the channels beyond the SRAMs, which are left
+without rows because cells placed there pulled the AXI and link registers away
+from their pins. The top's standard cells fill 52% of the free area. The
+floorplan scripts derive the band height and the tile's aspect ratio from these
+figures, so that the top closes at 2:1, and print the derivation.
 
 Power
 -----
