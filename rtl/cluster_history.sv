@@ -1,0 +1,191 @@
+module cluster_history (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        scan_en,
+  input  logic        write,
+  input  logic [11:0] write_crossing,
+  input  logic [4:0]  write_index,
+  input  logic [1:0]  write_count0,
+  input  logic [37:0] write_clusters0,
+  input  logic [1:0]  write_count1,
+  input  logic [37:0] write_clusters1,
+  output logic [11:0] newest_crossing,
+  output logic [11:0] oldest_crossing,
+  output logic        window_wraps,
+  output logic [4:0]  index_offset,
+  input  logic [4:0]  select_index,
+  input  logic        select_minus,
+  input  logic        select_plus,
+  input  logic        select_miss,
+  output logic [3:0]  selected_valid,
+  output logic [87:0] selected_entry,
+  output logic        selected_overflow
+);
+
+  // an entry is {stream, position[13:0], phase[4:0]}
+  localparam int ENTRY = 20;
+
+  logic                  stage_valid;
+  logic [4:0]            stage_index;
+  logic [2:0]            stage_count;
+  logic [4*ENTRY-1:0]    stage_entries;
+  logic [4*ENTRY-1:0]    packed_entries;
+  logic                  stage_clk;
+  logic                  count_clk;
+  logic [2:0]            slot_count [32];
+  logic [4*ENTRY-1:0]    slot_entries [32];
+
+  // both streams of one crossing packed in selection order
+  always_comb begin
+    packed_entries = '0;
+    for (int j = 0; j < 2; j++) begin
+      if (2'(j) < write_count0) begin
+        packed_entries[j*ENTRY +: ENTRY] = {1'b0, write_clusters0[j*19 +: 19]};
+      end
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (2'(j) < write_count1) begin
+        packed_entries[(32'(write_count0) + j)*ENTRY +: ENTRY] = {1'b1, write_clusters1[j*19 +: 19]};
+      end
+    end
+  end
+
+  // the newest crossing moves one cycle ahead of its slot data, as the lanes' age registers lag by one;
+  // the bounds of the 32 crossings held go with it
+  logic [12:0] oldest_difference;
+
+  assign oldest_difference = {1'b0, write_crossing} - 13'd31;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      newest_crossing <= 12'd0;
+      oldest_crossing <= 12'd0;
+      window_wraps <= 1'b0;
+      index_offset <= 5'd0;
+      stage_valid <= 1'b0;
+    end else begin
+      if (write) begin
+        newest_crossing <= write_crossing;
+        oldest_crossing <= oldest_difference[12] ? 12'(oldest_difference + 13'd3564) : oldest_difference[11:0];
+        window_wraps <= oldest_difference[12];
+        index_offset <= write_index - write_crossing[4:0];
+      end
+      stage_valid <= write;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk,
+    .enable(write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clock(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_index <= write_index;
+    stage_count <= {1'b0, write_count0} + {1'b0, write_count1};
+    stage_entries <= packed_entries;
+  end
+
+  // slot counts
+  clock_gate u_count_gate (
+    .clk,
+    .enable(stage_valid || flush || !rst_n),
+    .test_enable(scan_en),
+    .gated_clock(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (!rst_n || flush) begin
+        slot_count[i] <= 3'd0;
+      end else if (stage_valid && stage_index == 5'(i)) begin
+        slot_count[i] <= stage_count;
+      end
+    end
+  end
+
+  // slot data, one gated group a slot
+  for (genvar i = 0; i < 32; i++) begin : g_slot
+    logic               slot_clk;
+    logic [4*ENTRY-1:0] value;
+
+    clock_gate u_gate (
+      .clk,
+      .enable((stage_valid && stage_index == 5'(i)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clock(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= stage_entries;
+    end
+
+    assign slot_entries[i] = value;
+  end
+
+  // read port: three neighbouring slots from four banks of eight
+  logic [4:0]         window_index [3];
+  logic [2:0]         bank_row [4];
+  logic [2:0]         bank_count [4];
+  logic [4*ENTRY-1:0] bank_entries [4];
+  logic [2:0]         window_count [3];
+  logic [4*ENTRY-1:0] window_entries [3];
+
+  assign window_index[0] = select_index;
+  assign window_index[1] = select_index - 5'd1;
+  assign window_index[2] = select_index + 5'd1;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_row[b] = window_index[2][4:2];
+      if (window_index[0][1:0] == 2'(b)) begin
+        bank_row[b] = window_index[0][4:2];
+      end else if (window_index[1][1:0] == 2'(b)) begin
+        bank_row[b] = window_index[1][4:2];
+      end
+      bank_count[b] = slot_count[{bank_row[b], 2'(b)}];
+      bank_entries[b] = slot_entries[{bank_row[b], 2'(b)}];
+    end
+    for (int w = 0; w < 3; w++) begin
+      window_count[w] = bank_count[window_index[w][1:0]];
+      window_entries[w] = bank_entries[window_index[w][1:0]];
+    end
+  end
+
+  // first four clusters of crossings F, F - 1 and F + 1
+  logic [2:0] count_now;
+  logic [2:0] count_before;
+  logic [2:0] count_after;
+  logic [3:0] count_total;
+
+  assign count_now = select_miss ? 3'd0 : window_count[0];
+  assign count_before = (select_miss || !select_minus) ? 3'd0 : window_count[1];
+  assign count_after = (select_miss || !select_plus) ? 3'd0 : window_count[2];
+  assign count_total = {1'b0, count_now} + {1'b0, count_before} + {1'b0, count_after};
+  assign selected_overflow = count_total > 4'd4;
+
+  always_comb begin
+    selected_valid = 4'b0000;
+    selected_entry = '0;
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] before_slot;
+      logic [1:0] after_slot;
+
+      before_slot = 2'(4'(j) - {1'b0, count_now});
+      after_slot = 2'(4'(j) - {1'b0, count_now} - {1'b0, count_before});
+      if (4'(j) < {1'b0, count_now}) begin
+        selected_valid[j] = 1'b1;
+        selected_entry[j*22 +: 22] = {2'd0, window_entries[0][j*ENTRY +: ENTRY]};
+      end else if (4'(j) < {1'b0, count_now} + {1'b0, count_before}) begin
+        selected_valid[j] = 1'b1;
+        selected_entry[j*22 +: 22] = {2'd1, window_entries[1][32'(before_slot)*ENTRY +: ENTRY]};
+      end else if (4'(j) < count_total) begin
+        selected_valid[j] = 1'b1;
+        selected_entry[j*22 +: 22] = {2'd2, window_entries[2][32'(after_slot)*ENTRY +: ENTRY]};
+      end
+    end
+  end
+
+endmodule
