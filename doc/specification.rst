@@ -77,7 +77,7 @@ tile nearer 24,000 cells at its first synthesis.
    * - rpc_matcher
      - top
      - 1
-     - cluster history, 32 pair comparisons, time and angle refinement
+     - cluster history, eight matcher lanes, shared pair compare, time and angle refinement
    * - sp_output
      - top
      - 1
@@ -487,8 +487,13 @@ which more than four clusters qualified is counted in CLUSTER_OVERFLOW.
 Each selected cluster is compared in position, with
 ``dpos = 4 * cluster position - segment position`` (17 bits). A cluster
 matches when ``|dpos| <= MATCH_WINDOW``. The matched cluster is the one of
-smallest ``|dpos|``, the earlier in selection order between equals. The 32
-comparisons of eight lanes and four clusters run in parallel. A matched
+smallest ``|dpos|``, the earlier in selection order between equals. The
+eight lanes share one history read port and one compare and refinement
+pipeline of four comparators, granted round robin one cycle ahead, so one
+segment a cycle is matched against its four clusters. Eight lanes with their
+own read ports, comparators and refinement came to 59,500 cells, above the
+top's size limit, and the matcher needs eight segments a crossing at most.
+A matched
 segment takes the cluster's time and the refined slope
 
 ``slope' = sat12(slope + floor(dpos * MATCH_GAIN / 1024))``
@@ -505,24 +510,31 @@ sp_valid and sp_ready transfer) is at most 9 cycles without contention:
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - cycles
-   * - tile queue output register to the collector register beside the tile
-     - 1
-   * - transport along the band to the matcher
-     - 1
-   * - cluster selection from the history by the segment's crossing
-     - 1
-   * - pair compare and best-match select
-     - 2
-   * - time and angle refinement
-     - 1
-   * - output arbitration
-     - 1
-   * - transport to the north edge and output register
-     - 1
-   * - spare
-     - 1
+   * - cycle
+     - stage
+   * - 0
+     - tile queue transfer into the collector register beside the tile
+   * - 1
+     - transport along the band to the matcher lane; history position computed and the read port requested
+   * - 2
+     - three crossings read from the history, the first four clusters selected, misses and overflows counted
+   * - 3
+     - position differences and window compare
+   * - 4
+     - best match selected, the lane's time and slope fetched
+   * - 5
+     - refinement written back into the lane
+   * - 6
+     - output arbitration
+   * - 7
+     - output register at the north edge
+   * - 8
+     - transfer at the port
+
+The latency without contention is therefore 8 cycles, one under the bound.
+The output register is loaded only when empty, so the stream carries at most
+one superprimitive every two cycles, 12.5 a crossing against the eight that
+the tiles can send.
 
 The LATENCY register records the largest and the last latency seen, in
 cycles, counted by an age field that travels with each segment.
