@@ -30,24 +30,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "spb_tb",
-    "files": ["sim/fakeram7_256x32.sv", "model/spb_model_pkg.sv", "tb/spb_tb.sv"],
+    "files": [
+      "sim/fakeram7_256x32.sv",
+      "model/spb_model_pkg.sv",
+      "tb/spb_bench_pkg.sv",
+      "tb/spb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=stall",
+      "+test=burst",
+      "+test=review",
+      "+test=commit",
+      "+test=orbit",
+      "+test=rpc",
+      "+test=axi",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spb_model_pkg.sv",
-  "macros": ["fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x32",
+    "fit_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/spb/settings.tcl", "sdc": ["constraints/spb/func.sdc"]},
-  "goal": {"figure": "bench_hypotheses_per_crossing", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/spb/settings.tcl",
+    "sdc": [
+      "constraints/spb/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hypotheses_per_crossing",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -302,7 +302,7 @@ and ignore writes.
      - WO
      - 0
      - 0
-     - COMMIT: writing 1 makes the shadow set active
+     - COMMIT: writing 1 with byte strobe 0 makes the shadow set active; reads return 0
    * - 0x008
      - STATUS
      - RO
@@ -325,7 +325,7 @@ and ignore writes.
      - TMAX
      - RW
      - 9:0
-     - 494
+     - 492
      - drift time across half a cell, time units
    * - 0x018
      - CHI2_CUT
@@ -350,7 +350,7 @@ and ignore writes.
      - RW
      - 11:0
      - 0
-     - the crossing number that bc0 marks, 0 to 3563
+     - the crossing number that bc0 marks, 0 to 3563; larger values are reserved
    * - 0x040 + 4k
      - WIRE_OFFSET[k]
      - RW
@@ -444,7 +444,7 @@ and ignore writes.
    * - 0x314
      - LATENCY
      - 8
-     - bits 3:0 largest, bits 7:4 last segment latency, cycles
+     - bits 3:0 largest, bits 7:4 last segment latency, cycles, each saturating at 15
    * - 0x318
      - CROSSING
      - 17
@@ -503,7 +503,7 @@ Resets
      - the lag is taken; the feeders stay not ready until bc0 has aligned the timer and one whole configuration pass has been sent
    * - axi_rst_n
      - 8 axi_clk cycles
-     - all AXI ready and valid outputs are low; an access in progress is lost without a response; the configuration returns to its defaults
+     - all AXI ready and valid outputs are low within 5 axi_clk cycles of the pin falling; an access in progress is lost without a response; the configuration returns to its defaults
      - the config bus restarts its pass with the defaults, and each tile keeps its old set until that pass is whole; the datapath runs on throughout
 
 Both resets together return the block to its power-up state. The first AXI

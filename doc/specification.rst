@@ -579,7 +579,8 @@ VP(d) is the drift velocity over the intercept divisor, and VS(d) the drift
 velocity times 512 over 104 (the half layer pitch in 1/16 mm) and the slope
 divisor, so that each fitted value needs one product. The constants are
 ``round(2^16 / d)`` and ``round(2^16 * 512 / (104 d))``. VDRIFT and TMAX
-must agree: ``TMAX * VDRIFT / 2^16`` is the half cell, 336 (21 mm).
+must agree: ``TMAX * VDRIFT / 2^16`` is the half cell, 336 (21 mm). The
+defaults, 492 and 44,734 (54.6 um/ns), give 335.8.
 
 A full pass takes 9 crossings. After a core reset the feeders stay not ready
 until the timer is aligned and one whole pass has been sent since the tiles
@@ -596,8 +597,9 @@ holds data of the old time base. The top therefore flushes the datapath for
 16 cycles: the feeders go not ready and discard their FIFOs and slot counts,
 the readers stop, the tiles are held in reset (window, former, lanes and
 queue), and the cluster history and matcher lanes are cleared. Counters and
-configuration are kept. The feeders then wait, as after a core reset, for a
-whole configuration pass. Hits in flight at the realignment are lost and not
+configuration are kept. The config bus does not restart its pass, and the
+feeders wait, as after a core reset, for a whole pass whose word 0 was sent
+after the tiles left the flush. Hits in flight at the realignment are lost and not
 counted.
 
 Clocks, resets and modes
