@@ -1,0 +1,157 @@
+FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+BUILD := build/flow
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_FILES := $(call design_files,designs/fit_tile.json)
+TOP_FILES := $(call design_files,design.json)
+
+.PHONY: all bench check-flow-fails check-equiv-fails check-floorplan-top tile tile-placed tile-timing tile-equiv tile-views top-synth top-floorplan top-placed top-timing ci early check-floorplan check-floorplan-fails FORCE
+.DELETE_ON_ERROR:
+
+all: tile-timing
+
+# stages restart by content: each keeps the checksums of its inputs in inputs.sum,
+# which is rewritten only when one of them changes.
+define sums
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON_SCRIPTS = tools/tools.mk flow/open.tcl flow/checks.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
+SETTINGS_TEXT := $(TOOL_VERSIONS) $(DONT_USE) $(LAYOUT_THREADS)
+
+# synthesis
+$(BUILD)/fit_tile/synth/inputs.sum: FORCE
+	$(call sums,$(TILE_FILES) tools/tools.mk tools/synth.tcl $(wildcard constraints/fit_tile/*.sdc) /opt/signoff/sdc.tcl,$(SETTINGS_TEXT) $(SYNTH_THREADS))
+
+$(BUILD)/fit_tile/synth/done: $(BUILD)/fit_tile/synth/inputs.sum
+	mkdir -p $(@D)
+	$(call synthesize,fit_tile,$(TILE_FILES),constraints/fit_tile/func.sdc,$(@D),,)
+	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.txt
+	touch $@
+
+$(BUILD)/fit_tile/ref/inputs.sum: FORCE
+	$(call sums,$(TILE_FILES) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(BUILD)/fit_tile/ref/done: $(BUILD)/fit_tile/ref/inputs.sum
+	mkdir -p $(@D)
+	$(call reference,fit_tile,$(TILE_FILES),$(@D),)
+	touch $@
+
+# $(call stage,LEVEL,STAGE,INPUT,DONE_BEFORE,SCRIPTS,SETTINGS): one layout stage fed by the file INPUT
+define stage
+$(BUILD)/$(1)/$(2)/inputs.sum: $(4) FORCE
+	$$(call sums,$(3) flow/$(2).tcl $(5) $$(call COMMON_SCRIPTS,$(1)),$$(SETTINGS_TEXT))
+
+$(BUILD)/$(1)/$(2)/done: $(BUILD)/$(1)/$(2)/inputs.sum
+	mkdir -p $$(@D)
+	$$(call layout,$(1),$(2),$(3),$$(@D),$(6))
+	touch $$@
+endef
+
+T := $(BUILD)/fit_tile
+$(eval $(call stage,fit_tile,floorplan,$(T)/synth/synth.v,$(T)/synth/done,flow/pins.tcl flow/taps.tcl flow/fit_tile/floorplan.tcl flow/fit_tile/grid.tcl))
+$(eval $(call stage,fit_tile,scan_swap,$(T)/floorplan/floorplan.odb,$(T)/floorplan/done,))
+$(eval $(call stage,fit_tile,global_place,$(T)/scan_swap/scan_swap.odb,$(T)/scan_swap/done,))
+$(eval $(call stage,fit_tile,scan_stitch,$(T)/global_place/global_place.odb,$(T)/global_place/done,))
+$(eval $(call stage,fit_tile,resize,$(T)/scan_stitch/scan_stitch.odb,$(T)/scan_stitch/done,))
+$(eval $(call stage,fit_tile,report_timing,$(T)/resize/resize.odb,$(T)/resize/done,))
+
+tile-placed: $(T)/scan_stitch/done
+tile-timing: $(T)/report_timing/done
+tile: tile-timing
+
+# Equivalence with the RTL: the synthesized netlist against the RTL, guided by the
+# stages of synthesis, and each placed netlist against the synthesized one, register
+# by register.
+$(T)/equiv_synth/done: $(T)/synth/done $(T)/ref/done
+	$(call equivalence,fit_tile,$(T)/ref,$(T)/synth/synth.v,$(@D),,core_clk,$(T)/synth,on,core_rst_n: 0)
+	touch $@
+
+$(T)/equiv_stitched/done: $(T)/scan_stitch/done $(T)/equiv_synth/done
+	$(call equivalence_gates,fit_tile,$(T)/synth/synth.v,$(T)/scan_stitch/scan_stitch.v,$(@D),,core_clk)
+	touch $@
+
+$(T)/equiv_placed/done: $(T)/resize/done $(T)/equiv_synth/done
+	$(call equivalence_gates,fit_tile,$(T)/synth/synth.v,$(T)/resize/resize.v,$(@D),,core_clk)
+	touch $@
+
+tile-equiv: $(T)/equiv_synth/done $(T)/equiv_stitched/done $(T)/equiv_placed/done
+
+# the equivalence check must find one gate turned from AND into OR
+check-equiv-fails: $(T)/scan_stitch/done $(T)/equiv_synth/done
+	mkdir -p $(T)/equiv_fault
+	sed '0,/AND2x2_ASAP7_75t_/s//OR2x2_ASAP7_75t_/' $(T)/scan_stitch/scan_stitch.v > $(T)/equiv_fault/damaged.v
+	$(call equivalence_gates,fit_tile,$(T)/synth/synth.v,$(T)/equiv_fault/damaged.v,$(T)/equiv_fault/run,,core_clk,1)
+
+# timing views and abstract of the placed tile, each corner in a session of its own
+$(T)/views/inputs.sum: $(T)/resize/done FORCE
+	$(call sums,$(T)/resize/resize.odb flow/views.tcl $(call COMMON_SCRIPTS,fit_tile),$(SETTINGS_TEXT))
+
+$(T)/views/done: $(T)/views/inputs.sum
+	mkdir -p $(@D)
+	$(call layout,fit_tile,views,$(T)/resize/resize.odb,$(@D),FLOW_NO_DRIVERS=1 FLOW_CORNER=SS,_SS)
+	$(call layout,fit_tile,views,$(T)/resize/resize.odb,$(@D),FLOW_NO_DRIVERS=1 FLOW_CORNER=TT,_TT)
+	$(call layout,fit_tile,views,$(T)/resize/resize.odb,$(@D),FLOW_NO_DRIVERS=1 FLOW_CORNER=FF,_FF)
+	touch $@
+
+tile-views: $(T)/views/done
+
+# the top, with the tile as a hardened block
+S := $(BUILD)/spb
+TILE_VIEWS := $(T)/views/fit_tile_SS.lib $(T)/views/fit_tile_TT.lib $(T)/views/fit_tile_FF.lib $(T)/views/fit_tile.lef
+
+$(S)/synth/inputs.sum: $(T)/views/done FORCE
+	$(call sums,$(TOP_FILES) $(T)/views/fit_tile_SS.lib tools/tools.mk tools/synth.tcl $(wildcard constraints/spb/*.sdc) /opt/signoff/sdc.tcl,$(SETTINGS_TEXT) $(SYNTH_THREADS))
+
+$(S)/synth/done: $(S)/synth/inputs.sum
+	mkdir -p $(@D)
+	$(call synthesize,spb_top,$(TOP_FILES),constraints/spb/func.sdc,$(@D),$(SRAM_LIB) $(T)/views/fit_tile_SS.lib,fit_tile)
+	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.txt
+	touch $@
+
+top-synth: $(S)/synth/done
+
+TOP_LAYOUT := FLOW_TILE_VIEWS=$(T)/views
+$(eval $(call stage,spb,floorplan,$(S)/synth/synth.v,$(S)/synth/done $(T)/views/done,$(TILE_VIEWS) flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl,$(TOP_LAYOUT)))
+
+$(eval $(call stage,spb,scan_swap,$(S)/floorplan/floorplan.odb,$(S)/floorplan/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+$(eval $(call stage,spb,global_place,$(S)/scan_swap/scan_swap.odb,$(S)/scan_swap/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+$(eval $(call stage,spb,scan_stitch,$(S)/global_place/global_place.odb,$(S)/global_place/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+$(eval $(call stage,spb,resize,$(S)/scan_stitch/scan_stitch.odb,$(S)/scan_stitch/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+$(eval $(call stage,spb,report_timing,$(S)/resize/resize.odb,$(S)/resize/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+
+top-floorplan: $(S)/floorplan/done
+top-placed: $(S)/scan_stitch/done
+top-timing: $(S)/report_timing/done
+
+# constraints and taps at every landing
+early: $(T)/scan_stitch/done $(S)/synth/done
+	signoff run signoff/fit_tile.toml --early $(T)/scan_stitch/scan_stitch.def
+	signoff run signoff/spb.toml --early $(S)/synth/synth.v
+
+PLACE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+check-floorplan: $(T)/scan_stitch/done $(T)/resize/done
+	python3 scripts/floorplan_check.py --level fit_tile $(addprefix --lef ,$(PLACE_LEFS)) $(T)/scan_stitch/scan_stitch.def
+	python3 scripts/floorplan_check.py --level fit_tile $(addprefix --lef ,$(PLACE_LEFS)) $(T)/resize/resize.def
+
+check-flow-fails: $(T)/scan_stitch/done
+	mkdir -p $(T)/check_faults
+	$(call layout,fit_tile,check_faults,$(T)/scan_stitch/scan_stitch.odb,$(T)/check_faults)
+	grep -h 'passed, ' $(T)/check_faults/check_faults.log
+
+check-floorplan-top: $(S)/resize/done
+	python3 scripts/floorplan_check.py --level spb $(addprefix --lef ,$(PLACE_LEFS) $(T)/views/fit_tile.lef) $(S)/resize/resize.def
+
+check-floorplan-fails: $(T)/scan_stitch/done
+	python3 scripts/test_floorplan_check.py $(T)/scan_stitch/scan_stitch.def $(PLACE_LEFS)
+
+# the design description and the bench of the top, which tests the tiles where they stand
+bench:
+	signoff run signoff/spb.toml --only design,bench
+
+# continuous integration: the tile through placement with its checks and equivalence,
+# both levels' constraints, the floorplan check and its self-test, and the bench.
+ci: check-floorplan check-floorplan-fails check-flow-fails $(T)/equiv_stitched/done check-equiv-fails early bench

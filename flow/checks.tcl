@@ -1,0 +1,83 @@
+# the netlist leaves out the taps, which have no function
+proc save_stage {} {
+    write_db $::out/$::stage.odb
+    write_def $::out/$::stage.def
+    write_verilog -remove_cells [list $::tap_cell] $::out/$::stage.v
+}
+
+# the constraints must read without a single warning: a name that matches nothing is an error
+proc read_constraints {file} {
+    with_output_to_variable said [list read_sdc $file]
+    if {[string trim $said] ne ""} {
+        puts $said
+        error "$file: the constraints did not read cleanly"
+    }
+}
+
+proc check_endpoints {} {
+    with_output_to_variable said {check_setup -verbose -unconstrained_endpoints}
+    puts $said
+    if {[regexp -nocase {unconstrained endpoint} $said]} {
+        error "unconstrained endpoints"
+    }
+}
+
+# every supply pin of every instance is on a supply net; once the cells are legal on
+# their rows, each supply net also forms one grid
+proc check_supplies {{grid 1}} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are unconnected"
+    }
+    if {$grid} {
+        foreach net {VDD VSS} {
+            check_power_grid -net $net
+        }
+    }
+}
+
+# each macro is placed and fixed, on the manufacturing grid, inside the core and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set bad 0
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            puts "macro $name is not fixed"
+            incr bad
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            puts "macro $name is off the manufacturing grid"
+            incr bad
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            puts "macro $name lies outside the core"
+            incr bad
+        }
+        foreach {other obox} $boxes {
+            if {[$box xMin] < [lindex $obox 2] && [lindex $obox 0] < [$box xMax] && [$box yMin] < [lindex $obox 3] && [lindex $obox 1] < [$box yMax]} {
+                puts "macros $name and $other overlap"
+                incr bad
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {$bad} {
+        error "$bad macro faults"
+    }
+}

@@ -1,0 +1,65 @@
+set top fit_tile
+set sdc constraints/fit_tile/func.sdc
+set extra_lefs {}
+set extra_libs {SS {} TT {} FF {}}
+
+# floorplan: outline, pins, taps and grid, in this order
+set floorplan_scripts {flow/fit_tile/floorplan.tcl flow/pins.tcl flow/taps.tcl flow/fit_tile/grid.tcl}
+
+# outline: the core holds the cells at 58%, and its shape lets eight tiles,
+# the SRAM band and the top's own cells close the top at 2:1; the top's cell area
+# is that of its first synthesis (43,671 cells, not the 16,000 planned)
+set utilization 0.58
+set core_margin 1.08
+set top_cell_area 7175.0
+set top_utilization 0.52
+set band_height 21.0
+set top_edge 5.40
+set sram_count 10
+set sram_size {42.0 8.36}
+set sram_halo 1.0
+set channel_min 4.0
+set channel_limit 12.0
+# the top's floorplan stands the SRAMs upright in 12 um channels and asks for the
+# tile's width over height; where it gives one, that shape wins over the band model.
+set tile_aspect 1.051
+
+# pins: all on the north edge, hit and config pins west of the clock, segment and
+# statistics pins east of it, and the chains entering and leaving at the ends
+set pin_length 0.240
+set pin_groups {
+    {N 0.00 0.49 M5 {scan_in[0] hit_valid hit_end hit_data* core_rst_n xing_strobe cfg_valid cfg_addr* cfg_data* scan_en scan_out[0]}}
+    {N 0.49 0.51 M5 core_clk}
+    {N 0.51 1.00 M5 {scan_in[1] seg_ready seg_valid seg_data* stat_* scan_out[1]}}
+}
+
+# power grid
+set grid_pin_layer M6
+set grid_m6_offset 1.0
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 1.0
+
+# global placement
+set place_density 0.68
+
+# scan
+set scan_chains 2
+set scan_strip 10.0
+set scan_domains {core_clk {0 1}}
+set scan_blocks {}
+set scan_block_pins {}
+set scan_sync_first {}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# resizing and timing repair
+set setup_margin 0
+
+# reports
+set slvt_limit 0.32
