@@ -24,24 +24,36 @@ Levels and units
    * - level
      - module
      - sign-off name
-     - own cells (estimate)
+     - own cells, planned
+     - own cells, first synthesis
      - copies
    * - top
      - spb_top
      - spb
      - 16,000
+     - 42,681
      - 1
    * - fit tile
      - fit_tile
      - fit_tile
      - 24,000
+     - 44,806
      - 8
 
 The number of fit lanes per tile, ``FIT_LANES``, is the one sizing parameter.
 It is a parameter of ``fit_tile`` set in the RTL and never overridden at
 instantiation. Two lanes evaluate 50 hypotheses a crossing, below the 75 that
 the throughput target asks for, so the value is 3 or 4, whichever brings the
-tile nearer 24,000 cells at its first synthesis.
+tile nearer 24,000 cells at its first synthesis. Three lanes gave 42,970
+cells and four about 54,000, so FIT_LANES is 3.
+
+Both levels came out well above the plan. Registers drive the count: a lane
+holds about 1,700 flops over its ten stages, the window 1,470 and the former
+1,540, and at the top the ten write FIFOs hold 4,140, the cluster history 2,775
+and the counters 1,915. The kit's flops have an inverted output only, so most
+registers also cost an inverter. The planned sizes are corrected to the
+measured ones, about 45,000 cells for the tile and 43,000 for the top's own
+logic, about 400,000 cells in all, and nothing is cut to reach a count.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,90 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 30 ps of setup uncertainty and 5% derates; until the clock
+tree is built the clocks are ideal. Hold is at the slow corner with ideal
+clocks until a fast-corner figure exists. Overflow is global-route overflow,
+DRC the router's violation count. Each run's record is the file named in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - tile-synth-1
+     - fit_tile
+     - synthesis
+     - -133 (estimate)
+     -
+     -
+     -
+     -
+     - 42,970
+     - 6,528
+     - tile_synth_1.rst
+   * - tile-synth-2
+     - fit_tile
+     - synthesis
+     - +55 (estimate, 50 ps extra margin)
+     -
+     -
+     -
+     -
+     - 45,728
+     -
+     - tile_synth_2.rst
+   * - tile-place-1
+     - fit_tile
+     - placement and repair
+     - +14.9
+     - 0
+     - +16.3
+     - not run
+     - not run
+     - 46,811
+     - 7,638
+     - tile_place_1.rst
+   * - top-fp-r90
+     - spb
+     - floorplan, route of SRAM nets
+     -
+     -
+     -
+     -
+     - 1,243 to 1,675
+     -
+     -
+     - top_floorplan.rst
+   * - top-fp-channels
+     - spb
+     - trial placement and global route
+     -
+     -
+     -
+     - 1,292 at 52%, 5 at 46%
+     - 0 (SRAM nets)
+     - 43,689
+     -
+     - top_floorplan.rst
+   * - top-place-1
+     - spb
+     - placement and repair
+     - +56.6
+     - 0
+     - +30.0
+     - not run
+     - not run
+     - 42,681 (synthesis)
+     -
+     - top_place_1.rst
