@@ -10,13 +10,20 @@ foreach lef $::env(FLOW_LEFS) {
 foreach lef $extra_lefs {
     read_lef $lef
 }
-# one corner a session, the slow one unless a stage asks for another
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-foreach lib $::env(FLOW_${corner}_LIBS) {
-    read_liberty $lib
+# the slow corner alone unless a stage asks for others; the first corner named leads
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach lib [dict get $extra_libs $corner] {
-    read_liberty $lib
+foreach each $corners {
+    foreach lib [concat $::env(FLOW_${each}_LIBS) [dict get $extra_libs $each]] {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $each $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 
 if {[string match *.v $::env(FLOW_IN)]} {

@@ -33,6 +33,7 @@ module candidate_former
   output logic [LANES-1:0]           slot_end_after,
   output logic [LANES-1:0]           slot_load,
   output hypothesis_t [LANES-1:0]    slot_hypothesis,
+  output logic                       set_issue,
 
   output batch_info_t                report_info,
   input  logic                       report_taken,
@@ -880,6 +881,9 @@ module candidate_former
   assign new_has = |(lane_valid & segment_new);
   assign use_all = load_pending && !started && old_has;
   assign use_new = load_pending && !use_all && new_has;
+
+  // first row of a new set, a cycle ahead of its slots
+  assign set_issue = use_all || use_new;
 
   logic [LANES-1:0][6:0] lane_number;
 

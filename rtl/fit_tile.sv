@@ -154,6 +154,7 @@ module fit_tile
   logic [FIT_LANES-1:0]         slot_end_after;
   logic [FIT_LANES-1:0]         slot_load;
   hypothesis_t [FIT_LANES-1:0]  slot_hypothesis;
+  logic                         set_issue;
   // the batch number and skip flag of the report serve the former alone
   /* verilator lint_off UNUSEDSIGNAL */
   batch_info_t                  report_info;
@@ -188,10 +189,28 @@ module fit_tile
     .slot_end_after  (slot_end_after),
     .slot_load       (slot_load),
     .slot_hypothesis (slot_hypothesis),
+    .set_issue       (set_issue),
     .report_info     (report_info),
     .report_taken    (report_taken),
     .busy            (former_busy)
   );
+
+  // set in force for issue
+  // lanes and merge copy the set from here, not from the active set, because a new set can be
+  // taken while the crossing that brought the last one is still in the lanes or the merge
+  fit_config_t issued_config;
+  logic        issued_clk;
+
+  clock_gate u_issued_gate (
+    .clk         (root_clk),
+    .enable      (set_issue || rst),
+    .test_enable (scan_en),
+    .gated_clock (issued_clk)
+  );
+
+  always_ff @(posedge issued_clk) begin
+    issued_config <= active_config;
+  end
 
   // fit lanes
   // every lane sees the end marker in the same cycle, so lane 0's capture flags stand for all
@@ -212,8 +231,8 @@ module fit_tile
       .slot_end_after  (slot_end_after[n]),
       .slot_load       (slot_load[n]),
       .slot_hypothesis (slot_hypothesis[n]),
-      .active_tmax     (active_config.tmax),
-      .active_chi2_cut (active_config.chi2_cut),
+      .active_tmax     (issued_config.tmax),
+      .active_chi2_cut (issued_config.chi2_cut),
       .capture_valid   (capture_valid[n]),
       .capture_found   (capture_found[n]),
       .capture_new_set (capture_new_set[n]),
@@ -375,12 +394,12 @@ module fit_tile
   );
 
   always_ff @(posedge velocity_clk) begin
-    vp4  <= active_config.vp4;
-    vp12 <= active_config.vp12;
-    vp28 <= active_config.vp28;
-    vs4  <= active_config.vs4;
-    vs20 <= active_config.vs20;
-    vs28 <= active_config.vs28;
+    vp4  <= issued_config.vp4;
+    vp12 <= issued_config.vp12;
+    vp28 <= issued_config.vp28;
+    vs4  <= issued_config.vs4;
+    vs20 <= issued_config.vs20;
+    vs28 <= issued_config.vs28;
   end
 
   clock_gate u_offset_gate (
@@ -391,7 +410,7 @@ module fit_tile
   );
 
   always_ff @(posedge offset_clk) begin
-    wire_offset <= active_config.wire_offset;
+    wire_offset <= issued_config.wire_offset;
   end
 
   logic [13:0]        velocity_position;

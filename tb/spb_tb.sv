@@ -1586,6 +1586,7 @@ module spb_tb;
     int covered;
     int parity;
     int count;
+    longint plan;
     a = standard_config();
     b = a;
     b.tmax = 470;
@@ -1650,6 +1651,36 @@ module spb_tb;
     if (covered != CYCLES_PER_CROSSING) sb.fail("commits did not cover every cycle position");
     checkpoint("commits under load");
     check_configuration("after commits");
+
+    // idle tiles, each with a first crossing issued at another distance before the take of b
+    wait_crossings(2 * PASS_WORDS);
+    write_set(b);
+    plan = xing_seq + 14;
+    for (int k = 0; k < TILES; k++) begin
+      longint batch;
+      batch = plan + 4 + k - sb.lag;
+      send_track(k, batch, 30);
+      send_track(k, batch + 1, 80);
+    end
+    wait_seq(plan - 1, 12);
+    commit();
+    checkpoint("take after idle crossings");
+  endtask
+
+  // a clean four-hit track, all of its hits in crossing batch
+  task automatic send_track(int tile, longint batch, int cell_number);
+    muon_t m;
+    generated_hit_t hits[$];
+    longint newest;
+    m = st.make_muon(tile, batch, 3, st.cell_x(cell_number, 246), 0, 4'hF);
+    muon_hits(m, st.geometry_tmax, hits);
+    newest = m.seq;
+    foreach (hits[i]) begin
+      if (hits[i].seq > newest) newest = hits[i].seq;
+      if (hits[i].seq != hits[0].seq) sb.fail("test schedule: a track spans two crossings");
+    end
+    m = st.make_muon(tile, 2 * batch - newest, 3, st.cell_x(cell_number, 246), 0, 4'hF);
+    if (st.send_muon(m, 3) != batch) sb.fail("test schedule: a track misses its crossing");
   endtask
 
   // the orbit wrap and bc0 in and out of place
