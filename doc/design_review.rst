@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it. Each row gives the failing case, its
-severity, the change made and the test or run that covers it. Rows R1 to R4
+severity, the change made and the test or run that covers it. Rows R1 to R5
 were found while the specification was written from the plan, rows F1 to F3
 at the first floorplan, and rows S1 to S6 come from a second reading of the
 plan. Bench runs are named by their
@@ -144,6 +144,19 @@ Findings while writing the specification
      - minor
      - The LATENCY register and the HYPOTHESES counters expose them.
      - bench ``+test=latency`` and ``+test=workload``
+   * - R5
+     - The lanes take TMAX and CHI2_CUT when a crossing's first row is
+       issued, but the merge took VP, VS and WIRE_OFFSET when the crossing
+       reached it. A tile idle for some crossings that issues a crossing just
+       before the take of a new set scales the old set's fit with the new
+       set's constants.
+     - serious
+     - Two configuration banks in the tile; each crossing carries its bank
+       from its first row to the merge, and a take writes the bank that no
+       crossing in flight uses.
+     - bench ``+test=commit``: 25 commits under load, and a take after 18
+       idle crossings reached by eight tiles at eight distances (failed before
+       the fix)
    * - R4
      - A shared orbit time base makes a hit's slot depend on an orbit crossing
        number, which is not a power of two (covered with S1).

@@ -563,6 +563,12 @@ the set only after it has received words 0 to 8 in order without a restart,
 at the next crossing strobe. A tile therefore never holds a mixture of two
 sets, and every fit of one crossing uses one set.
 
+The tile holds two banks of the set. Each crossing carries the bank that its
+first row was issued with through the lanes and the merge, and a take writes
+the other bank. A take waits while a crossing issued with that bank is still
+in flight, which is at most 15 cycles, because the last crossing of the old
+bank leaves the merge 14 cycles after its marker was issued.
+
 .. list-table:: Config bus words
    :header-rows: 1
 

@@ -33,7 +33,10 @@ module candidate_former
   output logic [LANES-1:0]           slot_end_after,
   output logic [LANES-1:0]           slot_load,
   output hypothesis_t [LANES-1:0]    slot_hypothesis,
+  output logic                       slot_bank,
+  output logic                       slot_end_bank,
   output logic                       set_issue,
+  output logic                       set_bank,
 
   output batch_info_t                report_info,
   input  logic                       report_taken,
@@ -882,7 +885,7 @@ module candidate_former
   assign use_all = load_pending && !started && old_has;
   assign use_new = load_pending && !use_all && new_has;
 
-  // first row of a new set, a cycle ahead of its slots
+  // first row of a new set, a cycle ahead of its slots; the set's bank is the other one
   assign set_issue = use_all || use_new;
 
   logic [LANES-1:0][6:0] lane_number;
@@ -919,12 +922,14 @@ module candidate_former
       started           <= 1'b0;
       load_pending      <= 1'b0;
       load_later        <= '0;
+      set_bank          <= 1'b0;
     end else begin
       head_offset       <= offset_next;
       hypothesis_number <= boundary ? issued_new : hypothesis_number + issued_old;
       started           <= boundary ? new_has : (started || old_has);
       load_pending      <= take || (load_pending && !use_all && !use_new);
       load_later        <= use_new ? ~segment_new : '0;
+      set_bank          <= set_bank ^ set_issue;
     end
   end
 
@@ -934,6 +939,8 @@ module candidate_former
   logic                  issue_end;
   logic [LANES-1:0]      issue_end_after;
   logic [LANES-1:0]      issue_load;
+  logic                  issue_bank;
+  logic                  issue_end_bank;
   logic [LANES-1:0][1:0] issue_index;
   logic [LANES-1:0][3:0] issue_k;
   logic [LANES-1:0][6:0] issue_number;
@@ -951,6 +958,15 @@ module candidate_former
       issue_load      <= load_later | {LANES{use_all}} | ({LANES{use_new}} & segment_new);
     end
   end
+
+  // bank bits: loads always take the newest set, a marker the bank of the crossing it ends
+  always_ff @(posedge clk) begin
+    issue_bank     <= set_bank ^ set_issue;
+    issue_end_bank <= set_bank ^ use_all;
+  end
+
+  assign slot_bank     = issue_bank;
+  assign slot_end_bank = issue_end_bank;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin

@@ -10,13 +10,16 @@ module fit_lane
   input  logic        slot_end_after,
   input  logic        slot_load,
   input  hypothesis_t slot_hypothesis,
+  input  logic        slot_bank,
+  input  logic        slot_end_bank,
 
-  input  logic [9:0]  active_tmax,
-  input  logic [15:0] active_chi2_cut,
+  input  logic [1:0][9:0]  bank_tmax,
+  input  logic [1:0][15:0] bank_chi2_cut,
 
   output logic        capture_valid,
   output logic        capture_found,
   output logic        capture_new_set,
+  output logic        capture_bank,
   output fit_result_t capture_result,
   output logic        busy
 );
@@ -28,6 +31,8 @@ module fit_lane
   logic [STAGES-1:0] closing;
   logic [STAGES-1:0] closing_after;
   logic [STAGES-1:0] loading;
+  logic [7:0]        loading_bank;
+  logic [STAGES-1:0] closing_bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -41,6 +46,11 @@ module fit_lane
       closing_after <= {closing_after[STAGES-2:0], slot_end_after};
       loading       <= {loading[STAGES-2:0], slot_load};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    loading_bank <= {loading_bank[6:0], slot_bank};
+    closing_bank <= {closing_bank[STAGES-2:0], slot_end_bank};
   end
 
   assign busy = |{valid, closing};
@@ -60,7 +70,7 @@ module fit_lane
     );
   end
 
-  // per-lane configuration copies, loaded where the first slot of a new set passes
+  // per-lane configuration copies, loaded from the set's bank where the first slot of a new set passes
   logic [2:0] copy_clk;
   logic [2:0] copy_enable;
 
@@ -80,15 +90,15 @@ module fit_lane
   logic [15:0] chi2_cut;
 
   always_ff @(posedge copy_clk[0]) begin
-    tmax_product <= active_tmax;
+    tmax_product <= bank_tmax[slot_bank];
   end
 
   always_ff @(posedge copy_clk[1]) begin
-    tmax_window <= active_tmax;
+    tmax_window <= bank_tmax[loading_bank[3]];
   end
 
   always_ff @(posedge copy_clk[2]) begin
-    chi2_cut <= active_chi2_cut;
+    chi2_cut <= bank_chi2_cut[loading_bank[7]];
   end
 
   // stage 0: lane input register
@@ -503,6 +513,7 @@ module fit_lane
 
   always_ff @(posedge capture_clk) begin
     capture_found  <= best_valid || (result_found && result_after);
+    capture_bank   <= closing_bank[STAGES-1];
     capture_result <= (better && result_after) ? s9_result : best;
   end
 

@@ -93,10 +93,11 @@ module fit_tile
   logic former_busy;
   logic [FIT_LANES-1:0] lane_busy;
   logic merge_busy;
+  logic take_waiting;
 
   clock_gate u_root_gate (
     .clk         (core_clk),
-    .enable      (rst || hit_valid_in || hit_end_in || take || window_occupied || former_busy ||
+    .enable      (rst || hit_valid_in || hit_end_in || take || take_waiting || window_occupied || former_busy ||
                   (|lane_busy) || merge_busy),
     .test_enable (scan_en),
     .gated_clock (root_clk)
@@ -154,7 +155,11 @@ module fit_tile
   logic [FIT_LANES-1:0]         slot_end_after;
   logic [FIT_LANES-1:0]         slot_load;
   hypothesis_t [FIT_LANES-1:0]  slot_hypothesis;
+  logic                         slot_bank;
+  logic                         slot_end_bank;
   logic                         set_issue;
+  logic                         set_bank;
+  logic                         bank_write;
   // the batch number and skip flag of the report serve the former alone
   /* verilator lint_off UNUSEDSIGNAL */
   batch_info_t                  report_info;
@@ -183,33 +188,47 @@ module fit_tile
     .head            (head),
     .remove          (remove),
     .remove_batch    (remove_batch),
-    .take            (take),
+    .take            (bank_write),
     .slot_valid      (slot_valid),
     .slot_end        (slot_end),
     .slot_end_after  (slot_end_after),
     .slot_load       (slot_load),
     .slot_hypothesis (slot_hypothesis),
+    .slot_bank       (slot_bank),
+    .slot_end_bank   (slot_end_bank),
     .set_issue       (set_issue),
+    .set_bank        (set_bank),
     .report_info     (report_info),
     .report_taken    (report_taken),
     .busy            (former_busy)
   );
 
-  // set in force for issue
-  // lanes and merge copy the set from here, not from the active set, because a new set can be
-  // taken while the crossing that brought the last one is still in the lanes or the merge
-  fit_config_t issued_config;
-  logic        issued_clk;
+  // configuration banks
+  // every crossing reads the bank it was issued with, down to the merge; a take writes the bank
+  // that no crossing in flight uses and waits while both are in use, at most 15 cycles
+  fit_config_t [1:0] bank_config;
+  logic [1:0]        bank_clk;
+  logic [1:0][3:0]   in_flight;
+  logic              spare_free;
 
-  clock_gate u_issued_gate (
-    .clk         (root_clk),
-    .enable      (set_issue || rst),
-    .test_enable (scan_en),
-    .gated_clock (issued_clk)
-  );
+  assign spare_free = (in_flight[!set_bank] == 4'd0) && !(slot_end[0] && (slot_end_bank != set_bank));
+  assign bank_write = (take || take_waiting) && spare_free && !set_issue;
 
-  always_ff @(posedge issued_clk) begin
-    issued_config <= active_config;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((bank_write && (set_bank != 1'(b))) || rst),
+      .test_enable (scan_en),
+      .gated_clock (bank_clk[b])
+    );
+
+    fit_config_t held;
+
+    always_ff @(posedge bank_clk[b]) begin
+      held <= active_config;
+    end
+
+    assign bank_config[b] = held;
   end
 
   // fit lanes
@@ -217,6 +236,7 @@ module fit_tile
   /* verilator lint_off UNUSEDSIGNAL */
   logic [FIT_LANES-1:0]         capture_valid;
   logic [FIT_LANES-1:0]         capture_new_set;
+  logic [FIT_LANES-1:0]         capture_bank;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [FIT_LANES-1:0]         capture_found;
   fit_result_t [FIT_LANES-1:0]  capture_result;
@@ -231,11 +251,14 @@ module fit_tile
       .slot_end_after  (slot_end_after[n]),
       .slot_load       (slot_load[n]),
       .slot_hypothesis (slot_hypothesis[n]),
-      .active_tmax     (issued_config.tmax),
-      .active_chi2_cut (issued_config.chi2_cut),
+      .slot_bank       (slot_bank),
+      .slot_end_bank   (slot_end_bank),
+      .bank_tmax       ({bank_config[1].tmax, bank_config[0].tmax}),
+      .bank_chi2_cut   ({bank_config[1].chi2_cut, bank_config[0].chi2_cut}),
       .capture_valid   (capture_valid[n]),
       .capture_found   (capture_found[n]),
       .capture_new_set (capture_new_set[n]),
+      .capture_bank    (capture_bank[n]),
       .capture_result  (capture_result[n]),
       .busy            (lane_busy[n])
     );
@@ -269,6 +292,7 @@ module fit_tile
   logic             m1_valid;
   logic             m1_found;
   logic             m1_new_set;
+  logic             m1_bank;
   logic [19:0]      m1_key;
   logic [9:0]       m1_t0;
   logic [3:0]       m1_present;
@@ -278,6 +302,7 @@ module fit_tile
   logic        m2_valid;
   logic        m2_found;
   logic        m2_new_set;
+  logic        m2_bank;
   logic        m3_valid;
   logic        m3_found;
   logic        merge_clk;
@@ -307,6 +332,7 @@ module fit_tile
     if (capture_valid[0]) begin
       m1_found   <= winner_found;
       m1_new_set <= capture_new_set[0];
+      m1_bank    <= capture_bank[0];
       m1_key      <= winner.key;
       m1_t0       <= winner.t0;
       m1_present  <= winner.present;
@@ -365,6 +391,7 @@ module fit_tile
     if (m1_valid) begin
       m2_found   <= m1_found;
       m2_new_set <= m1_new_set;
+      m2_bank    <= m1_bank;
       m2_p0      <= 24'(w0[0]) * 24'(x[0]) + 24'(w0[1]) * 24'(x[1]) + 24'(w0[2]) * 24'(x[2]) + 24'(w0[3]) * 24'(x[3]);
       m2_p1      <= 23'(24'(w1[0]) * 24'(x[0]) + 24'(w1[1]) * 24'(x[1]) + 24'(w1[2]) * 24'(x[2]) +
                         24'(w1[3]) * 24'(x[3]));
@@ -375,7 +402,21 @@ module fit_tile
     end
   end
 
-  // merge copies of the velocity constants follow the crossing that brings a new set
+  // bank use: a crossing holds its bank from its end marker's issue until the merge's last copy
+  always_ff @(posedge root_clk) begin
+    if (rst) begin
+      take_waiting <= 1'b0;
+      in_flight    <= '0;
+    end else begin
+      take_waiting <= (take || take_waiting) && !bank_write;
+      for (int b = 0; b < 2; b++) begin
+        in_flight[b] <= in_flight[b] + {3'd0, slot_end[0] && (slot_end_bank == 1'(b))} -
+                        {3'd0, m2_valid && (m2_bank == 1'(b))};
+      end
+    end
+  end
+
+  // merge copies of the velocity constants follow the crossing that brings a new set, from its bank
   logic        velocity_clk;
   logic        offset_clk;
   logic [13:0] vp4;
@@ -394,12 +435,12 @@ module fit_tile
   );
 
   always_ff @(posedge velocity_clk) begin
-    vp4  <= issued_config.vp4;
-    vp12 <= issued_config.vp12;
-    vp28 <= issued_config.vp28;
-    vs4  <= issued_config.vs4;
-    vs20 <= issued_config.vs20;
-    vs28 <= issued_config.vs28;
+    vp4  <= bank_config[m1_bank].vp4;
+    vp12 <= bank_config[m1_bank].vp12;
+    vp28 <= bank_config[m1_bank].vp28;
+    vs4  <= bank_config[m1_bank].vs4;
+    vs20 <= bank_config[m1_bank].vs20;
+    vs28 <= bank_config[m1_bank].vs28;
   end
 
   clock_gate u_offset_gate (
@@ -410,7 +451,7 @@ module fit_tile
   );
 
   always_ff @(posedge offset_clk) begin
-    wire_offset <= issued_config.wire_offset;
+    wire_offset <= bank_config[m2_bank].wire_offset;
   end
 
   logic [13:0]        velocity_position;
