@@ -43,7 +43,7 @@ $(BUILD)/fit_tile/ref/done: $(BUILD)/fit_tile/ref/inputs.sum
 # $(call stage,LEVEL,STAGE,INPUT,DONE_BEFORE,SCRIPTS,SETTINGS): one layout stage fed by the file INPUT
 define stage
 $(BUILD)/$(1)/$(2)/inputs.sum: $(4) FORCE
-	$$(call sums,$(3) flow/$(2).tcl $(5) $$(call COMMON_SCRIPTS,$(1)),$$(SETTINGS_TEXT))
+	$$(call sums,$(3) flow/$(2).tcl $(5) $$(call COMMON_SCRIPTS,$(1)),$$(SETTINGS_TEXT) $(6))
 
 $(BUILD)/$(1)/$(2)/done: $(BUILD)/$(1)/$(2)/inputs.sum
 	mkdir -p $$(@D)
@@ -58,6 +58,46 @@ $(eval $(call stage,fit_tile,global_place,$(T)/scan_swap/scan_swap.odb,$(T)/scan
 $(eval $(call stage,fit_tile,scan_stitch,$(T)/global_place/global_place.odb,$(T)/global_place/done,))
 $(eval $(call stage,fit_tile,resize,$(T)/scan_stitch/scan_stitch.odb,$(T)/scan_stitch/done,))
 $(eval $(call stage,fit_tile,report_timing,$(T)/resize/resize.odb,$(T)/resize/done,))
+
+# clock tree and repair at the slow and the fast corner, then routing
+CORNER_PAIR := FLOW_CORNERS="SS FF"
+ROUTED := $(CORNER_PAIR) FLOW_TREE_BUILT=1
+$(eval $(call stage,fit_tile,cts,$(T)/resize/resize.odb,$(T)/resize/done,,$(CORNER_PAIR)))
+$(eval $(call stage,fit_tile,global_route,$(T)/cts/cts.odb,$(T)/cts/done,,$(ROUTED)))
+
+$(eval $(call stage,fit_tile,detailed_route,$(T)/global_route/global_route.odb,$(T)/global_route/done,,$(ROUTED)))
+$(eval $(call stage,fit_tile,final,$(T)/detailed_route/detailed_route.odb,$(T)/detailed_route/done,,$(ROUTED)))
+
+# the routed DEF streamed with the cells' layouts and the blocks' GDS, each cell kept as an
+# instance; the platform's .lyt names its LEFs from the DEF's folder, so the copy lies beside it
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	@echo "stream of $(1)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(2) > $(2)/stream.log
+	@cd $(2) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def \
+	    -rd in_files="$(CELL_GDS) $(abspath $(4))" -rd seal_file= -rd out_file=final.gds \
+	    -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> stream.log 2>&1 \
+	    || { tail -20 stream.log; exit 1; }
+	@klayout -zz -rd gds=$(2)/final.gds -r flow/draw_pins.py >> $(2)/stream.log 2>&1 || { tail -5 $(2)/stream.log; exit 1; }
+	@tail -1 $(2)/stream.log
+endef
+
+# pictures of a DEF: the layout and the wire density that its placement implies
+define picture
+	@echo "pictures of $(2)"
+	@env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(3)" PICTURE_DEF=$(2) PICTURE_OUT=$(1) \
+	    openroad -no_init -exit flow/picture.tcl > $(1)/picture.log 2>&1 || { tail -20 $(1)/picture.log; exit 1; }
+endef
+
+$(T)/final/final.gds: $(T)/final/done flow/draw_pins.py
+	$(call stream,fit_tile,$(T)/final,,)
+	$(call picture,$(T)/final,$(T)/final/final.def,)
+
+$(T)/global_route/congestion.png: $(T)/global_route/done flow/picture.tcl
+	$(call picture,$(T)/global_route,$(T)/global_route/global_route.def,)
+
+tile-route: $(T)/global_route/congestion.png $(T)/final/final.gds
 
 tile-placed: $(T)/scan_stitch/done
 tile-timing: $(T)/report_timing/done
@@ -86,15 +126,16 @@ check-equiv-fails: $(T)/scan_stitch/done $(T)/equiv_synth/done
 	sed '0,/AND2x2_ASAP7_75t_/s//OR2x2_ASAP7_75t_/' $(T)/scan_stitch/scan_stitch.v > $(T)/equiv_fault/damaged.v
 	$(call equivalence_gates,fit_tile,$(T)/synth/synth.v,$(T)/equiv_fault/damaged.v,$(T)/equiv_fault/run,,core_clk,1)
 
-# timing views and abstract of the placed tile, each corner in a session of its own
-$(T)/views/inputs.sum: $(T)/resize/done FORCE
-	$(call sums,$(T)/resize/resize.odb flow/views.tcl $(call COMMON_SCRIPTS,fit_tile),$(SETTINGS_TEXT))
+# timing views and abstract of the routed tile, each corner in a session of its own
+$(T)/views/inputs.sum: $(T)/final/done FORCE
+	$(call sums,$(T)/final/final.odb $(T)/final/final.spef flow/views.tcl $(call COMMON_SCRIPTS,fit_tile),$(SETTINGS_TEXT))
 
+VIEW := FLOW_NO_DRIVERS=1 FLOW_TREE_BUILT=1
 $(T)/views/done: $(T)/views/inputs.sum
 	mkdir -p $(@D)
-	$(call layout,fit_tile,views,$(T)/resize/resize.odb,$(@D),FLOW_NO_DRIVERS=1 FLOW_CORNER=SS,_SS)
-	$(call layout,fit_tile,views,$(T)/resize/resize.odb,$(@D),FLOW_NO_DRIVERS=1 FLOW_CORNER=TT,_TT)
-	$(call layout,fit_tile,views,$(T)/resize/resize.odb,$(@D),FLOW_NO_DRIVERS=1 FLOW_CORNER=FF,_FF)
+	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(VIEW) FLOW_CORNERS=SS,_SS)
+	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(VIEW) FLOW_CORNERS=TT,_TT)
+	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(VIEW) FLOW_CORNERS=FF,_FF)
 	touch $@
 
 tile-views: $(T)/views/done

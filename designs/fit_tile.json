@@ -46,6 +46,7 @@
       "rtl/spb_top.sv",
       "sim/fakeram7_256x32.sv",
       "model/spb_model_pkg.sv",
+      "tb/spb_bench_pkg.sv",
       "tb/spb_tb.sv"
     ],
     "inc": [],
@@ -53,7 +54,17 @@
     "instance": "dut.u_tile0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=stall",
+      "+test=burst",
+      "+test=review",
+      "+test=commit",
+      "+test=orbit",
+      "+test=rpc",
+      "+test=axi",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

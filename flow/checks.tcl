@@ -81,3 +81,62 @@ proc check_macros {} {
         error "$bad macro faults"
     }
 }
+
+# setup and hold at each corner of the session, into the stage's summary
+proc report_corners {} {
+    set lines {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        lappend lines [format "%s wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $name \
+            [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] \
+            [sta::worst_slack -min -scene $name] [sta::total_negative_slack -min -scene $name]]
+        report_checks -path_delay max -scenes $name -group_path_count 10 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 > $::out/setup_$name.rpt
+        report_checks -path_delay min -scenes $name -group_path_count 10 -format full_clock_expanded \
+            -digits 1 > $::out/hold_$name.rpt
+    }
+    report_clock_skew > $::out/skew.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out/electrical.rpt
+    set stream [open $::out/corners.txt w]
+    puts $stream [join $lines \n]
+    close $stream
+    puts [join $lines \n]
+}
+
+# a high-fanout input reaches its loads through a tree of buffers, no net of which
+# drives more than limit pins
+proc check_buffer_tree {port limit} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set buffers 0
+    set levels 0
+    set sinks 0
+    set widest 0
+    while {[llength $nets]} {
+        set further {}
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set load [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                    incr buffers
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal]} {
+                            lappend further [$out getNet]
+                        }
+                    }
+                } else {
+                    incr sinks
+                }
+            }
+            set widest [expr {max($widest, $loads)}]
+        }
+        set nets $further
+        incr levels
+    }
+    puts "$port: $sinks pins through $buffers buffers in $levels levels, at most $widest loads a net"
+    if {$widest > $limit} {
+        error "$port: a net of its tree drives $widest pins, above $limit"
+    }
+}

@@ -33,6 +33,15 @@ if {[string match *.v $::env(FLOW_IN)]} {
     read_db $::env(FLOW_IN)
 }
 
+# behind the tree, port budgets count from the registers' mean clock arrival
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+    # the timing graph is built here, so that the kit's library warnings come before the constraints
+    sta::worst_slack -max
+}
 read_constraints $sdc
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)

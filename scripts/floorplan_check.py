@@ -1,10 +1,12 @@
-"""Check a placed layout (DEF) against the floorplan and scan rules of its level.
+"""Check a layout (DEF) against the floorplan and scan rules of its level.
 
-Exit status 0 when every rule holds, 1 when one fails, 2 when the layout can't be read.
+Exit status 0 when every rule holds, 1 when one fails, 2 when an input can't be read.
 """
 
 import argparse
 import fnmatch
+import functools
+import os
 import re
 import sys
 from collections import defaultdict
@@ -12,22 +14,41 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
 PASS_INVERTING = re.compile(r"^INV")
+CLOCK_GATE = re.compile(r"^ICG")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+SKIPPED_CLASSES = ("CORE SPACER", "CORE ANTENNA", "CORE WELLTAP", "ENDCAP", "BLOCK")
+
+SRAM_NAME = re.compile(r"u_(dt|rpc)_sram(\d+)")
+
+# channels between tile columns, SRAMs listed from the band outward
+SRAM_PLAN = [
+    (0, "lower", ["dt0", "dt1"], "W"),
+    (1, "lower", ["rpc0"], "W"),
+    (2, "lower", ["dt2", "dt3"], "E"),
+    (0, "upper", ["dt4", "dt5"], "W"),
+    (1, "upper", ["rpc1"], "W"),
+    (2, "upper", ["dt6", "dt7"], "E"),
+]
 
 LEVELS = {
     "fit_tile": {
-        "utilization": (0.50, 0.85),
+        "utilization": 0.58,
+        "utilization_tolerance": 0.01,
         "pin_sides": [("*", "N")],
         "supply_layer": "M6",
         "top_layer": "M6",
         "top_supply_layer": "M6",
+        "over_blocks_only": [],
         "mirrored_supply_pins": True,
-        "chains": 2,
+        "domains": {"core_clk": [0, 1]},
+        "chain_blocks": {},
         "chain_balance": 0.02,
-        "macros": [],
         "sync_first": [],
+        "tiles": False,
     },
     "spb": {
-        "utilization": (0.30, 0.85),
+        "utilization": 0.52,
+        "utilization_tolerance": 0.02,
         "pin_sides": [
             ("dt_*", "S"), ("rpc_*", "S"), ("bc0", "S"),
             ("sp_*", "N"), ("s_axi_*", "N"), ("core_clk", "N"), ("axi_clk", "N"),
@@ -36,13 +57,17 @@ LEVELS = {
         "supply_layer": "M9",
         "top_layer": "M7",
         "top_supply_layer": "M9",
+        "over_blocks_only": ["M7"],
         "mirrored_supply_pins": False,
-        "chains": 9,
-        "chain_balance": None,
-        "macros": [
-            ("u_tile[0123]", "N"), ("u_tile[4567]", "FS"), ("u_*sram*", "W FE"),
-        ],
+        "domains": {"core_clk": list(range(8)), "axi_clk": [8]},
+        "chain_blocks": {k: f"u_tile{k}" for k in range(8)},
+        "chain_balance": 0.02,
         "sync_first": ["*u_sync.first*"],
+        "tiles": True,
+        "tile_orient": {**{f"u_tile{k}": "N" for k in range(4)}, **{f"u_tile{k}": "FS" for k in range(4, 8)}},
+        "channel_limit": 12.0,
+        "sram_halo": 1.0,
+        "band_reach": 2.0,
     },
 }
 
@@ -60,6 +85,7 @@ class Layout:
         self.nets = {}
         self.special_layers = set()
         self.net_layers = defaultdict(set)
+        self.wires = defaultdict(list)
         self.halos = {}
 
 
@@ -70,7 +96,30 @@ def statements(text, section):
     return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
 
 
-def read_def(path):
+def wire_pieces(routing):
+    """Points of each routed piece, by layer; '*' repeats the coordinate before."""
+    pieces = []
+    for chunk in re.split(r"\b(?:ROUTED|NEW)\b", routing)[1:]:
+        fields = chunk.split()
+        if not fields:
+            raise ValueError("routing statement without a layer")
+        layer, points, last = fields[0], [], None
+        before_rect, _, rect = chunk.partition("RECT")
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", before_rect):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            last = (x, y)
+            points.append(last)
+        if rect:
+            offsets = [int(v) for v in re.findall(r"-?\d+", rect)[:4]]
+            if last is None or len(offsets) < 4:
+                raise ValueError(f"RECT without a point on {layer}")
+            points += [(last[0] + offsets[0], last[1] + offsets[1]), (last[0] + offsets[2], last[1] + offsets[3])]
+        pieces.append((layer, points))
+    return pieces
+
+
+def read_def(path, wire_layers=()):
     with open(path) as handle:
         text = handle.read()
     layout = Layout()
@@ -84,9 +133,12 @@ def read_def(path):
         site, x, y, count_x, count_y, step_x, step_y = row.groups()
         layout.rows.append((int(x), int(y), int(count_x) * int(step_x), site))
 
-    for part in statements(text, "COMPONENTS"):
+    components = statements(text, "COMPONENTS")
+    if not components:
+        raise ValueError(f"{path}: no COMPONENTS")
+    for part in components:
         fields = part.split()
-        name, master = fields[1], fields[2]
+        name, master = fields[1].replace("\\", ""), fields[2]
         placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", part)
         halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", part)
         layout.components[name] = {
@@ -118,10 +170,15 @@ def read_def(path):
 
     for part in statements(text, "NETS"):
         name = part.split()[1]
-        connections = re.findall(r"\( (\S+) (\S+) \)", part.split("+")[0])
-        layout.nets[name] = [(inst, pin) for inst, pin in connections]
+        head, _, routing = part.partition("+")
+        connections = re.findall(r"\( (\S+) (\S+) \)", head)
+        layout.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d|Pad)\b", part):
             layout.net_layers[name].add(layer)
+        if wire_layers and any(layer in wire_layers for layer in layout.net_layers[name]):
+            for layer, points in wire_pieces(routing):
+                if layer in wire_layers:
+                    layout.wires[layer].append((name, points))
 
     for part in statements(text, "SPECIALNETS"):
         layout.special_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d|Pad)\b", part))
@@ -129,16 +186,46 @@ def read_def(path):
 
 
 def read_sizes(paths):
+    return dict(read_sizes_once(tuple(paths)))
+
+
+@functools.lru_cache(maxsize=4)
+def read_sizes_once(paths):
+    """Size, class and the side of the signal pins (in the macro's own frame) of every LEF master."""
     sizes = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
-        for name, body in re.findall(r"^(?:MACRO|SITE) (\S+)(.*?)^END \1", text, re.S | re.M):
+        for name, body in re.findall(r"^\s*(?:MACRO|SITE) (\S+)(.*?)^\s*END \1\b", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+(?: \w+)?)", body)
-            if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "CORE")
+            if not size:
+                continue
+            width, height = float(size.group(1)), float(size.group(2))
+            sides = defaultdict(int)
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\b", body, re.S | re.M):
+                if re.search(r"USE (POWER|GROUND)", pin_body):
+                    continue
+                for x1, y1, x2, y2 in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin_body):
+                    x, y = (float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2
+                    distances = {"W": x, "E": width - x, "S": y, "N": height - y}
+                    sides[min(distances, key=distances.get)] += 1
+            sides_text = "".join(sorted(side for side in sides))
+            sizes[name] = (width, height, kind.group(1) if kind else "CORE", sides_text)
     return sizes
+
+
+def read_setting(paths, name):
+    for path in paths:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError:
+            continue
+        match = re.search(r"^\s*set %s\s+([-\d.]+)\s*$" % re.escape(name), text, re.M)
+        if match:
+            return float(match.group(1)), path
+    return None, None
 
 
 def pin_centre(shape):
@@ -146,6 +233,15 @@ def pin_centre(shape):
     if orient in ("N", "S", "FN", "FS"):
         return px + (x1 + x2) / 2, py + (y1 + y2) / 2
     return px + (y1 + y2) / 2, py + (x1 + x2) / 2
+
+
+def pin_box(shape):
+    x, y = pin_centre(shape)
+    _, _, _, orient, x1, y1, x2, y2 = shape
+    half_x, half_y = abs(x2 - x1) / 2, abs(y2 - y1) / 2
+    if orient not in ("N", "S", "FN", "FS"):
+        half_x, half_y = half_y, half_x
+    return (x - half_x, y - half_y, x + half_x, y + half_y)
 
 
 def pin_side(layout, shape):
@@ -162,43 +258,148 @@ def expected_side(rules, name):
     return None
 
 
+def turned_side(side, orient):
+    """The edge that a macro's own side faces once placed in the orientation."""
+    mirror_x = {"W": "E", "E": "W", "N": "N", "S": "S"}
+    mirror_y = {"N": "S", "S": "N", "W": "W", "E": "E"}
+    rotate = {"N": "W", "W": "S", "S": "E", "E": "N"}
+    steps = {"N": [], "FN": [mirror_x], "S": [rotate, rotate], "FS": [mirror_y],
+             "W": [rotate], "E": [rotate, rotate, rotate], "FW": [mirror_x, rotate], "FE": [mirror_y, rotate]}
+    for step in steps.get(orient, []):
+        side = step[side]
+    return side
+
+
 def component_box(layout, sizes, name):
     component = layout.components[name]
-    width, height, _ = sizes[component["master"]]
+    width, height = sizes[component["master"]][:2]
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     units = layout.units
     return (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
 
 
-def check_utilization(layout, sizes, rules, faults, figures):
+def union_area(boxes, clip):
+    """Area of the union of boxes within clip, in square DEF units."""
+    cx0, cy0, cx1, cy1 = clip
+    boxes = [(max(x0, cx0), max(y0, cy0), min(x1, cx1), min(y1, cy1)) for x0, y0, x1, y1 in boxes]
+    boxes = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0, None
+        for y0, y1 in spans:
+            if top is None or y0 > top:
+                covered += y1 - y0
+                top = y1
+            elif y1 > top:
+                covered += y1 - top
+                top = y1
+        area += covered * (right - left)
+    return area
+
+
+def cell_area(layout, sizes, faults):
     area = 0.0
     for name, component in layout.components.items():
         if component["master"] not in sizes:
             faults.append(f"no LEF size for {component['master']} ({name})")
             continue
-        width, height, kind = sizes[component["master"]]
-        if kind.startswith("CORE SPACER") or kind.startswith("CORE ANTENNA") or kind.startswith("BLOCK"):
+        width, height, kind = sizes[component["master"]][:3]
+        if kind.startswith(SKIPPED_CLASSES) or "WELLTAP" in component["master"].upper():
             continue
         area += width * height
-    core = 0.0
-    for _, _, length, site in layout.rows:
+    return area
+
+
+def tile_boxes(layout, sizes):
+    return {name: component_box(layout, sizes, name) for name, component in layout.components.items()
+            if re.fullmatch(r"u_tile\d+", name) and component["x"] is not None and component["master"] in sizes}
+
+
+def sram_boxes(layout, sizes):
+    srams = {}
+    for name, component in layout.components.items():
+        match = SRAM_NAME.match(name)
+        if match and component["master"] in sizes and sizes[component["master"]][2].startswith("BLOCK"):
+            srams[f"{match.group(1)}{match.group(2)}"] = name
+    return srams
+
+
+def check_utilization(layout, sizes, rules, settings, faults, figures):
+    """Starting utilization, on the floorplan's DEF: the cells as synthesized over the core or free area."""
+    area = cell_area(layout, sizes, faults)
+    if any(SCAN_FLOP.match(c["master"]) for c in layout.components.values()):
+        faults.append("the floorplan DEF already holds scan flops: give the one from before the scan swap")
+    if not layout.rows:
+        faults.append("the floorplan has no rows")
+        return
+    units = layout.units
+    row_height = {}
+    for _, _, _, site in layout.rows:
         if site not in sizes:
             faults.append(f"no LEF size for the site {site}")
             return
-        core += length / layout.units * sizes[site][1]
-    if core <= 0:
-        faults.append("no rows")
+        row_height[site] = round(sizes[site][1] * units)
+    core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[0] + r[2] for r in layout.rows), max(r[1] + row_height[r[3]] for r in layout.rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
+
+    if rules["tiles"]:
+        blocked = list(tile_boxes(layout, sizes).values())
+        if len(blocked) != 8:
+            faults.append(f"the floorplan holds {len(blocked)} tiles, not 8")
+            return
+        halo = round(rules["sram_halo"] * units)
+        srams = sram_boxes(layout, sizes)
+        sram_halo_boxes = {}
+        for key, name in srams.items():
+            x0, y0, x1, y1 = component_box(layout, sizes, name)
+            sram_halo_boxes[key] = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
+        blocked += sram_halo_boxes.values()
+        # the channel ends beyond the SRAMs carry no rows
+        tiles = tile_boxes(layout, sizes)
+        for gap, row, keys, _ in SRAM_PLAN:
+            base = 0 if row == "lower" else 4
+            left, right = tiles.get(f"u_tile{base + gap}"), tiles.get(f"u_tile{base + gap + 1}")
+            if left is None or right is None:
+                continue
+            stack = [sram_halo_boxes[key] for key in keys if key in sram_halo_boxes]
+            if row == "lower":
+                end = min((box[1] for box in stack), default=left[3])
+                blocked.append((left[2], core[1], right[0], end))
+            else:
+                end = max((box[3] for box in stack), default=left[1])
+                blocked.append((left[2], end, right[0], core[3]))
+        free_area = core_area - union_area(blocked, core) / units / units
+        figures["free_area_um2"] = round(free_area, 1)
+        basis = free_area
+    else:
+        basis = core_area
+    if basis <= 0:
+        faults.append("no free area in the core")
         return
-    utilization = area / core
-    figures["utilization"] = round(utilization, 3)
-    low, high = rules["utilization"]
-    if not low <= utilization <= high:
-        faults.append(f"utilization {utilization:.3f} outside [{low}, {high}]")
+    utilization = area / basis
+    figures["cell_area_um2"] = round(area, 1)
+    figures["core_area_um2"] = round(core_area, 1)
+    figures["starting_utilization"] = round(utilization, 4)
+    target, tolerance = rules["utilization"], rules["utilization_tolerance"]
+    if abs(utilization - target) > tolerance + 1e-9:
+        faults.append(f"starting utilization {utilization:.3f} is more than {tolerance:.2f} from {target}")
+
+    setting, source = read_setting(settings, "utilization")
+    if setting is None:
+        faults.append(f"no utilization setting in {', '.join(settings)}")
+    else:
+        figures["utilization_setting"] = f"{setting} ({source})"
+        if abs(setting - target) > 1e-9:
+            faults.append(f"the flow's utilization setting {setting} in {source} is not {target}")
 
 
-def check_pins(layout, rules, faults, figures):
+def check_pins(layout, rules, blocks, faults, figures):
     sides = defaultdict(int)
+    over_blocks = defaultdict(list)
     for name, pin in layout.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -216,10 +417,19 @@ def check_pins(layout, rules, faults, figures):
         for shape in pin["shapes"]:
             if LAYER_ORDER.index(shape[0]) > LAYER_ORDER.index(rules["top_layer"]):
                 faults.append(f"pin {name} is on {shape[0]}, above {rules['top_layer']}")
+            elif shape[0] in rules["over_blocks_only"] and not inside_any(pin_box(shape), blocks):
+                over_blocks[shape[0]].append(name)
+    for layer, names in over_blocks.items():
+        faults.append(f"{len(names)} pins on {layer} outside the tiles, such as {names[0]}")
     figures["pin_sides"] = dict(sides)
 
 
-def check_supply_pins(layout, rules, faults):
+def inside_any(box, blocks):
+    x0, y0, x1, y1 = box
+    return any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in blocks)
+
+
+def check_layers(layout, rules, blocks, faults):
     found = 0
     for name, pin in layout.pins.items():
         if pin["use"] not in ("POWER", "GROUND"):
@@ -243,6 +453,12 @@ def check_supply_pins(layout, rules, faults):
         for layer in layers:
             if LAYER_ORDER.index(layer) > LAYER_ORDER.index(rules["top_layer"]):
                 faults.append(f"net {net} is routed on {layer}, above {rules['top_layer']}")
+    for layer in rules["over_blocks_only"]:
+        for net, points in layout.wires[layer]:
+            for x, y in points:
+                if not inside_any((x, y, x, y), blocks):
+                    faults.append(f"net {net} runs on {layer} outside the tiles, at ({x / layout.units:.3f}, {y / layout.units:.3f})")
+                    break
 
 
 def check_macros(layout, sizes, rules, faults, figures):
@@ -250,110 +466,270 @@ def check_macros(layout, sizes, rules, faults, figures):
               if c["master"] in sizes and sizes[c["master"]][2].startswith("BLOCK")]
     figures["macros"] = len(macros)
     for name in macros:
-        component = layout.components[name]
-        expected = next((orient for pattern, orient in rules["macros"] if fnmatch.fnmatchcase(name, pattern)), None)
-        if expected is None:
-            faults.append(f"macro {name} has no orientation rule")
-        elif component["orient"] not in expected.split():
-            faults.append(f"macro {name} is {component['orient']}, not {expected}")
-        if component["status"] not in ("FIXED", "COVER"):
+        if layout.components[name]["status"] not in ("FIXED", "COVER"):
             faults.append(f"macro {name} is not fixed")
+    if rules["tiles"]:
+        check_tiles_and_srams(layout, sizes, rules, macros, faults, figures)
+    elif macros:
+        faults.append(f"{len(macros)} macros where the level has none, such as {macros[0]}")
+
     keepouts = []
     for name in macros:
+        if layout.components[name]["x"] is None:
+            continue
         x0, y0, x1, y1 = component_box(layout, sizes, name)
         left, bottom, right, top = layout.halos.get(name, (0, 0, 0, 0))
         keepouts.append((name, (x0 - left, y0 - bottom, x1 + right, y1 + top)))
+    intruders = defaultdict(list)
     for name, component in layout.components.items():
         if name in macros or component["x"] is None or component["master"] not in sizes:
             continue
         box = component_box(layout, sizes, name)
         for macro, keepout in keepouts:
             if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]:
-                faults.append(f"cell {name} lies in the keep-out of {macro}")
+                intruders[macro].append(name)
+    for macro, names in intruders.items():
+        faults.append(f"{len(names)} cells lie in the keep-out of {macro}, such as {names[0]}")
 
 
-def check_chains(layout, sizes, rules, faults, figures):
+def check_tiles_and_srams(layout, sizes, rules, macros, faults, figures):
+    units = layout.units
+    tiles = tile_boxes(layout, sizes)
+    for name, orient in rules["tile_orient"].items():
+        if name not in tiles:
+            faults.append(f"tile {name} is missing or unplaced")
+        elif layout.components[name]["orient"] != orient:
+            faults.append(f"tile {name} is {layout.components[name]['orient']}, not {orient}")
+    if len(tiles) != 8:
+        return
+
+    # two rows of four, west to east, columns aligned
+    channels = []
+    for base in (0, 4):
+        row = [tiles[f"u_tile{base + i}"] for i in range(4)]
+        if len({box[1] for box in row}) != 1:
+            faults.append(f"tiles u_tile{base} to u_tile{base + 3} do not stand in one row")
+        for i in range(3):
+            width = (row[i + 1][0] - row[i][2]) / units
+            channels.append(width)
+            if width <= 0 or width > rules["channel_limit"] + 1e-9:
+                faults.append(f"channel between u_tile{base + i} and u_tile{base + i + 1} is {width:.3f} um, not within (0, {rules['channel_limit']}]")
+    if [tiles[f"u_tile{i}"][0] for i in range(4)] != [tiles[f"u_tile{i}"][0] for i in range(4, 8)]:
+        faults.append("the upper tiles do not stand over the lower ones")
+    if not tiles["u_tile0"][3] <= tiles["u_tile4"][1]:
+        faults.append("the upper row of tiles is not above the lower one")
+    figures["channels_um"] = sorted({round(width, 3) for width in channels})
+
+    srams = sram_boxes(layout, sizes)
+    planned = {key for _, _, keys, _ in SRAM_PLAN for key in keys}
+    for name in macros:
+        match = SRAM_NAME.match(name)
+        if not match and not re.fullmatch(r"u_tile\d+", name):
+            faults.append(f"macro {name} is neither a tile nor a stream's SRAM")
+    for key in sorted(planned - set(srams)):
+        faults.append(f"no SRAM for stream {key}")
+    band = (tiles["u_tile0"][3], tiles["u_tile4"][1])
+    reach = round((rules["sram_halo"] + rules["band_reach"]) * units)
+    for gap, row, keys, face in SRAM_PLAN:
+        base = 0 if row == "lower" else 4
+        left, right = tiles[f"u_tile{base + gap}"], tiles[f"u_tile{base + gap + 1}"]
+        stack = []
+        for key in keys:
+            if key not in srams:
+                continue
+            name = srams[key]
+            component = layout.components[name]
+            if component["x"] is None:
+                faults.append(f"SRAM {name} is unplaced")
+                continue
+            box = component_box(layout, sizes, name)
+            stack.append((key, name, box))
+            if component["orient"] not in ("N", "FN"):
+                faults.append(f"SRAM {name} is {component['orient']}, not upright (N or FN)")
+            own_sides = sizes[component["master"]][3]
+            facing = "".join(sorted(turned_side(side, component["orient"]) for side in own_sides))
+            if facing != face:
+                faults.append(f"SRAM {name} has its pins facing {facing or 'nowhere'}, not {face}")
+            if not (left[2] <= box[0] and box[2] <= right[0] and left[1] <= box[1] and box[3] <= left[3]):
+                faults.append(f"SRAM {name} is not in the channel between u_tile{base + gap} and u_tile{base + gap + 1}")
+        if not stack:
+            continue
+        # band end first
+        order = sorted(stack, key=lambda item: -item[2][3] if row == "lower" else item[2][1])
+        if [item[0] for item in order] != [item[0] for item in stack]:
+            faults.append(f"SRAMs {', '.join(keys)} are not in order from the band outward")
+        nearest = order[0][2]
+        distance = band[0] - nearest[3] if row == "lower" else nearest[1] - band[1]
+        if distance < 0 or distance > reach:
+            faults.append(f"SRAM {order[0][1]} stands {distance / units:.3f} um from the band, not at the channel's band end")
+
+
+def clock_sources(layout, pins_of, drivers, port_of_net):
+    """For each net, the port that clocks it through buffers, inverters and clock gates."""
+    memo = {}
+
+    def source(net):
+        seen = []
+        while net not in memo:
+            if net in port_of_net:
+                memo[net] = port_of_net[net]
+                break
+            if net in seen:
+                memo[net] = None
+                break
+            seen.append(net)
+            driver = drivers.get(net)
+            if driver is None:
+                memo[net] = None
+                break
+            inst, _ = driver
+            master = layout.components.get(inst, {}).get("master", "")
+            if CLOCK_GATE.match(master):
+                net = pins_of[inst].get("CLK")
+            elif PASS_THROUGH.match(master) or PASS_INVERTING.match(master):
+                net = pins_of[inst].get("A")
+            else:
+                memo[net] = None
+                break
+            if net is None:
+                break
+        result = memo.get(net) if net is not None else None
+        for visited in seen:
+            memo[visited] = result
+        return result
+
+    return source
+
+
+def trace_chains(layout, sizes, rules, faults, figures, block_lengths):
     block_masters = {name for name, size in sizes.items() if size[2].startswith("BLOCK")}
     pins_of = defaultdict(dict)
+    loads = defaultdict(list)
+    drivers = {}
     for net, connections in layout.nets.items():
         for inst, pin in connections:
             pins_of[inst][pin] = net
-    loads = defaultdict(list)
-    for net, connections in layout.nets.items():
-        for inst, pin in connections:
             loads[net].append((inst, pin))
+            if inst != "PIN" and pin in OUTPUT_PINS:
+                drivers[net] = (inst, pin)
     port_net = {name: pin["net"] for name, pin in layout.pins.items()}
+    port_of_net = {net: name for name, net in port_net.items()}
 
     flops = {name for name, c in layout.components.items() if SCAN_FLOP.match(c["master"])}
     figures["scan_flops"] = len(flops)
-
-    # the scan inputs and the chain's end behind a net, through buffers and inverters
-    # a hardened block passes a chain from its scan_in[i] to its scan_out[i]
     blocks = {name for name, c in layout.components.items() if c["master"] in block_masters}
+    source = clock_sources(layout, pins_of, drivers, port_of_net)
 
+    # the scan inputs and the chain's end behind a net, through buffers and inverters;
+    # a hardened block passes a chain from its scan_in[i] to its scan_out[i]
+    def block_chain(inst, pin):
+        master = layout.components[inst]["master"]
+        index = int(re.search(r"\[(\d+)\]", pin).group(1))
+        if master in block_lengths and index < len(block_lengths[master]):
+            return block_lengths[master][index]
+        return None
+
+    # each entry carries the parity of the inversions on the way from the chain's last flop
     def successors(net, end):
-        found, at_end = [], False
-        frontier, visited = [net], {net}
+        found, passed, end_parity = [], [], None
+        frontier, visited = [(net, 0)], {net}
         while frontier:
-            current = frontier.pop()
-            at_end = at_end or current == end
+            current, odd = frontier.pop()
+            if current == end:
+                end_parity = odd
             for inst, pin in loads[current]:
                 master = layout.components.get(inst, {}).get("master", "")
                 if inst in flops and pin == "SI":
-                    found.append(inst)
+                    found.append((inst, odd))
                 elif inst in blocks and pin.startswith("scan_in"):
+                    passed.append((inst, pin))
                     out = pins_of[inst].get(pin.replace("scan_in", "scan_out"))
+                    inner = block_chain(inst, pin)
                     if out and out not in visited:
                         visited.add(out)
-                        frontier.append(out)
+                        frontier.append((out, odd ^ (inner[1] if inner else 0)))
                 elif pin == "A" and (PASS_THROUGH.match(master) or PASS_INVERTING.match(master)):
                     out = pins_of[inst].get("Y")
                     if out and out not in visited:
                         visited.add(out)
-                        frontier.append(out)
-        return found, at_end
+                        frontier.append((out, odd ^ bool(PASS_INVERTING.match(master))))
+        return found, passed, end_parity
 
     seen = set()
-    lengths = []
-    for chain in range(rules["chains"]):
-        start = port_net.get(f"scan_in[{chain}]")
-        end = port_net.get(f"scan_out[{chain}]")
-        if start is None or end is None:
-            faults.append(f"chain {chain} has no scan_in or scan_out port")
-            continue
-        net, length, last = start, 0, None
-        while True:
-            found, at_end = successors(net, end)
-            if len(found) + at_end > 1:
-                faults.append(f"chain {chain} forks at net {net}")
-                break
-            if at_end:
-                break
-            if not found:
-                faults.append(f"chain {chain} stops at net {net} after {length} flops")
-                break
-            inst = found[0]
-            if inst in seen:
-                faults.append(f"flop {inst} stands in two chains or loops")
-                break
-            seen.add(inst)
-            length += 1
-            last = inst
-            net = pins_of[inst].get("QN")
-            if net is None:
-                faults.append(f"flop {inst} drives nothing")
-                break
-        lengths.append(length)
-        if last and any(fnmatch.fnmatchcase(last, pattern) for pattern in rules["sync_first"]):
-            faults.append(f"chain {chain} ends on the synchronizer stage {last}")
-    figures["chains"] = lengths
+    lengths, parities = {}, {}
+    chain_count = sum(len(chains) for chains in rules["domains"].values())
+    for domain, chains in rules["domains"].items():
+        for chain in chains:
+            start = port_net.get(f"scan_in[{chain}]")
+            end = port_net.get(f"scan_out[{chain}]")
+            if start is None or end is None:
+                faults.append(f"chain {chain} has no scan_in or scan_out port")
+                continue
+            net, length, last, through, clocks, parity = start, 0, None, [], defaultdict(int), 0
+            while True:
+                found, passed, end_parity = successors(net, end)
+                through += passed
+                at_end = end_parity is not None
+                if len(found) + at_end > 1:
+                    faults.append(f"chain {chain} forks at net {net}")
+                    break
+                if at_end:
+                    parity ^= end_parity
+                    break
+                if not found:
+                    faults.append(f"chain {chain} stops at net {net} after {length} flops")
+                    break
+                inst, odd = found[0]
+                parity ^= odd ^ 1
+                if inst in seen:
+                    faults.append(f"flop {inst} stands in two chains or loops")
+                    break
+                seen.add(inst)
+                length += 1
+                last = inst
+                clocks[source(pins_of[inst].get("CLK")) or "none"] += 1
+                net = pins_of[inst].get("QN")
+                if net is None:
+                    faults.append(f"flop {inst} drives nothing")
+                    break
+            for inst, pin in through:
+                clocks[source(pins_of[inst].get("core_clk")) or "none"] += 1
+                inner = block_chain(inst, pin)
+                if inner:
+                    length += inner[0]
+                else:
+                    faults.append(f"chain {chain} passes {inst}/{pin}, whose chain length is not known")
+            expected_block = rules["chain_blocks"].get(chain)
+            if expected_block:
+                passed_pins = sorted(pin for inst, pin in through if inst == expected_block)
+                if passed_pins != ["scan_in[0]", "scan_in[1]"]:
+                    faults.append(f"chain {chain} passes {expected_block} at {passed_pins}, not through both its chains")
+                others = sorted({inst for inst, _ in through if inst != expected_block})
+                if others:
+                    faults.append(f"chain {chain} also passes {', '.join(others)}")
+            elif through:
+                faults.append(f"chain {chain} passes {', '.join(sorted({inst for inst, _ in through}))}")
+            strangers = {clock: count for clock, count in clocks.items() if clock != domain}
+            if strangers:
+                faults.append(f"chain {chain} of {domain} holds flops clocked by {strangers}")
+            lengths[chain] = length
+            parities[chain] = parity
+            if last and any(fnmatch.fnmatchcase(last, pattern) for pattern in rules["sync_first"]):
+                faults.append(f"chain {chain} ends on the synchronizer stage {last}")
+    figures["chains"] = [lengths.get(chain) for chain in range(chain_count)]
     missing = flops - seen
     if missing:
         faults.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
-    # chains that run through hardened blocks hold flops that the layout does not show
+    extra = [name for name in port_net if re.fullmatch(r"scan_in\[(\d+)\]", name)
+             and int(re.search(r"\d+", name).group()) >= chain_count]
+    if extra:
+        faults.append(f"{len(extra)} scan inputs beyond the {chain_count} chains of the level")
+
     balance = rules["chain_balance"]
-    if balance is not None and lengths and max(lengths) - min(lengths) > max(2, balance * max(lengths)):
-        faults.append(f"chain lengths {lengths} are not balanced")
+    for domain, chains in rules["domains"].items():
+        counts = [lengths[chain] for chain in chains if chain in lengths]
+        if len(counts) > 1 and max(counts) - min(counts) > max(2, balance * max(counts)):
+            faults.append(f"{domain} chains of {min(counts)} to {max(counts)} flops are not balanced within {balance:.0%}")
 
     # scan_en reaches every SE pin through buffers and an even number of inverters
     enable = port_net.get("scan_en")
@@ -376,18 +752,45 @@ def check_chains(layout, sizes, rules, faults, figures):
         faults.append(f"{len(unreached)} scan flops whose SE is not on scan_en, such as {sorted(unreached)[0]}")
     if inverted & flops:
         faults.append(f"{len(inverted & flops)} scan flops see scan_en inverted")
+    return lengths, parities
 
 
-def check(def_path, lef_paths, level):
+def block_chain_lengths(specs, lef_paths):
+    return dict(block_chain_lengths_once(tuple(specs), tuple(lef_paths)))
+
+
+@functools.lru_cache(maxsize=4)
+def block_chain_lengths_once(specs, lef_paths):
+    """Chains of hardened blocks, traced in their own layouts: {master: [(length, inversion parity) of chain 0, ..]}."""
+    found = {}
+    for spec in specs:
+        level, _, path = spec.partition("=")
+        if level not in LEVELS or not path:
+            raise ValueError(f"--block wants LEVEL=DEF, not {spec}")
+        faults, figures = [], {}
+        layout = read_def(path)
+        lengths, parities = trace_chains(layout, read_sizes(lef_paths), LEVELS[level], faults, figures, {})
+        if faults:
+            raise ValueError(f"the chains of {path} are broken: {faults[0]}")
+        found[level] = [(lengths[chain], parities[chain]) for chain in sorted(lengths)]
+    return found
+
+
+def check(def_path, lef_paths, level, floorplan=None, settings=None, blocks=()):
     rules = LEVELS[level]
-    layout = read_def(def_path)
+    layout = read_def(def_path, rules["over_blocks_only"])
     sizes = read_sizes(lef_paths)
     faults, figures = [], {}
-    check_utilization(layout, sizes, rules, faults, figures)
-    check_pins(layout, rules, faults, figures)
-    check_supply_pins(layout, rules, faults)
+    if floorplan is None:
+        faults.append("no floorplan DEF given for the starting utilization")
+    else:
+        check_utilization(read_def(floorplan), sizes, rules, settings or [], faults, figures)
+    boxes = [box for box in tile_boxes(layout, sizes).values()] if rules["tiles"] else []
+    check_pins(layout, rules, boxes, faults, figures)
+    check_layers(layout, rules, boxes, faults)
     check_macros(layout, sizes, rules, faults, figures)
-    check_chains(layout, sizes, rules, faults, figures)
+    block_lengths = block_chain_lengths(blocks, lef_paths)
+    trace_chains(layout, sizes, rules, faults, figures, block_lengths)
     return faults, figures
 
 
@@ -395,12 +798,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the sizes of all masters")
+    parser.add_argument("--floorplan", help="the level's floorplan DEF, before the scan swap")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings that hold the utilization (default: the level's settings.tcl, then floorplan.tcl)")
+    parser.add_argument("--block", action="append", default=[],
+                        help="LEVEL=DEF of a hardened block whose chains the level's chains pass")
     parser.add_argument("def_file")
     args = parser.parse_args()
+    settings = args.settings or [os.path.join("flow", args.level, "settings.tcl"),
+                                 os.path.join("flow", args.level, "floorplan.tcl")]
     try:
-        faults, figures = check(args.def_file, args.lef, args.level)
-    except (OSError, ValueError) as error:
-        print(f"FAIL cannot read the layout: {error}")
+        faults, figures = check(args.def_file, args.lef, args.level, args.floorplan, settings, args.block)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL {args.level} floorplan and scan check: cannot read the inputs: {error}")
         return 2
     for key, value in figures.items():
         print(f"{key}: {value}")

@@ -41,6 +41,14 @@ set grid_m6_offset 1.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# global routing: room kept free on the crowded lower layers
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+
+# detailed routing and fill
+set route_threads 8
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -60,6 +68,18 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # resizing and timing repair
 set setup_margin 0
+
+# clock tree: LVT buffers, clock wires estimated on M5, and skew held within the
+# registers' port budget; hold is repaired 10 ps past zero, since a tile's hold reads
+# some 5 ps worse in flat timing than alone
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_detached {}
+set hold_margin 10
+set buffer_tree_fanout 64
 
 # reports
 set slvt_limit 0.32
