@@ -13,7 +13,7 @@ from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
-PASS_INVERTING = re.compile(r"^INV")
+PASS_INVERTING = re.compile(r"^(CK)?INV")
 CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 SKIPPED_CLASSES = ("CORE SPACER", "CORE ANTENNA", "CORE WELLTAP", "ENDCAP", "BLOCK")
@@ -798,7 +798,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the sizes of all masters")
-    parser.add_argument("--floorplan", help="the level's floorplan DEF, before the scan swap")
+    parser.add_argument("--floorplan", help="the level's floorplan DEF, before the scan swap "
+                        "(default: floorplan/floorplan.def beside the layout's stage folder)")
     parser.add_argument("--settings", action="append",
                         help="flow settings that hold the utilization (default: the level's settings.tcl, then floorplan.tcl)")
     parser.add_argument("--block", action="append", default=[],
@@ -807,8 +808,10 @@ def main():
     args = parser.parse_args()
     settings = args.settings or [os.path.join("flow", args.level, "settings.tcl"),
                                  os.path.join("flow", args.level, "floorplan.tcl")]
+    floorplan = args.floorplan or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(args.def_file))),
+                                               "floorplan", "floorplan.def")
     try:
-        faults, figures = check(args.def_file, args.lef, args.level, args.floorplan, settings, args.block)
+        faults, figures = check(args.def_file, args.lef, args.level, floorplan, settings, args.block)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL {args.level} floorplan and scan check: cannot read the inputs: {error}")
         return 2
