@@ -31,6 +31,8 @@ module cluster_history (
   logic [2:0]            stage_count;
   logic [4*ENTRY-1:0]    stage_entries;
   logic [4*ENTRY-1:0]    packed_entries;
+  logic [2*ENTRY-1:0]    stream0_entries;
+  logic [2*ENTRY-1:0]    stream1_entries;
   logic                  stage_clk;
   logic                  count_clk;
   logic [2:0]            slot_count [32];
@@ -38,18 +40,21 @@ module cluster_history (
 
   // both streams of one crossing packed in selection order
   always_comb begin
-    packed_entries = '0;
+    stream0_entries = '0;
+    stream1_entries = '0;
     for (int j = 0; j < 2; j++) begin
       if (2'(j) < write_count0) begin
-        packed_entries[j*ENTRY +: ENTRY] = {1'b0, write_clusters0[j*19 +: 19]};
+        stream0_entries[j*ENTRY +: ENTRY] = {1'b0, write_clusters0[j*19 +: 19]};
       end
-    end
-    for (int j = 0; j < 2; j++) begin
       if (2'(j) < write_count1) begin
-        packed_entries[(32'(write_count0) + j)*ENTRY +: ENTRY] = {1'b1, write_clusters1[j*19 +: 19]};
+        stream1_entries[j*ENTRY +: ENTRY] = {1'b1, write_clusters1[j*19 +: 19]};
       end
     end
   end
+
+  // stream 1 is shifted in behind stream 0: Yosys turns a write at a variable offset into a
+  // part-select at a negative offset, which Verilator evaluates wrongly
+  assign packed_entries = (4*ENTRY)'(stream0_entries) | ((4*ENTRY)'(stream1_entries) << (ENTRY * 32'(write_count0)));
 
   // the newest crossing moves one cycle ahead of its slot data, as the lanes' age registers lag by one;
   // the bounds of the 32 crossings held go with it
