@@ -1244,8 +1244,7 @@ module spb_tb;
   task automatic feeder_cases();
     longint s;
     s = xing_seq + 2;
-    for (int h = 0; h < 18; h++)
-      st.send_hit(1, make_hit(st.crossing_ahead(s) * 32 + h, h % 4, 8 * (h / 4) + 2, h), st.cycle_of(s) + 1 + h);
+    full_slot(1, s);
     for (int x = 0; x < 2; x++) begin
       for (int h = 0; h < 10; h++)
         st.send_hit(3, make_hit(st.crossing_ahead(s + x) * 32 + 2 * h, 0, 60 + (h % 3), h), st.cycle_of(s + x) + 1 + h);
@@ -1262,21 +1261,38 @@ module spb_tb;
     st.send_cluster(1, make_cluster(3590 * 32, 1200, 1), st.cycle_of(s) + 8);
     drain();
 
-    write_register(ADDR_DT_MASK + 16, 32'h0008_0000);
-    write_register(ADDR_RPC_MASK + 4, 32'h0010_0000);
+    // the same channel masked on every stream
+    for (int k = 0; k < TILES; k++) write_register(ADDR_DT_MASK + 4 * k, 32'h0008_0000);
+    for (int j = 0; j < RPC_STREAMS; j++) write_register(ADDR_RPC_MASK + 4 * j, 32'h0010_0000);
     commit();
     wait_crossings(3);
     s = xing_seq + 2;
-    void'(st.send_muon(st.make_muon(4, s, 3, st.cell_x(52, 100, st.geometry_tmax), 0, 4'hF), 3, st.geometry_tmax));
-    void'(st.send_muon(st.make_muon(4, s + 1, 3, st.cell_x(80, 100, st.geometry_tmax), 0, 4'hF), 3, st.geometry_tmax));
-    st.send_cluster(1, make_cluster(st.crossing_ahead(s) * 32 + 4, 20 * 512 + 100, 0), st.cycle_of(s) + 5);
-    st.send_cluster(1, make_cluster(st.crossing_ahead(s) * 32 + 6, 9000, 0), st.cycle_of(s) + 7);
-    st.send_cluster(1, make_cluster(st.crossing_ahead(s) * 32 + 8, -20 * 512, 0), st.cycle_of(s) + 9);
+    for (int k = 0; k < TILES; k++) begin
+      void'(st.send_muon(st.make_muon(k, s, 3, st.cell_x(52, 100, st.geometry_tmax), 0, 4'hF), 3, st.geometry_tmax));
+      void'(st.send_muon(st.make_muon(k, s + 1, 3, st.cell_x(80, 100, st.geometry_tmax), 0, 4'hF), 3,
+                         st.geometry_tmax));
+    end
+    for (int j = 0; j < RPC_STREAMS; j++) begin
+      st.send_cluster(j, make_cluster(st.crossing_ahead(s) * 32 + 4, 20 * 512 + 100, 0), st.cycle_of(s) + 5);
+      st.send_cluster(j, make_cluster(st.crossing_ahead(s) * 32 + 6, 9000, 0), st.cycle_of(s) + 7);
+      st.send_cluster(j, make_cluster(st.crossing_ahead(s) * 32 + 8, -20 * 512, 0), st.cycle_of(s) + 9);
+    end
     drain();
-    write_register(ADDR_DT_MASK + 16, 0);
-    write_register(ADDR_RPC_MASK + 4, 0);
+    for (int k = 0; k < TILES; k++) write_register(ADDR_DT_MASK + 4 * k, 0);
+    for (int j = 0; j < RPC_STREAMS; j++) write_register(ADDR_RPC_MASK + 4 * j, 0);
     commit();
     wait_crossings(3);
+
+    // a full slot on every other stream
+    s = xing_seq + 2;
+    for (int k = 0; k < TILES; k++) if (k != 1) full_slot(k, s);
+    drain();
+  endtask
+
+  // eighteen hits of one crossing, the last two of which find the slot full
+  task automatic full_slot(int stream, longint s);
+    for (int h = 0; h < 18; h++)
+      st.send_hit(stream, make_hit(st.crossing_ahead(s) * 32 + h, h % 4, 8 * (h / 4) + 2, h), st.cycle_of(s) + 1 + h);
   endtask
 
   // bursts above 12 hits a crossing on one stream
@@ -1461,6 +1477,29 @@ module spb_tb;
     return sb.observed[k][$];
   endfunction
 
+  // nine hits of no combination, then a track at cell 60 whose layer 0 hit comes twice, first 20 time
+  // units early: anchors 12 and 13 both close a four-hit combination, and the later one fits better
+  task automatic late_anchor_case(longint batch);
+    for (int k = 0; k < TILES; k++) begin
+      muon_t m;
+      generated_hit_t hits[$];
+      int unsigned order[$];
+      longint at;
+      m = st.make_muon(k, batch - 7, 3, st.cell_x(60, 246), 0, 4'hF);
+      muon_hits(m, st.geometry_tmax, hits);
+      if (hits.size() != LAYERS) sb.fail("test schedule: the late anchor's track misses a layer");
+      foreach (hits[i])
+        if (hits[i].seq != batch) sb.fail("test schedule: the late anchor's track misses its batch");
+      for (int h = 0; h < 9; h++) order.push_back(make_hit(st.crossing_ahead(batch) * 32 + 3 * h, h % 4, 4 + 12 * h, h));
+      order.push_back(make_hit(hit_time(hits[0].word) - 20, 0, hit_cell(hits[0].word), 0));
+      for (int i = 1; i < LAYERS; i++) order.push_back(hits[i].word);
+      order.push_back(hits[0].word);
+      at = st.cycle_of(batch) + 2;
+      foreach (order[i]) st.send_hit(k, order[i], at + i);
+    end
+    drain();
+  endtask
+
   task automatic test_review();
     config_t c;
     int unsigned start_values[6];
@@ -1506,6 +1545,14 @@ module spb_tb;
     void'(st.send_muon(st.make_muon(6, s + 2, 17, st.cell_x(60, 700), 80, 4'b1011), 30));
     void'(st.send_muon(st.make_muon(6, s + 3, 23, st.cell_x(85, 880), -120, 4'b1101), 30));
     checkpoint("review tracks", 0);
+
+    // a four-hit combination closed by the fourteenth hit of a batch
+    wait_crossings(WINDOW_CROSSINGS + 1);
+    late_anchor_case(xing_seq + 3);
+    for (int k = 0; k < TILES; k++)
+      if (!last_seen(k).data[60]) sb.fail($sformatf("tile %0d: no 4-hit segment for the fourteenth anchor", k));
+    checkpoint("fourteenth anchor", 0);
+    wait_crossings(WINDOW_CROSSINGS + 1);
 
     // a 4-hit fit above CHI2_CUT loses to a 3-hit one
     write_register(ADDR_CHI2_CUT, 3);
@@ -1877,6 +1924,14 @@ module spb_tb;
         st.send_hit(2 * k + 1, make_hit(st.crossing_ahead(s + k) * 32 + 8 * i, i, 70 + i, 0),
                  st.cycle_of(s + k + k % 3) + 7 + i);
     end
+
+    // clusters of crossings with bit 3 set, 8 to 12 crossings old at the pin
+    if (lag_register >= 14)
+      for (longint x = s; x < s + 16; x++)
+        if (st.crossing_ahead(x) & 8)
+          for (int j = 0; j < RPC_STREAMS; j++)
+            st.send_cluster(j, make_cluster(st.crossing_ahead(x) * 32 + 5, -6000 + 400 * j + 50 * int'(x - s), 0),
+                            st.cycle_of(x + 8 + (x - s) % 5) + 3);
     checkpoint($sformatf("LAG %0d", lag_register));
   endtask
 
@@ -2016,6 +2071,7 @@ module spb_tb;
     lag_case(1);
     lag_case(0);
     lag_case(4);
+    lag_case(15);
   endtask
 
   // random traffic, settings and link stalls
