@@ -29,3 +29,8 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[12]", "hit_data[13]", "hit_data[14]", "hit_data[15]", "hit_data[16]"]
+reason = "the hit port carries the hit word whole; the tile takes a hit's crossing from its batch marker, whose number uses bits 11:0, and of the hit keeps only phase, layer and cell, so bits 16:12 are read by nothing"
