@@ -6,7 +6,9 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE_FILES := $(call design_files,designs/fit_tile.json)
 TOP_FILES := $(call design_files,design.json)
 
-.PHONY: all bench check-flow-fails check-equiv-fails check-floorplan-top tile tile-placed tile-timing tile-equiv tile-views top-synth top-floorplan top-placed top-timing ci early check-floorplan check-floorplan-fails FORCE
+.PHONY: all bench check-flow-fails check-equiv-fails check-floorplan-top tile tile-placed tile-timing tile-equiv tile-views \
+	tile-route top-synth top-floorplan top-placed top-timing top-route top-views handoff own-checks signoff ci early \
+	check-floorplan check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
 
 all: tile-timing
@@ -156,13 +158,65 @@ $(S)/synth/done: $(S)/synth/inputs.sum
 top-synth: $(S)/synth/done
 
 TOP_LAYOUT := FLOW_TILE_VIEWS=$(T)/views
-$(eval $(call stage,spb,floorplan,$(S)/synth/synth.v,$(S)/synth/done $(T)/views/done,$(TILE_VIEWS) flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl,$(TOP_LAYOUT)))
+$(eval $(call stage,spb,floorplan,$(S)/synth/synth.v,$(S)/synth/done $(T)/views/done,$(TILE_VIEWS) flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl flow/spb/regions.tcl,$(TOP_LAYOUT)))
 
 $(eval $(call stage,spb,scan_swap,$(S)/floorplan/floorplan.odb,$(S)/floorplan/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
 $(eval $(call stage,spb,global_place,$(S)/scan_swap/scan_swap.odb,$(S)/scan_swap/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
 $(eval $(call stage,spb,scan_stitch,$(S)/global_place/global_place.odb,$(S)/global_place/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
-$(eval $(call stage,spb,resize,$(S)/scan_stitch/scan_stitch.odb,$(S)/scan_stitch/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+$(eval $(call stage,spb,resize,$(S)/scan_stitch/scan_stitch.odb,$(S)/scan_stitch/done $(T)/views/done,$(TILE_VIEWS) flow/spb/port_buffers.tcl,$(TOP_LAYOUT)))
 $(eval $(call stage,spb,report_timing,$(S)/resize/resize.odb,$(S)/resize/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+
+TOP_ROUTED := $(TOP_LAYOUT) $(ROUTED)
+$(eval $(call stage,spb,cts,$(S)/resize/resize.odb,$(S)/resize/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT) $(CORNER_PAIR)))
+$(eval $(call stage,spb,global_route,$(S)/cts/cts.odb,$(S)/cts/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
+$(eval $(call stage,spb,detailed_route,$(S)/global_route/global_route.odb,$(S)/global_route/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
+$(eval $(call stage,spb,final,$(S)/detailed_route/detailed_route.odb,$(S)/detailed_route/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
+
+TOP_LEFS := $(SRAM_LEF) $(T)/views/fit_tile.lef
+$(S)/final/final.gds: $(S)/final/done $(T)/final/final.gds flow/draw_pins.py
+	$(call stream,spb_top,$(S)/final,$(TOP_LEFS),$(T)/final/final.gds)
+	$(call picture,$(S)/final,$(S)/final/final.def,$(TOP_LEFS))
+
+$(S)/global_route/congestion.png: $(S)/global_route/done flow/picture.tcl
+	$(call picture,$(S)/global_route,$(S)/global_route/global_route.def,$(TOP_LEFS))
+
+top-route: $(S)/global_route/congestion.png $(S)/final/final.gds
+
+$(S)/views/inputs.sum: $(S)/final/done FORCE
+	$(call sums,$(S)/final/final.odb $(S)/final/final.spef flow/views.tcl $(TILE_VIEWS) $(call COMMON_SCRIPTS,spb),$(SETTINGS_TEXT))
+
+$(S)/views/done: $(S)/views/inputs.sum
+	mkdir -p $(@D)
+	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(VIEW) FLOW_CORNERS=SS,_SS)
+	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(VIEW) FLOW_CORNERS=TT,_TT)
+	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(VIEW) FLOW_CORNERS=FF,_FF)
+	touch $@
+
+top-views: $(S)/views/done
+
+# what leaves the team for each level: layout, abstract, timing views, netlist, parasitics
+# and the constraints in force behind the tree
+HANDOFF := build/handoff
+handoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds $(S)/views/done
+	rm -rf $(HANDOFF)
+	$(foreach level,fit_tile spb,mkdir -p $(HANDOFF)/$(level) && \
+	    cp $(BUILD)/$(level)/final/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	    cp $(BUILD)/$(level)/final/final.v $(HANDOFF)/$(level)/$(level).v && \
+	    cp $(BUILD)/$(level)/final/final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	    cp $(BUILD)/$(level)/final/final.sdc $(HANDOFF)/$(level)/$(level).sdc && \
+	    cp $(BUILD)/$(level)/views/*.lef $(BUILD)/$(level)/views/*_SS.lib $(BUILD)/$(level)/views/*_TT.lib \
+	        $(BUILD)/$(level)/views/*_FF.lib $(HANDOFF)/$(level)/ &&) true
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	ls -l $(HANDOFF)/*
+
+# the project's own checks of the built layouts
+own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails
+
+# every level rebuilt to GDS, then sign-off of the tile and of the top, one after the other
+signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds
+	signoff run signoff/fit_tile.toml
+	signoff run signoff/spb.toml
+	$(MAKE) own-checks
 
 top-floorplan: $(S)/floorplan/done
 top-placed: $(S)/scan_stitch/done

@@ -14,11 +14,28 @@ proc read_constraints {file} {
     }
 }
 
+# an input port that reaches no pin starts no path, though the timer lists it once its
+# delay counts from a register of the tree; any other name listed is a fault
 proc check_endpoints {} {
     with_output_to_variable said {check_setup -verbose -unconstrained_endpoints}
     puts $said
-    if {[regexp -nocase {unconstrained endpoint} $said]} {
-        error "unconstrained endpoints"
+    if {![regexp -nocase {unconstrained endpoint} $said]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set faults {}
+    foreach line [lrange [split [string trim $said] \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            puts "input $name reaches no pin"
+            continue
+        }
+        lappend faults $name
+    }
+    if {[llength $faults] || [regexp -nocase {error} $said]} {
+        error "unconstrained endpoints: [lrange $faults 0 9]"
     }
 }
 

@@ -112,7 +112,7 @@ proc serpentine {insts} {
 # stage and its output feeds the next stage only.
 proc next_stage {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
-    for {set hop 0} {$hop < 4} {incr hop} {
+    for {set hop 0} {$hop < 16} {incr hop} {
         set further {}
         foreach net $nets {
             foreach iterm [$net getITerms] {

@@ -39,11 +39,12 @@ set_input_delay {*}$axi -min 0 [get_ports s_axi_* -filter "direction == input"]
 set_output_delay {*}$axi -max 800 [get_ports s_axi_* -filter "direction == output"]
 set_output_delay {*}$axi -min 0 [get_ports s_axi_* -filter "direction == output"]
 
-# resets
-set_input_delay {*}$core -max 0 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$axi -max 0 [get_ports axi_rst_n]
-set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+# resets: asynchronous at the pins, so their delay counts from the clock's edge and not from
+# the tree, whose latency would else count into the bound below
+set_input_delay -clock core_clk -max 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk -max 0 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 0 [get_ports axi_rst_n]
 # both resets are asynchronous at the pins and enter two-stage synchronizers: bound the wire to the first stage
 set_max_delay -ignore_clock_latency 400 -from [get_ports {core_rst_n axi_rst_n}]
 # an asynchronous pin has no hold relation to either clock

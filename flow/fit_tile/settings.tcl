@@ -68,6 +68,8 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # resizing and timing repair
 set setup_margin 0
+set max_wire_length 0
+set port_buffer_scripts {}
 
 # clock tree: LVT buffers, clock wires estimated on M5, and skew held within the
 # registers' port budget; hold is repaired 10 ps past zero, since a tile's hold reads
@@ -79,6 +81,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_detached {}
 set hold_margin 10
+set clock_balance {}
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_balance_margin 10
 set buffer_tree_fanout 64
 
 # reports

@@ -69,10 +69,13 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set utilization 0.52
+set utilization 0.36
 set aspect 2.0
 set aspect_tolerance 0.05
 set sram_halo 1.0
+# the SRAMs' pin wires turn into the band at the channel's mouth, which a halo alone left
+# one track short: the first SRAM of a channel stands twice as far from the band
+set band_gap [expr {2 * $sram_halo}]
 # rows stop short of a tile, whose abstract blocks M1 and M2 up to its edge
 set tile_halo [expr {4 * $site_width}]
 set channel [snap_down 12.0 $site_width]
@@ -177,12 +180,12 @@ foreach {gap_index row keys wall} $sram_plan {
     set depth 0
     foreach key $keys {
         if {$row eq "lower"} {
-            set y [snap_down [expr {$band_bottom - $sram_halo - $depth * ($sram_height + 2 * $sram_halo) - $sram_height}] $row_height]
+            set y [snap_down [expr {$band_bottom - $band_gap - $depth * ($sram_height + 2 * $sram_halo) - $sram_height}] $row_height]
             if {$y - $sram_halo < $inset} {
                 error "floorplan: SRAM $key does not fit below the band in channel $gap_index"
             }
         } else {
-            set y [snap [expr {$band_top + $sram_halo + $depth * ($sram_height + 2 * $sram_halo)}] $row_height]
+            set y [snap [expr {$band_top + $band_gap + $depth * ($sram_height + 2 * $sram_halo)}] $row_height]
             if {$y + $sram_height + $sram_halo > $height - $inset} {
                 error "floorplan: SRAM $key does not fit above the band in channel $gap_index"
             }

@@ -36,6 +36,19 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
+# the core runs to the die's west and east edges, and pdngen makes a pin of every grid shape
+# that ends there, whatever -pins names: the rails and the M6 and M8 straps. The top is fed
+# through its M9 straps alone, so the other shapes leave the supply pins.
+foreach net {VDD VSS} {
+    foreach bpin [[$block findBTerm $net] getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M9"} {
+                odb::dbBox_destroy $box
+            }
+        }
+    }
+}
+
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }

@@ -150,14 +150,14 @@ spread $names south M7 [expr {[lindex $channel 0] - $margin - $rpc_stretch}] [ex
 set names [concat [lsort -dictionary [ports {rpc_data\[(3[2-9]|[45][0-9]|6[0-3])\]}]] rpc_valid\[1\] rpc_ready\[1\]]
 spread $names south M7 [expr {[lindex $channel 1] + $margin}] [expr {[lindex $channel 1] + $margin + $rpc_stretch}]
 
-# north edge centre: AXI west of the clock, link east of it
-set pitch [expr {4.0 * [[[[ord::get_db] getTech] findLayer M7] getPitch] / $dbu}]
+# north edge centre: AXI over the tile west of the clock, link over the tile east of it, each
+# spread over that tile's width: packed at the channel, their wires crowded the band's middle,
+# where the clock trunks come down the channel too
+set clear 8.0
 set names [concat axi_rst_n [lsort -dictionary [ports {s_axi_.*}]]]
-set to [expr {[lindex $channel 0] - $margin}]
-spread [lreverse $names] north M7 [expr {$to - $pitch * [llength $names]}] $to
+spread [lreverse $names] north M7 [expr {[lindex $columns 1 0] + $margin}] [expr {[lindex $channel 0] - $clear}]
 set names [concat core_rst_n [lsort -dictionary [ports {sp_.*}]]]
-set from [expr {[lindex $channel 1] + $margin}]
-spread $names north M7 $from [expr {$from + $pitch * [llength $names]}]
+spread $names north M7 [expr {[lindex $channel 1] + $clear}] [expr {[lindex $columns 2 1] - $margin}]
 
 # west and east edges at the band: each core scan chain on the side of its tiles, chain 8 and the enable west
 set band_from [expr {$tile_height + $margin}]

@@ -7,8 +7,10 @@ set extra_libs [dict create \
     TT [list $::env(FLOW_SRAM_LIB) $tile_views/fit_tile_TT.lib] \
     FF [list $::env(FLOW_SRAM_LIB) $tile_views/fit_tile_FF.lib]]
 
-# floorplan: outline, tiles, SRAMs and taps, then the grid, then the pins clear of its straps
-set floorplan_scripts {flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl}
+# floorplan: outline, tiles, SRAMs and taps, then the grid, then the pins clear of its straps,
+# then the regions that hold the shared units in the middle and each tile's counters beside it
+set floorplan_scripts {flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl flow/spb/regions.tcl}
+set region_density 0.3
 
 # routing: M7 only over the tiles
 set signal_layers M2-M7
@@ -33,6 +35,32 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # resizing and timing repair
 set setup_margin 0
+# a pin over a tile reaches the band by up to 120 um of M7, which stays one wire: a repeater
+# halfway would stand in a channel, far from the band; the pins' buffers move to the band
+set max_wire_length 200
+set port_buffer_scripts {flow/spb/port_buffers.tcl}
+
+# clock tree: LVT buffers, clock wires estimated on M5; the SRAMs' clock pins join the
+# register tree once it stands, and hold is repaired 10 ps past zero
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_detached {fakeram7_256x32 clk}
+set hold_margin 10
+set clock_balance {axi_clk core_clk}
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_balance_margin 10
+set buffer_tree_fanout 64
+
+# global routing: room kept free on the crowded lower layers
+set route_adjustments {M2 0.05 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+
+# detailed routing and fill
+set route_threads 8
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # reports
 set slvt_limit 0.32
