@@ -119,3 +119,6 @@ define equivalence_gates
 	@cd $$(realpath $(4)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; test $$status -eq $(or $(7),0)
 endef
+
+# four-state simulation; the scripts fill in {filelist}, {top} and {plusargs}
+FOUR_STATE_SIM := poppy sim -nospecify --top {top} -f {filelist} {plusargs}
