@@ -2,10 +2,12 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 BUILD := build/flow
+SIGNOFF_CORES ?= 8
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_FILES := $(call design_files,designs/fit_tile.json)
 TOP_FILES := $(call design_files,design.json)
 
+.PHONY: mutants check-vt check-vt-fails check-loop check-loop-fails check-scan-shift check-scan-shift-fails check-reset-x check-reset-x-fails check-flat check-flat-fails check-power check-power-fails check-floorplan-fails-top
 .PHONY: all bench check-flow-fails check-equiv-fails check-floorplan-top tile tile-placed tile-timing tile-equiv tile-views \
 	tile-route top-synth top-floorplan top-placed top-timing top-route top-views handoff own-checks signoff ci early \
 	check-floorplan check-floorplan-fails FORCE
@@ -210,7 +212,8 @@ handoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds $(S)/views/do
 	ls -l $(HANDOFF)/*
 
 # the project's own checks of the built layouts
-own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails
+own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
+	check-vt check-loop check-scan-shift check-reset-x check-flat check-power
 
 # every level rebuilt to GDS, then sign-off of the tile and of the top, one after the other
 signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds
@@ -229,24 +232,84 @@ early: $(T)/scan_stitch/done $(S)/synth/done
 
 PLACE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 check-floorplan: $(T)/scan_stitch/done $(T)/resize/done
-	python3 scripts/floorplan_check.py --level fit_tile $(addprefix --lef ,$(PLACE_LEFS)) $(T)/scan_stitch/scan_stitch.def
-	python3 scripts/floorplan_check.py --level fit_tile $(addprefix --lef ,$(PLACE_LEFS)) $(T)/resize/resize.def
+	python3 scripts/floorplan_check.py --level fit_tile $(addprefix --lef ,$(PLACE_LEFS)) --floorplan $(T)/floorplan/floorplan.def $(T)/scan_stitch/scan_stitch.def
+	python3 scripts/floorplan_check.py --level fit_tile $(addprefix --lef ,$(PLACE_LEFS)) --floorplan $(T)/floorplan/floorplan.def $(T)/resize/resize.def
 
 check-flow-fails: $(T)/scan_stitch/done
 	mkdir -p $(T)/check_faults
 	$(call layout,fit_tile,check_faults,$(T)/scan_stitch/scan_stitch.odb,$(T)/check_faults)
 	grep -h 'passed, ' $(T)/check_faults/check_faults.log
 
-check-floorplan-top: $(S)/resize/done
-	python3 scripts/floorplan_check.py --level spb $(addprefix --lef ,$(PLACE_LEFS) $(T)/views/fit_tile.lef) $(S)/resize/resize.def
+check-floorplan-top: $(S)/resize/done $(T)/resize/done
+	python3 scripts/floorplan_check.py --level spb $(addprefix --lef ,$(PLACE_LEFS) $(T)/views/fit_tile.lef) --floorplan $(S)/floorplan/floorplan.def --block fit_tile=$(T)/resize/resize.def $(S)/resize/resize.def
 
-check-floorplan-fails: $(T)/scan_stitch/done
-	python3 scripts/test_floorplan_check.py $(T)/scan_stitch/scan_stitch.def $(PLACE_LEFS)
+check-floorplan-fails: $(T)/resize/done
+	python3 scripts/test_floorplan_check.py $(addprefix --lef ,$(PLACE_LEFS)) --tile $(T)/resize/resize.def $(T)/floorplan/floorplan.def flow/fit_tile
+
+check-floorplan-fails-top: $(T)/resize/done $(S)/resize/done
+	python3 scripts/test_floorplan_check.py $(addprefix --lef ,$(PLACE_LEFS)) --tile $(T)/resize/resize.def $(T)/floorplan/floorplan.def flow/fit_tile --top $(S)/resize/resize.def $(S)/floorplan/floorplan.def flow/spb $(T)/views/fit_tile.lef
+
+# the project's own measurements
+M := build/scripts
+KIT_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS))
+SIM = --simulator '$(FOUR_STATE_SIM)'
+
+check-vt: $(T)/final/done $(S)/resize/done
+	python3 scripts/vt_share.py --level fit_tile $(T)/final/final.def
+	python3 scripts/vt_share.py --level spb --macro fakeram7_256x32 --macro fit_tile $(S)/resize/resize.def
+
+check-vt-fails: $(T)/resize/done
+	python3 scripts/test_vt_share.py $(T)/resize/resize.def
+
+LOOP_ARGS = $(KIT_LEFS) --corner SS "$(SS_LIBS)" --corner FF "$(FF_LIBS)" --sdc constraints/fit_tile/func.sdc --platform $(PLATFORM_DIR)
+check-loop: $(T)/final/done
+	python3 scripts/loop_slack.py $(LOOP_ARGS) --def $(T)/final/final.def --spef SS $(T)/final/final.spef --spef FF $(T)/final/final.spef --out $(M)/loop
+
+check-loop-fails: $(T)/resize/done
+	python3 scripts/test_loop_slack.py $(LOOP_ARGS) --def $(T)/resize/resize.def
+
+SCAN_ARGS = $(addprefix --lef ,$(PLACE_LEFS)) --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv $(SIM)
+TOP_SCAN = $(SCAN_ARGS) --level spb --lef $(T)/views/fit_tile.lef --model sim/fakeram7_256x32.sv --netlist $(S)/scan_stitch/scan_stitch.v --def $(S)/scan_stitch/scan_stitch.def --block fit_tile=$(T)/resize/resize.v,$(T)/resize/resize.def
+check-scan-shift: $(T)/scan_stitch/done $(T)/resize/done $(S)/scan_stitch/done
+	python3 scripts/scan_shift.py $(SCAN_ARGS) --level fit_tile --netlist $(T)/scan_stitch/scan_stitch.v --def $(T)/scan_stitch/scan_stitch.def --out $(M)/scan/fit_tile
+	python3 scripts/scan_shift.py $(TOP_SCAN) --out $(M)/scan/spb
+
+check-scan-shift-fails: $(T)/scan_stitch/done $(T)/resize/done $(S)/scan_stitch/done
+	python3 scripts/test_scan_shift.py $(SCAN_ARGS) --level fit_tile --netlist $(T)/scan_stitch/scan_stitch.v --def $(T)/scan_stitch/scan_stitch.def --out $(M)/scan/test_fit_tile
+	python3 scripts/test_scan_shift.py $(TOP_SCAN) --out $(M)/scan/test_spb
+
+check-reset-x:
+	python3 scripts/reset_x.py --level fit_tile $(SIM) --out $(M)/reset_x/fit_tile
+	python3 scripts/reset_x.py --level spb $(SIM) --out $(M)/reset_x/spb
+
+check-reset-x-fails:
+	python3 scripts/test_reset_x.py '$(FOUR_STATE_SIM)' $(M)/reset_x/test
+
+FLAT_ARGS = --mode func constraints/spb/func.sdc --mode shift constraints/spb/shift.sdc --corner SS "$(SS_LIBS) $(SRAM_LIB)" --corner FF "$(FF_LIBS) $(SRAM_LIB)"
+check-flat: $(S)/final/done $(T)/final/done
+	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
+
+check-flat-fails:
+	python3 scripts/test_flat_timing.py
+
+POWER_ARGS = $(KIT_LEFS) --libs "$(TT_LIBS)" --sdc constraints/fit_tile/func.sdc --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv --model sim/fakeram7_256x32.sv $(SIM) --platform $(PLATFORM_DIR) --netlist $(T)/final/final.v --def $(T)/final/final.def --spef $(T)/final/final.spef
+check-power: $(T)/final/done
+	python3 scripts/power_windows.py $(POWER_ARGS) --out $(M)/power
+
+check-power-fails: $(T)/final/done
+	python3 scripts/test_power_windows.py $(POWER_ARGS) --out $(M)/power_test
 
 # the design description and the bench of the top, which tests the tiles where they stand
 bench:
-	signoff run signoff/spb.toml --only design,bench
+	signoff run signoff/spb.toml --only lock,design,bench --out build/signoff/spb.ci
+	signoff run signoff/fit_tile.toml --only lock,design,bench --out build/signoff/fit_tile.ci
+
+# coverage and mutants of both levels, the tile's mutants drawn from its own modules
+mutants:
+	signoff run signoff/spb.toml --only coverage,mutants --out build/signoff/spb.mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/fit_tile.toml --only mutants --out build/signoff/fit_tile.mutants -j $(SIGNOFF_CORES)
 
 # continuous integration: the tile through placement with its checks and equivalence,
 # both levels' constraints, the floorplan check and its self-test, and the bench.
-ci: check-floorplan check-floorplan-fails check-flow-fails $(T)/equiv_stitched/done check-equiv-fails early bench
+ci: check-floorplan check-floorplan-fails check-flow-fails $(T)/equiv_stitched/done check-equiv-fails early bench \
+	check-reset-x check-reset-x-fails check-vt-fails check-flat-fails mutants
