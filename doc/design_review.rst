@@ -196,14 +196,16 @@ band.
      - the project's floorplan check in CI
    * - F3
      - At 52% of the free area the band's horizontal tracks overflow at global
-       route (1,292 overflows with a trial placement), driven by the segment,
-       statistics and RPC buses that cross the middle of the band, and the
-       north edge strip overflows where the AXI and link pins enter.
+       route: 1,292 overflows with a trial placement and 41,000 in the flow,
+       where 1,360 nets cross the middle of the die against 913 tracks. The
+       segment, statistics, stream and AXI buses drive it, and pin buffers
+       placed in the channel rows pulled the stream wires along the edges.
      - serious
-     - Open. A band of about 31 um removed the overflow at 46%; placing the
-       per-tile counters beside their tiles and spreading the north pins are
-       the changes that keep 52%.
-     - global route of the top (runs/)
+     - Partly. The fill is lowered to 36% (band 38.3 um), the counters are
+       held beside their tiles and the pin buffers at the band edge, which
+       leaves one overflow. The 52% target stays open; moving the counters and
+       matcher lanes beside their tiles in the RTL is the proposed change.
+     - global route of the top (runs/top_route_1.rst)
 
 Findings of the second reading
 ------------------------------

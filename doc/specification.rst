@@ -799,9 +799,9 @@ In its own frame the tile has all its signal pins on its north edge. Its power
 pins on M6 run the full width of the tile, so a mirrored copy still crosses
 the top's M7 straps.
 
-The south edge carries the dt_, rpc_ and bc0 pins, each stream under the tile
-column beside its SRAMs. The north edge carries sp_, s_axi_, clocks and resets
-near its centre. Scan pins sit on the west and east edges. The clock enters at
+The south edge carries the ``dt_``, ``rpc_`` and ``bc0`` pins, each stream
+under the tile column beside its SRAMs. The north edge carries ``sp_``,
+``s_axi_``, clocks and resets near its centre. Scan pins sit on the west and east edges. The clock enters at
 the centre of the north edge and runs as a trunk to the centre of the band,
 then along it.
 
@@ -821,10 +821,19 @@ then along it.
 The outline follows from the utilization targets. The tile core is its cell
 area over 0.58. The top's free area is the core less the tiles, the SRAMs and
 their halos, and the lengths of the channels beyond the SRAMs, which are left
-without rows because cells placed there pulled the AXI and link registers away
-from their pins. The top's standard cells fill 52% of the free area. The
-floorplan scripts derive the band height and the tile's aspect ratio from these
-figures, so that the top closes at 2:1, and print the derivation.
+without rows, because cells placed there pulled the AXI and link registers away
+from their pins. The target is for the top's standard cells to fill 52% of the
+free area. The floorplan scripts derive the band height and the tile's aspect
+ratio from the fill, so that the top closes at 2:1, and print the derivation.
+
+At 52% the band is 27 um tall, and 1,360 nets cross the middle of the die
+against 913 horizontal tracks there: the global route overflowed by 41,000
+tracks. The floorplan is therefore set to a fill of 36% (band 38.3 um, die
+490.6 x 256.5 um, 1.913:1), with each tile's counters held beside the tile and
+the pin buffers at the edge of the band. That misses the 52% target and
+stands as an open item. Keeping 52% needs fewer wires across the middle: the
+status counters and the matcher lanes beside their tiles, so that only a read
+bus and the matched results cross, are the changes proposed.
 
 Power
 -----

@@ -88,3 +88,25 @@ last column.
      - 42,681 (synthesis)
      -
      - top_place_1.rst
+   * - tile-route-1
+     - fit_tile
+     - GDS, timing and layout sign-off groups
+     - +10.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 50,478
+     - 8,116
+     - tile_route_1.rst
+   * - top-route-1
+     - spb
+     - global route (flow); detailed route (trial)
+     - +38.1 (trial)
+     - 0
+     - +7.9 (FF, trial)
+     - 1
+     - 0 (trial)
+     - 76,196 (trial)
+     -
+     - top_route_1.rst
