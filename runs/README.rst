@@ -110,3 +110,14 @@ last column.
      - 76,196 (trial)
      -
      - top_route_1.rst
+   * - top-route-2
+     - spb
+     - GDS
+     - +32.5
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     -
+     -
+     - top_route_2.rst

@@ -69,13 +69,13 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set utilization 0.36
+set utilization 0.35
 set aspect 2.0
 set aspect_tolerance 0.05
 set sram_halo 1.0
 # the SRAMs' pin wires turn into the band at the channel's mouth, which a halo alone left
-# one track short: the first SRAM of a channel stands twice as far from the band
-set band_gap [expr {2 * $sram_halo}]
+# one track short: the first SRAM of a channel stands three halos from the band
+set band_gap [expr {3 * $sram_halo}]
 # rows stop short of a tile, whose abstract blocks M1 and M2 up to its edge
 set tile_halo [expr {4 * $site_width}]
 set channel [snap_down 12.0 $site_width]
