@@ -201,11 +201,11 @@ band.
        segment, statistics, stream and AXI buses drive it, and pin buffers
        placed in the channel rows pulled the stream wires along the edges.
      - serious
-     - Partly. The fill is lowered to 36% (band 38.3 um), the counters are
-       held beside their tiles and the pin buffers at the band edge, which
-       leaves one overflow. The 52% target stays open; moving the counters and
+     - Partly. The fill is lowered to 35% (band 39.4 um), the counters are
+       held beside their tiles and the pin buffers at the band edge, and the
+       top routes clean. The 52% target stays open; moving the counters and
        matcher lanes beside their tiles in the RTL is the proposed change.
-     - global route of the top (runs/top_route_1.rst)
+     - global route of the top (runs/top_route_1.rst, top_route_2.rst)
 
 Findings of the second reading
 ------------------------------

@@ -828,9 +828,10 @@ ratio from the fill, so that the top closes at 2:1, and print the derivation.
 
 At 52% the band is 27 um tall, and 1,360 nets cross the middle of the die
 against 913 horizontal tracks there: the global route overflowed by 41,000
-tracks. The floorplan is therefore set to a fill of 36% (band 38.3 um, die
-490.6 x 256.5 um, 1.913:1), with each tile's counters held beside the tile and
-the pin buffers at the edge of the band. That misses the 52% target and
+tracks. The floorplan is therefore set to a fill of 35% (band 39.4 um, die
+490.6 x 257.6 um, 1.905:1), with each tile's counters held beside the tile,
+the pin buffers at the edge of the band, and the first SRAM of each channel
+three halos from the band. That misses the 52% target and
 stands as an open item. Keeping 52% needs fewer wires across the middle: the
 status counters and the matcher lanes beside their tiles, so that only a read
 bus and the matched results cross, are the changes proposed.
