@@ -67,7 +67,9 @@ LEVELS = {
         "tile_orient": {**{f"u_tile{k}": "N" for k in range(4)}, **{f"u_tile{k}": "FS" for k in range(4, 8)}},
         "channel_limit": 12.0,
         "sram_halo": 1.0,
-        "band_reach": 2.0,
+        # the first SRAM of a channel stands three halos from the band, so its pin wires
+        # have room to turn at the channel's mouth
+        "band_reach": 3.0,
     },
 }
 
