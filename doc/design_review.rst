@@ -52,7 +52,7 @@ Findings on the plan
      - A stream sustains 12 hits a crossing, the FIFO holds a 16-hit burst,
        the window check is made at the SRAM write, and the lag covers the FIFO
        wait.
-     - bench ``+test=bursts``: bursts above 12 a crossing, late hits dropped
+     - bench ``+test=burst``: bursts above 12 a crossing, late hits dropped
        and counted
    * - DR5
      - Two lanes come nearest 24,000 cells but evaluate only 50 hypotheses a
@@ -74,7 +74,7 @@ Findings on the plan
      - serious
      - Shadow set with one commit; a tile takes a set only at a crossing
        boundary, and each hypothesis carries its set down the lane.
-     - bench ``+test=config``: commits in each cycle position of a crossing
+     - bench ``+test=commit``: commits in each cycle position of a crossing
        under load
    * - DR8
      - After a core reset alone the timer restarts while the front end keeps
@@ -162,7 +162,7 @@ Findings while writing the specification
        number, which is not a power of two (covered with S1).
      - serious
      - Rings use the crossing sequence number.
-     - bench ``+test=wrap``
+     - bench ``+test=orbit``
 
 Findings of the first floorplan
 -------------------------------
@@ -227,7 +227,7 @@ Findings of the second reading
      - Rings are indexed by the crossing sequence number. The tile fits on
        times relative to the batch and converts T0 back modulo 114,048. Window
        checks and the matcher take differences modulo 3564.
-     - bench ``+test=wrap``, with BC0_CROSSING set near the end of the orbit
+     - bench ``+test=orbit``, with BC0_CROSSING set near the end of the orbit
    * - S2
      - A muon whose 3-hit subset completes in one batch and its 4-hit
        combination in a later one gives two segments of one crossing, and two
@@ -250,18 +250,18 @@ Findings of the second reading
      - serious
      - The datapath is flushed on an unexpected bc0, and the feeders wait for
        a whole configuration pass.
-     - bench ``+test=resets``: unexpected bc0 under traffic
+     - bench ``+test=orbit``: a bc0 out of place with stale hits in the rings
    * - S5
      - A commit in mid-pass gives the tiles words of two sets.
      - serious
      - Every commit, AXI reset and core reset restarts the pass at word 0, and
        a tile takes a set only after a whole pass.
-     - bench ``+test=config``
+     - bench ``+test=commit``
    * - S6
      - Up to twelve clusters qualify for a segment, and the plan does not say
        which four are compared.
      - serious
      - The segment's own crossing is taken first, then the previous and the
        next, each by stream and arrival order; overflows are counted.
-     - bench ``+test=review``: four noise clusters in crossing F - 1 and the
-       match in crossing F
+     - bench ``+test=rpc``: more than four qualifying clusters, own crossing
+       first, stream order

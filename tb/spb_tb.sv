@@ -1193,6 +1193,19 @@ module spb_tb;
     one_muon_each();
     check_configuration("after both resets");
 
+    // a core reset among a tile's window drops; the tile reports none of them afterwards
+    seq = xing_seq + 2;
+    for (int x = 0; x < 3; x++)
+      for (int h = 0; h < 16; h++)
+        st.send_hit(3, make_hit(st.crossing_ahead(seq + x) * 32 + h, 0, 40 + h, h), st.cycle_of(seq + x) + 1 + h);
+    wait_seq(seq + 2 + sb.lag, 10);
+    core_reset_start();
+    wait_cycles(15);
+    core_release();
+    realign();
+    one_muon_each();
+    checkpoint("core reset among window drops");
+
     // a tile idle through a core reset sends nothing
     wait_crossings(WINDOW_CROSSINGS + 1);
     seen = tile_sp_count.sum();
@@ -1202,6 +1215,17 @@ module spb_tb;
     realign();
     wait_crossings(6);
     if (tile_sp_count.sum() != seen) sb.fail("superprimitives after a reset of idle tiles");
+
+    // a track over 17 crossings whose layer 3 hit sits in entry 1 of a wrapped layer
+    seq = xing_seq + 2;
+    seen = tile_sp_count[5];
+    st.send_hit(5, make_hit(st.crossing_ahead(seq) * 32 + 3, 3, 100, 0), st.cycle_of(seq) + 1);
+    void'(st.send_muon(st.make_muon(5, seq + 1, 30, st.cell_x(40, 491), 0, 4'b1101), 2));
+    for (int x = 2; x < 16; x++)
+      st.send_hit(5, make_hit(st.crossing_ahead(seq + x) * 32 + 3, 3, 90 + x, 0), st.cycle_of(seq + x) + 1);
+    st.send_hit(5, make_hit(st.crossing_ahead(seq + 17) * 32 + 1, 3, 100, 0), st.cycle_of(seq + 17) + 1);
+    drain();
+    if (tile_sp_count[5] != seen + 1) sb.fail("the track over 17 crossings gave no superprimitive");
     run_traffic(xing_seq + 2, 12, 30);
     checkpoint("resets");
   endtask
