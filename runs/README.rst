@@ -121,3 +121,14 @@ last column.
      -
      -
      - top_route_2.rst
+   * - flat-timing-1
+     - spb with tiles
+     - flat timing, both modes, SS and FF
+     - +11.8
+     - 0
+     - -5.8 (SS)
+     -
+     -
+     -
+     -
+     - flat_timing_1.rst
