@@ -132,3 +132,14 @@ last column.
      -
      -
      - flat_timing_1.rst
+   * - tile-signoff-1
+     - fit_tile
+     - whole sign-off run (FAIL: mutants, record)
+     - +24.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 50,478
+     - 8,116
+     - tile_signoff_1.rst
