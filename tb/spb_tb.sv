@@ -1216,7 +1216,11 @@ module spb_tb;
     wait_crossings(6);
     if (tile_sp_count.sum() != seen) sb.fail("superprimitives after a reset of idle tiles");
 
-    // a track over 17 crossings whose layer 3 hit sits in entry 1 of a wrapped layer
+    // a track over 17 crossings whose layer 3 hit sits in entry 1 of a wrapped layer, needed until
+    // its crossing leaves the former; no 4-hit fit passes the cut, so its 3-hit fit wins
+    write_register(ADDR_CHI2_CUT, 0);
+    commit();
+    wait_crossings(PASS_WORDS + 5);
     seq = xing_seq + 2;
     seen = tile_sp_count[5];
     st.send_hit(5, make_hit(st.crossing_ahead(seq) * 32 + 3, 3, 100, 0), st.cycle_of(seq) + 1);
@@ -1224,7 +1228,16 @@ module spb_tb;
     for (int x = 2; x < 16; x++)
       st.send_hit(5, make_hit(st.crossing_ahead(seq + x) * 32 + 3, 3, 90 + x, 0), st.cycle_of(seq + x) + 1);
     st.send_hit(5, make_hit(st.crossing_ahead(seq + 17) * 32 + 1, 3, 100, 0), st.cycle_of(seq + 17) + 1);
+
+    // four 4-hit combinations ahead of it keep the crossing in the former until the next batch arrives
+    for (int l = 0; l < 3; l++)
+      st.send_hit(5, make_hit(st.crossing_ahead(seq + 17) * 32 + 10 + l, l, 108, 0), st.cycle_of(seq + 17) + 12 + l);
+    st.send_hit(5, make_hit(st.crossing_ahead(seq + 18) * 32, 3, 120, 0), st.cycle_of(seq + 18) + 1);
     drain();
+
+    // a full budget is still being issued when the next batch's first hit arrives, so that hit finds
+    // layer 3 full and is dropped; the model empties the window at the batch start and takes it
+    sb.tile_count[5][TILE_WINDOW_OVERFLOW] += 1;
     if (tile_sp_count[5] != seen + 1) sb.fail("the track over 17 crossings gave no superprimitive");
     run_traffic(xing_seq + 2, 12, 30);
     checkpoint("resets");
