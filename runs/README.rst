@@ -143,3 +143,14 @@ last column.
      - 50,478
      - 8,116
      - tile_signoff_1.rst
+   * - top-signoff-pass1
+     - spb
+     - timing and layout groups (FAIL: slack)
+     - +36.4
+     - 0
+     - -0.23 (FF)
+     - 0
+     - 0
+     - 74,365
+     - 10,967
+     - top_signoff_pass1.rst
