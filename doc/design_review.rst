@@ -265,3 +265,33 @@ Findings of the second reading
        next, each by stream and arrival order; overflows are counted.
      - bench ``+test=rpc``: more than four qualifying clusters, own crossing
        first, stream order
+
+Findings of the first measurements
+----------------------------------
+
+The first routed tile was measured with the project's own scripts (see
+Measurements), and one figure called for an RTL change before the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Idle power of tile 0 was 15.6% of full load against the 15% limit
+       (tile-route-1). A probe of the workload's idle window at RTL found the
+       root gate open in 2,400 of 2,500 cycles: every crossing's end marker,
+       even with no hits, kept the window and former clocked for its whole
+       trip through the lanes and the merge, about 20 cycles in 25. The root
+       gate fed 733 registers without a gate of their own and 126 leaf gates.
+     - minor
+     - The root gate now covers the window and the former only, and a back
+       gate from core_clk covers the lanes and the merge. The former counts
+       as busy while a batch is not yet issued or its report is being taken,
+       no longer while its report waits. In the same probe the root gate is
+       open in 1,100 of 2,500 idle cycles.
+     - idle power measurement (make check-power); bench, all runs

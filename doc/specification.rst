@@ -693,9 +693,10 @@ outputs tied low until stitching.
 Clock gating is used throughout, with ICG cells behind ``clock_gate`` and their
 test enable on scan_en. Leaf gates hold each register group. Because the idle
 target counts the clock tree above the leaf gates, each tile has a root gate
-over its lanes, former and window, enabled by tile activity (hits held in the
-window, a batch in progress, hypotheses in flight or a segment queued), and
-the top gates each feeder and reader group the same way.
+over its window and former, enabled while hits are held in the window or a
+batch is not yet issued to the lanes, and a back gate over its lanes and
+merge, enabled while hypotheses or end markers are in flight. The top gates
+each feeder and reader group the same way.
 
 Pipeline and timing
 -------------------

@@ -997,7 +997,9 @@ module candidate_former
     end
   end
 
-  assign busy = stored || batch_end || arrived || arrived_end || count_valid || finalize || (occupancy != 3'd0) || token_valid ||
+  // a batch waiting for its report needs no clock here until the report is taken
+  assign busy = stored || batch_end || arrived || arrived_end || count_valid || finalize || (pending != 3'd0) ||
+                report_taken || token_valid ||
                 (anchor_fill != 2'd0) || current_valid || request_valid || (combo_fill != 3'd0) ||
                 (|load_later) || (|issue_valid) || issue_end;
 

@@ -87,20 +87,29 @@ module fit_tile
     .take        (take)
   );
 
-  // root gate over window, former, lanes and merge
+  // front gate over window and former, back gate over lanes and merge: a crossing without hits
+  // keeps the window and the former clocked only until its end marker is issued
   logic root_clk;
+  logic back_clk;
   logic window_occupied;
   logic former_busy;
   logic [FIT_LANES-1:0] lane_busy;
   logic merge_busy;
   logic take_waiting;
+  logic back_enable;
 
   clock_gate u_root_gate (
     .clk         (core_clk),
-    .enable      (rst || hit_valid_in || hit_end_in || take || take_waiting || window_occupied || former_busy ||
-                  (|lane_busy) || merge_busy),
+    .enable      (rst || hit_valid_in || hit_end_in || take || take_waiting || window_occupied || former_busy),
     .test_enable (scan_en),
     .gated_clock (root_clk)
+  );
+
+  clock_gate u_back_gate (
+    .clk         (core_clk),
+    .enable      (back_enable),
+    .test_enable (scan_en),
+    .gated_clock (back_clk)
   );
 
   // hit window
@@ -243,7 +252,7 @@ module fit_tile
 
   for (genvar n = 0; n < FIT_LANES; n++) begin : g_lane
     fit_lane u_lane (
-      .clk             (root_clk),
+      .clk             (back_clk),
       .rst             (rst),
       .scan_en         (scan_en),
       .slot_valid      (slot_valid[n]),
@@ -309,7 +318,11 @@ module fit_tile
 
   assign merge_busy = m1_valid || m2_valid || m3_valid;
 
-  always_ff @(posedge root_clk) begin
+  // the lanes take a slot or an end marker in the cycle the former issues it
+  assign back_enable = rst || (|slot_valid) || (|slot_end) || (|slot_end_after) || (|slot_load) || (|lane_busy) ||
+                       (|capture_valid) || merge_busy;
+
+  always_ff @(posedge back_clk) begin
     if (rst) begin
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
@@ -322,7 +335,7 @@ module fit_tile
   end
 
   clock_gate u_merge_gate (
-    .clk         (root_clk),
+    .clk         (back_clk),
     .enable      (capture_valid[0] || m1_valid || m2_valid || rst),
     .test_enable (scan_en),
     .gated_clock (merge_clk)
@@ -406,9 +419,15 @@ module fit_tile
   always_ff @(posedge root_clk) begin
     if (rst) begin
       take_waiting <= 1'b0;
-      in_flight    <= '0;
     end else begin
       take_waiting <= (take || take_waiting) && !bank_write;
+    end
+  end
+
+  always_ff @(posedge back_clk) begin
+    if (rst) begin
+      in_flight <= '0;
+    end else begin
       for (int b = 0; b < 2; b++) begin
         in_flight[b] <= in_flight[b] + {3'd0, slot_end[0] && (slot_end_bank == 1'(b))} -
                         {3'd0, m2_valid && (m2_bank == 1'(b))};
@@ -428,7 +447,7 @@ module fit_tile
   logic [15:0] wire_offset;
 
   clock_gate u_velocity_gate (
-    .clk         (root_clk),
+    .clk         (back_clk),
     .enable      ((m1_valid && m1_new_set) || rst),
     .test_enable (scan_en),
     .gated_clock (velocity_clk)
@@ -444,7 +463,7 @@ module fit_tile
   end
 
   clock_gate u_offset_gate (
-    .clk         (root_clk),
+    .clk         (back_clk),
     .enable      ((m2_valid && m2_new_set) || rst),
     .test_enable (scan_en),
     .gated_clock (offset_clk)
