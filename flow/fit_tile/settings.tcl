@@ -22,7 +22,8 @@ set channel_min 4.0
 set channel_limit 12.0
 # the top's floorplan stands the SRAMs upright in 12 um channels and asks for the
 # tile's width over height; where it gives one, that shape wins over the band model.
-set tile_aspect 1.051
+# at 35% of the top's free area it asks for a 117.12 x 105.48 um tile
+set tile_aspect 1.113
 
 # pins: all on the north edge, hit and config pins west of the clock, segment and
 # statistics pins east of it, and the chains entering and leaving at the ends
