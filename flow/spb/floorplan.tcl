@@ -69,7 +69,9 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set utilization 0.35
+# every net between the band's west and east halves crosses it on M2, M4 or M6: at 35% the
+# band was 39.3 um tall, about 1,330 tracks, and 1,291 nets crossed x = 302 um
+set utilization 0.315
 set aspect 2.0
 set aspect_tolerance 0.05
 set sram_halo 1.0

@@ -11,9 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# the M5 pairs and M7 straps stand between the tiles' clock pins, which lie 0.576 um apart
+# modulo the 2.7 um period across the four columns: beside a pair, tile 7's clock net
+# overflowed global route
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.24
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.428
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.262
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 1.9
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.9
 add_pdn_connect -grid core -layers {M1 M2}
