@@ -172,7 +172,9 @@ TOP_ROUTED := $(TOP_LAYOUT) $(ROUTED)
 $(eval $(call stage,spb,cts,$(S)/resize/resize.odb,$(S)/resize/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT) $(CORNER_PAIR)))
 $(eval $(call stage,spb,global_route,$(S)/cts/cts.odb,$(S)/cts/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
 $(eval $(call stage,spb,detailed_route,$(S)/global_route/global_route.odb,$(S)/global_route/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
-$(eval $(call stage,spb,final,$(S)/detailed_route/detailed_route.odb,$(S)/detailed_route/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
+# the last misses are repaired on the routed and extracted top, and the changed nets routed again
+$(eval $(call stage,spb,eco,$(S)/detailed_route/detailed_route.odb,$(S)/detailed_route/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
+$(eval $(call stage,spb,final,$(S)/eco/eco.odb,$(S)/eco/done $(T)/views/done,$(TILE_VIEWS),$(TOP_ROUTED)))
 
 TOP_LEFS := $(SRAM_LEF) $(T)/views/fit_tile.lef
 $(S)/final/final.gds: $(S)/final/done $(T)/final/final.gds flow/draw_pins.py
