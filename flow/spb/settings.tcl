@@ -41,15 +41,15 @@ set max_wire_length 200
 set port_buffer_scripts {flow/spb/port_buffers.tcl}
 
 # clock tree: LVT buffers, clock wires estimated on M5; the SRAMs' clock pins join the
-# register tree once it stands, and hold is repaired 20 ps past zero: with 10 ps the first
-# routed top kept 1 ps at the fast corner and sign-off read -0.2 ps
+# register tree once it stands, and hold is repaired 10 ps past zero; the ECO stage mends what
+# routing takes. At 20 ps the top took 22,815 hold buffers, 1.6 for each register
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_detached {fakeram7_256x32 clk}
-set hold_margin 20
+set hold_margin 10
 set clock_balance {axi_clk core_clk}
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_balance_margin 10
