@@ -7,7 +7,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE_FILES := $(call design_files,designs/fit_tile.json)
 TOP_FILES := $(call design_files,design.json)
 
-.PHONY: mutants check-vt check-vt-fails check-loop check-loop-fails check-scan-shift check-scan-shift-fails check-reset-x check-reset-x-fails check-flat check-flat-fails check-power check-power-fails check-floorplan-fails-top
+.PHONY: check-power-sources check-power-sources-fails mutants check-vt check-vt-fails check-loop check-loop-fails check-scan-shift check-scan-shift-fails check-reset-x check-reset-x-fails check-flat check-flat-fails check-power check-power-fails check-floorplan-fails-top
 .PHONY: all bench check-flow-fails check-equiv-fails check-floorplan-top tile tile-placed tile-timing tile-equiv tile-views \
 	tile-route top-synth top-floorplan top-placed top-timing top-route top-views handoff own-checks signoff ci early \
 	check-floorplan check-floorplan-fails FORCE
@@ -215,10 +215,18 @@ handoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds $(S)/views/do
 
 # the project's own checks of the built layouts
 own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
-	check-vt check-loop check-scan-shift check-reset-x check-flat check-power
+	check-vt check-loop check-scan-shift check-reset-x check-flat check-power check-power-sources check-power-sources-fails
+
+# the top's sign-off configuration carries the feed points that its floorplan lays;
+# scripts/power_sources.py --update writes them in after a floorplan change
+check-power-sources: $(S)/floorplan/done
+	python3 scripts/power_sources.py --config signoff/spb.toml --generated $(S)/floorplan/power_sources.toml
+
+check-power-sources-fails: $(S)/floorplan/done
+	python3 scripts/test_power_sources.py signoff/spb.toml $(S)/floorplan/power_sources.toml
 
 # every level rebuilt to GDS, then sign-off of the tile and of the top, one after the other
-signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds
+signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds check-power-sources
 	signoff run signoff/fit_tile.toml
 	signoff run signoff/spb.toml
 	$(MAKE) own-checks
