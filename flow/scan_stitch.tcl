@@ -55,18 +55,29 @@ dict for {domain numbers} $scan_domains {
         }
     }
     if {[llength $anchored] == [llength $numbers]} {
+        # nearest block first, but no chain takes more than an even share, so that chains
+        # through equal blocks come out equal
+        set share [expr {int(ceil(double([llength $flops]) / [llength $numbers]))}]
+        set anchors [dict create]
+        foreach chain $numbers {
+            dict set anchors $chain [centre [$block findInst [dict get $scan_blocks $chain]]]
+            dict set count $chain 0
+        }
+        set pairs {}
         foreach inst $flops {
             lassign [centre $inst] x y
-            set best ""
-            foreach chain $numbers {
-                lassign [centre [$block findInst [dict get $scan_blocks $chain]]] bx by
-                set distance [expr {abs($x - $bx) + abs($y - $by)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $chain
-                    set best_distance $distance
-                }
+            dict for {chain anchor} $anchors {
+                lassign $anchor bx by
+                lappend pairs [list [expr {abs($x - $bx) + abs($y - $by)}] $chain $inst]
             }
-            dict lappend chains $best $inst
+        }
+        set taken [dict create]
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair distance chain inst
+            if {[dict exists $taken $inst] || [dict get $count $chain] >= $share} continue
+            dict set taken $inst 1
+            dict incr count $chain
+            dict lappend chains $chain $inst
         }
     } elseif {[llength $anchored] == 0} {
         set flops [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]

@@ -137,19 +137,34 @@ if {[llength [$block getTrackGrids]] == 0} {
     source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 }
 
-# tiles: lower row R0, upper row MX, pins toward the band
-set column_x {}
-for {set i 0} {$i < 4} {incr i} {
-    lappend column_x [snap_down [expr {$i * ($tile_width + $channel)}] $site_width]
-}
+# tiles: lower row R0, upper row MX, pins toward the band. place_macro puts a block on its
+# track grid, which widened the first channels to 12.006 um: a column that lands past the
+# 12 um limit steps back until it fits
+set channel_limit 12.0
 set band_bottom [expr {$inset + $tile_height}]
 set band_top [expr {$height - $inset - $tile_height}]
-for {set k 0} {$k < 8} {incr k} {
+set column_x {}
+set right 0.0
+for {set i 0} {$i < 4} {incr i} {
+    set x [snap_down [expr {$i * ($tile_width + $channel)}] $site_width]
+    for {set try 0} {$try < 8} {incr try} {
+        place_macro -macro_name u_tile$i -location [list $x $inset] -orientation R0
+        set placed [microns [[[$block findInst u_tile$i] getBBox] xMin]]
+        if {$i == 0 || $placed - $right <= $channel_limit} break
+        [$block findInst u_tile$i] setPlacementStatus PLACED
+        set x [expr {$x - 0.024}]
+    }
+    if {$i > 0 && $placed - $right > $channel_limit} {
+        error "floorplan: the channel left of u_tile$i is [format %.3f [expr {$placed - $right}]] um"
+    }
+    lappend column_x $placed
+    set right [expr {$placed + $tile_width}]
+}
+for {set k 4} {$k < 8} {incr k} {
     set x [lindex $column_x [expr {$k % 4}]]
-    if {$k < 4} {
-        place_macro -macro_name u_tile$k -location [list $x $inset] -orientation R0
-    } else {
-        place_macro -macro_name u_tile$k -location [list $x $band_top] -orientation MX
+    place_macro -macro_name u_tile$k -location [list $x $band_top] -orientation MX
+    if {abs([microns [[[$block findInst u_tile$k] getBBox] xMin]] - $x) > 0.001} {
+        error "floorplan: u_tile$k does not stand over u_tile[expr {$k % 4}]"
     }
 }
 dict for {k inst} $tiles {

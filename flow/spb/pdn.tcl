@@ -11,12 +11,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# the M5 pairs and M7 straps stand between the tiles' clock pins, which lie 0.576 um apart
-# modulo the 2.7 um period across the four columns: beside a pair, tile 7's clock net
+# the M5 pairs and M7 straps stand in the widest gap between the tiles' clock pins, taken
+# modulo their 2.7 um period over the four columns: beside a pair, tile 7's clock net
 # overflowed global route
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.24
+set period 2.7
+set phases {}
+for {set k 0} {$k < 4} {incr k} {
+    lassign [[[$block findInst u_tile$k] findITerm core_clk] getAvgXY] found x y
+    if {!$found} {
+        error "pdn: u_tile$k has no clock pin"
+    }
+    lappend phases [expr {fmod(double($x) / $dbu, $period)}]
+}
+set phases [lsort -real $phases]
+set widest 0.0
+foreach low $phases high [concat [lrange $phases 1 end] [expr {[lindex $phases 0] + $period}]] {
+    if {$high - $low > $widest} {
+        set widest [expr {$high - $low}]
+        set middle [expr {fmod(($low + $high) / 2, $period)}]
+    }
+}
+set m5_offset [format %.3f [expr {fmod($middle - 0.096 + $period, $period)}]]
+set m7_offset [format %.3f $middle]
+puts "pdn: clock pins at [lmap phase $phases {format %.3f $phase}] modulo $period um; M5 offset $m5_offset, M7 offset $m7_offset"
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.262
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 1.9
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.9
 add_pdn_connect -grid core -layers {M1 M2}
