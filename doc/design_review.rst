@@ -201,11 +201,14 @@ band.
        segment, statistics, stream and AXI buses drive it, and pin buffers
        placed in the channel rows pulled the stream wires along the edges.
      - serious
-     - Partly. The fill is lowered to 35% (band 39.4 um), the counters are
-       held beside their tiles and the pin buffers at the band edge, and the
-       top routes clean. The 52% target stays open; moving the counters and
-       matcher lanes beside their tiles in the RTL is the proposed change.
-     - global route of the top (runs/top_route_1.rst, top_route_2.rst)
+     - Partly. The fill is lowered to 31.5% (band 43.1 um; at 35% 1,291 nets
+       crossed x = 302 um against about 1,330 tracks and overflowed by one or
+       two), the counters are held beside their tiles and the pin buffers at
+       the band edge, and the top routes clean. The 52% target stays open;
+       moving the counters and matcher lanes beside their tiles in the RTL is
+       the proposed change.
+     - global route of the top (runs/top_route_1.rst, top_route_2.rst,
+       top_route_3.rst)
 
 Findings of the second reading
 ------------------------------

@@ -827,15 +827,19 @@ from their pins. The target is for the top's standard cells to fill 52% of the
 free area. The floorplan scripts derive the band height and the tile's aspect
 ratio from the fill, so that the top closes at 2:1, and print the derivation.
 
-At 52% the band is 27 um tall, and 1,360 nets cross the middle of the die
-against 913 horizontal tracks there: the global route overflowed by 41,000
-tracks. The floorplan is therefore set to a fill of 35% (band 39.4 um, die
-490.6 x 257.6 um, 1.905:1), with each tile's counters held beside the tile,
-the pin buffers at the edge of the band, and the first SRAM of each channel
-three halos from the band. That misses the 52% target and
-stands as an open item. Keeping 52% needs fewer wires across the middle: the
-status counters and the matcher lanes beside their tiles, so that only a read
-bus and the matched results cross, are the changes proposed.
+Every net between the band's west and east halves crosses the band on M2, M4
+or M6, since the tiles block M1 to M6 and M7 runs upright. At 52% the band is
+27 um tall, and 1,360 nets cross the middle of the die against 913 horizontal
+tracks there: the global route overflowed by 41,000 tracks. At 35% (band
+39.3 um) 1,291 nets crossed x = 302 um against about 1,330 tracks, and global
+route overflowed by one or two tracks. The floorplan is therefore set to a fill
+of 31.5%: band 43.1 um, die 504.036 x 256.500 um (1.965:1), channels 11.958
+um, with each tile's counters held beside the tile, the pin buffers at the edge
+of the band, and the first SRAM of each channel three halos from the band. That
+misses the 52% target and stands as an open item. Keeping 52% needs fewer wires
+across the band: the status counters and the matcher lanes beside their tiles,
+so that only a read bus and the matched results cross, are the changes
+proposed.
 
 Power
 -----

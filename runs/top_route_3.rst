@@ -97,4 +97,5 @@ flow's hold margin went back to 10 ps, the ECO stage mending what routing takes:
 .. image:: pictures/spb_congestion_3.png
 
 The first picture shows the signal wires without the grid; the second is the
-wire density estimated from the placed pins.
+wire density estimated from the placed pins. top-route-4 follows on from this
+run.
