@@ -154,3 +154,47 @@ last column.
      - 74,365
      - 10,967
      - top_signoff_pass1.rst
+   * - tile-route-2
+     - fit_tile
+     - GDS, after the clock gate split, at 1.113 width over height
+     - +15.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 50,872
+     - 8,125
+     - tile_route_2.rst
+   * - top-route-3
+     - spb
+     - GDS, ECO stage added (three global route overflows of 1 to 2 tracks first)
+     - +8.7
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 78,809
+     -
+     - top_route_3.rst
+   * - top-route-4
+     - spb
+     - GDS: channels 11.958 um, straps from the clock pins, chains balanced
+     - +16.3
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 78,357
+     -
+     - top_route_4.rst
+   * - tile-signoff-2
+     - fit_tile
+     - whole sign-off run: SIGNOFF PASS
+     - +24.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 50,872
+     - 8,125
+     - tile_signoff_2.rst
