@@ -45,11 +45,10 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-stage synchronizer in their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizers are scan flops like any other, and the reset pins are held by the tester"
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words at byte addresses, and the interface specification ignores address bits 1:0"
 
 [[inserted]]
 hold = { scan_en = 0 }
