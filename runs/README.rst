@@ -198,3 +198,14 @@ last column.
      - 50,872
      - 8,125
      - tile_signoff_2.rst
+   * - flat-timing-2
+     - spb with tiles
+     - flat timing, both modes, SS and FF
+     - +16.9
+     - 0
+     - +8.3 (FF)
+     -
+     -
+     -
+     -
+     - flat_timing_2.rst
