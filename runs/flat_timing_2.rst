@@ -19,6 +19,7 @@ with propagated clocks. It passed:
 The worst setup lies inside tile 0 (+16.9 ps, against +15.7 ps for the tile
 alone in the flow and +24.3 ps at its sign-off), and the worst hold inside tile
 6 on a scan input (+8.3 ps at FF, the same as the tile alone). The input into
-feeder 1's skid register that failed hold in flat-timing-1 now has more than
-20 ps: the top's clock tree and hold repair were rebuilt, and the ECO stage
-repairs hold on the extracted wires.
+feeder 1's skid register that failed hold in flat-timing-1 passes now, since
+every hold path has at least +21.0 ps at SS and +8.3 ps at FF: the top's clock
+tree and hold repair were rebuilt, and the ECO stage repairs hold on the
+extracted wires. That path's own slack was not reported separately.
