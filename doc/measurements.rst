@@ -43,6 +43,11 @@ see it fail.
      - idle against full-load standard-cell power of a tile
      - 15%
      - ``scripts/test_power_windows.py``
+   * - ``scripts/power_sources.py``
+     - the feed points in the top's sign-off configuration against those its
+       floorplan lays
+     - equal, point by point
+     - ``scripts/test_power_sources.py``
 
 Floorplan and scan check
 ------------------------
@@ -167,3 +172,16 @@ activity from the dump.
 The figure rests on one tile. On the routed tile it holds the tile's clock tree
 and the extracted wires; on a placed tile the wires are estimated and the tree
 is missing. The top's own cells and its clock tree are not in it.
+
+Feed points
+-----------
+
+The top's grid script lays a checkerboard of bumps over the M9 straps and
+writes the feed points beneath them to the floorplan's
+``power_sources.toml``. The sign-off configuration carries the same points
+under ``[power]``, since the drop analysis reads them from there. The script
+compares the two lists point by point and fails on any difference; with
+``--update`` it first copies the floorplan's points into the configuration.
+``make signoff`` runs the comparison before the sign-off runs. Its test plants a
+moved point, a list without VSS and a missing file.
+
