@@ -51,10 +51,10 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
 reason = "the registers are 32-bit words at byte addresses, and the interface specification ignores address bits 1:0"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched by location after placement; the RTL ties the scan outputs low"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after placement; the RTL ties the scan outputs low. Stitching also wires each tile's scan inputs into its chain, where the RTL ties them low; a tile reads them only while scan_en is high"
 
 [power]
 # feed points: a checkerboard of 16 um bumps at a 40 um pitch, three points on each M9 strap
