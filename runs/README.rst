@@ -209,3 +209,25 @@ last column.
      -
      -
      - flat_timing_2.rst
+   * - top-signoff-1
+     - spb
+     - whole sign-off runs, stopped: equiv and rtl on the tiles' stitched scan inputs
+     - +21.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 78,339
+     - 11,278
+     - top_signoff_1.rst
+   * - top-signoff-2
+     - spb
+     - whole sign-off run: SIGNOFF PASS
+     - +21.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 78,339
+     - 11,278
+     - top_signoff_2.rst

@@ -40,7 +40,8 @@ Outline at the freeze
 ---------------------
 
 The outline follows from the utilization targets as the floorplan scripts
-derive it (runs tile-route-2 and top-route-4):
+derive it (runs tile-route-2 and top-route-4; both levels signed off in
+tile-signoff-2 and top-signoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +59,7 @@ derive it (runs tile-route-2 and top-route-4):
    * - spb
      - 504.036 x 256.500
      - 129,285.2
-     - 504.036 x 254.340
+     - 504.036 x 254.340 (rows cover 112,410 um2 of it)
      - 128,196.5
 
 The tile's core holds its cells at 58%. The top's core is the die less its

@@ -17,3 +17,22 @@ fit_tile,setup_slack_ns,0.024295
 fit_tile,synth_cells,45793
 fit_tile,timed_endpoints,40978
 fit_tile,wire_length_um,239506
+spb,bench_full_end_ns,2280
+spb,bench_full_start_ns,1530
+spb,bench_hypotheses_per_crossing,75
+spb,bench_idle_end_ns,7371
+spb,bench_idle_start_ns,4871
+spb,bench_segment_latency_cycles,8
+spb,cell_area_um2,11278.1
+spb,core_area_um2,112410
+spb,die_area_um2,129285
+spb,excepted_endpoints,8
+spb,exceptions,4
+spb,hold_slack_ns,0.011788
+spb,max_delays_ns,0.4
+spb,period_ns,1
+spb,power_mw,107.866
+spb,setup_slack_ns,0.021276
+spb,synth_cells,42855
+spb,timed_endpoints,60144
+spb,wire_length_um,660644
