@@ -231,3 +231,14 @@ last column.
      - 78,339
      - 11,278
      - top_signoff_2.rst
+   * - own-checks-2
+     - both
+     - the project's measurements on the signed-off layouts
+     - +16.9 (flat)
+     -
+     - +8.3 (flat, FF)
+     -
+     -
+     -
+     -
+     - own_checks_2.rst
