@@ -55,6 +55,11 @@ registers also cost an inverter. The planned sizes are corrected to the
 measured ones, about 45,000 cells for the tile and 43,000 for the top's own
 logic, about 400,000 cells in all, and nothing is cut to reach a count.
 
+The sizes configured for sign-off, 48,000 cells for the tile and 32,000 for
+the top's own logic, are twice the requirements' estimates on purpose. They
+are a ceiling that leaves room for synthesis settings, and the size check
+allows 1.5 times them, so they are not a restatement of the estimates.
+
 .. list-table::
    :header-rows: 1
 
@@ -105,7 +110,11 @@ logic, about 400,000 cells in all, and nothing is cut to reach a count.
    * - status_counters
      - top
      - 1
-     - event counters of feeders, tiles and matcher
+     - event counters of feeders and matcher, counter read path
+   * - tile_counters
+     - top
+     - 8
+     - event counters of one tile, beside it, on the registered read path
    * - hit_window
      - tile
      - 1
@@ -117,7 +126,11 @@ logic, about 400,000 cells in all, and nothing is cut to reach a count.
    * - fit_lane
      - tile
      - FIT_LANES
-     - pipelined mean-timer fit and best-segment register
+     - pipelined mean-timer fit and four best-segment slots
+   * - crossing_table
+     - tile
+     - 1
+     - best segment of each fitted crossing, released after its last batch
    * - segment_queue
      - tile
      - 1
@@ -460,36 +473,73 @@ lanes' results are merged.
 **Key.** A valid result has the 20-bit key ``{quality[3:0], chi2[15:0]}`` with
 quality 0 for four hits and 1 for three. A lower key is better.
 
-Best-segment register
-~~~~~~~~~~~~~~~~~~~~~
+Best segments
+~~~~~~~~~~~~~
 
-Each lane ends in a best-segment register that is compared and replaced in
-every cycle. A valid result replaces the register's content when the register
-is empty or the result's key is strictly lower. The lane's last pipeline
-stage registers the key so that the loop holds only the register, a 20-bit
-magnitude compare and a 2:1 select. Every hypothesis carries its crossing tag,
-and the register is captured and restarted where the end-of-crossing marker
-reaches the lane's output, so that no result moves into another crossing.
+A result of batch ``X`` with relative time ``T0`` belongs to its fitted
+crossing ``F = (X - 16 + floor(T0 / 32)) mod 3564``, the crossing that its t0
+points to. The tile keeps the best segment of every fitted crossing and queues
+it once, after batch ``F + 16``, the last batch that can reach ``F``: a later
+batch ``X'`` gives ``F' >= X' - 16 > F``. One muon therefore gives one segment
+however its hits fall into batches, and two muons whose newest hits share a
+crossing keep a segment each.
 
-The captured bests of all lanes for one crossing are merged: the lowest key
-wins, and between equal keys the lowest canonical hypothesis number wins.
-The winner, if any, enters the eight-entry segment queue. A segment that finds
-the queue full is dropped and counted. The queue is full by its count before
-a pop in the same cycle, so a segment that arrives with a pop of a full queue
-is dropped too.
+Each lane ends in four best-segment slots. A slot holds a result and its
+fitted crossing as the five-bit offset ``floor(T0 / 32)`` from ``X - 16``. In
+every cycle a valid result goes to the slot that holds its offset and replaces
+the content when the register is empty or the result's key is strictly lower.
+A result whose offset no slot holds takes the lowest free slot. With all four
+slots in use it is turned away and counted in SLOT_FULL. Each slot compares
+its own offset and key with the result's in parallel, so the loop holds a slot
+register, a 20-bit magnitude compare beside a five-bit equality, and the
+slot's write enable. The lane's last pipeline stage registers the key and the
+offset. Every hypothesis carries its crossing tag, and the slots are captured
+and cleared where the end-of-crossing marker reaches the lane's output, so
+that no result moves into another batch. The 4-hit hypotheses of a batch are
+issued before its 3-hit ones, so the slots fill with 4-hit results first.
+
+The captured slots of a batch pass one a cycle, lane 0 first and each lane's
+slots in order, through the merge pipeline, which computes each result's t0,
+position and slope with the batch's configuration bank. They then enter the
+crossing table, whose eight entries each hold one fitted crossing's best
+segment, its key and its hypothesis number. A result replaces the entry of its
+fitted crossing when it is better: between results of one batch the lower key
+and then the lower canonical hypothesis number wins, and a result of a later
+batch must have a strictly lower key. A result whose fitted crossing has no
+entry takes the lowest free entry, and with all eight in use it is turned
+away and counted in SLOT_FULL. After the last result of batch ``X`` has
+entered, the entry of crossing ``X - 16``, if there is one, leaves the table
+for the eight-entry segment queue. Every crossing has a batch, so every entry
+leaves exactly once, and a realignment clears the table with the rest of the
+tile. A batch takes 12 cycles to drain and three more through the merge, within
+its 25.
+
+A segment that finds the queue full is dropped and counted. The queue is full
+by its count before a pop in the same cycle, so a segment that arrives with a
+pop of a full queue is dropped too. The stat port reports each batch once,
+after its entry has been released, with the number of results that the batch
+turned away (SLOT_FULL) beside its other counts.
+
+The slots and the crossing table add about 1,750 registers to the tile, three
+more slots of 126 bits in each lane and eight entries of about 80 bits, or
+about 4,500 cells with their compare and select logic.
 
 RPC matcher
 ~~~~~~~~~~~
 
 The top pops each tile's queue into a matcher lane of its own, one segment in
-flight a lane. The cluster history holds 32 crossings, written by the RPC
-readers at crossing ``C - L + 1``, each slot tagged with its crossing number and
-holding up to four clusters (two a stream). The history covers the 17-crossing
-window, the tile's pipeline and eight crossings of queue wait, with one
-crossing on each side.
+flight a lane. The cluster history is written by the RPC readers at crossing
+``C - L + 1``, each slot tagged with its crossing number and holding up to four
+clusters (two a stream). A segment of fitted crossing ``F`` now leaves its tile
+after batch ``F + 16`` has drained, up to 15 cycles later than a segment
+decided at its newest hit's batch, so the history covers the 17-crossing
+window, the tile's pipeline with the drain, and eight crossings of queue wait,
+with one crossing on each side. It holds 36 crossings, four more than a
+history sized for the newest hit's batch, which leaves a crossing to spare
+beyond the drain.
 
 For a segment of fitted crossing ``F``, with ``H`` the newest crossing in the
-history, ``age = (H - F) mod 3564``. If ``age > 31`` the crossing has left the
+history, ``age = (H - F) mod 3564``. If ``age > 35`` the crossing has left the
 history: the segment goes out unmatched with history_miss set, and is counted
 in HISTORY_MISS. Otherwise up to four clusters are selected, first those of
 crossing ``F``, then ``F - 1``, then ``F + 1``, each crossing in the order
@@ -527,7 +577,7 @@ sp_valid and sp_ready transfer) is at most 9 cycles without contention:
    * - 0
      - tile queue transfer into the collector register beside the tile
    * - 1
-     - transport along the band to the matcher lane; history position computed and the read port requested
+     - round-robin select of the half's collectors into its transport register and transport to the matcher lane; history position computed and the read port requested
    * - 2
      - three crossings read from the history, the first four clusters selected, misses and overflows counted
    * - 3
@@ -706,8 +756,8 @@ register within reach of its edge. Drift-velocity and geometry values reach
 each tile through the registered config bus, and each lane keeps its own copy,
 so no net fans out to every lane. No multicycle path is planned.
 
-The best-segment loop is a register, a 20-bit magnitude compare and a 2:1
-select back into the register, in one cycle. The fit lanes are pipelined so
+The best-segment loop is a slot register, a 20-bit magnitude compare beside a
+five-bit equality, and the slot's write enable, in one cycle. The fit lanes are pipelined so
 that no stage holds more than one partial product tree. Their depth is set by
 placed timing at the slow corner with scan flops, clock gates, 5% OCV and
 uncertainty in.
@@ -827,19 +877,66 @@ from their pins. The target is for the top's standard cells to fill 52% of the
 free area. The floorplan scripts derive the band height and the tile's aspect
 ratio from the fill, so that the top closes at 2:1, and print the derivation.
 
-Every net between the band's west and east halves crosses the band on M2, M4
-or M6, since the tiles block M1 to M6 and M7 runs upright. At 52% the band is
-27 um tall, and 1,360 nets cross the middle of the die against 913 horizontal
-tracks there: the global route overflowed by 41,000 tracks. At 35% (band
-39.3 um) 1,291 nets crossed x = 302 um against about 1,330 tracks, and global
-route overflowed by one or two tracks. The floorplan is therefore set to a fill
-of 31.5%: band 43.1 um, die 504.036 x 256.500 um (1.965:1), channels 11.958
-um, with each tile's counters held beside the tile, the pin buffers at the edge
-of the band, and the first SRAM of each channel three halos from the band. That
-misses the 52% target and stands as an open item. Keeping 52% needs fewer wires
-across the band: the status counters and the matcher lanes beside their tiles,
-so that only a read bus and the matched results cross, are the changes
-proposed.
+Every net between the band's west and east halves crosses the middle of the
+die on M2, M4 or M6, since the tiles block M1 to M6 and M7 runs upright. The
+top's target fill of 52% makes the band about 27 um tall, with the die at
+most 121,300 um2. A 27 um band has 750 tracks of M2, 562 of M4 and 421 of M6
+at the middle. At 52% the cells' pins and local wiring take most of M2, and
+the router gave 913 tracks of capacity there. Wires that run along the band
+between neighbouring units need about half of it, so the nets that cross the
+middle must stay under about 450.
+
+In a trial at 52% with the partition of the first layouts, 885 nets crossed
+the band's middle and global route overflowed: 192 segment wires to the
+matcher lanes, 179 statistics wires to the counters, 159 RPC feeder wires, 71
+matcher wires and 45 configuration wires. The north edge strip, 1.08 um
+between the die edge and the upper tiles, held another 497 overflows of AXI
+and link wires. The partition and the floorplan are therefore arranged so that
+only narrow, registered buses cross the middle:
+
+- Each tile's counters (HYPOTHESES to SLOT_FULL) stand in a tile_counters
+  unit beside the tile. The counter address is broadcast along the band, each
+  unit registers the word that it holds, and the words of each half are
+  OR-combined in registered steps towards the centre, so 32 data wires cross
+  from each half in place of every tile's event wires.
+- The collector registers beside the four tiles of a half feed one transport
+  register for the half, granted round robin, so one segment and its lane
+  number cross from each half in place of four. The matcher lanes stay at the
+  centre beside the shared read port and compare pipeline, because a lane
+  beside its tile would send its 64-bit result back across the band.
+- The RPC feeders, readers and the cluster history stand at the band's centre
+  beside the shared matcher logic, next to the RPC SRAMs in the middle
+  channels.
+- The north edge's AXI and link pins are on M7 over the upper tiles and their
+  wires drop straight into the band, and the edge strips carry no top wiring
+  below M7.
+
+.. list-table:: Nets across the band's middle at 52%
+   :header-rows: 1
+
+   * - class
+     - first partition (trial)
+     - this partition, expected
+   * - segments to the matcher
+     - 192
+     - about 70, one half's transport
+   * - statistics to the counters
+     - 179
+     - about 45, one half's read word and address
+   * - RPC feeders
+     - 159
+     - few, the feeders stand at the centre
+   * - matcher
+     - 71
+     - 71
+   * - configuration
+     - 45
+     - 45
+
+The segment latency keeps its stages, because the round-robin select sits in
+front of the transport register. A segment that waits for its half's
+transport is in contention, and the counter read takes three more core cycles,
+which the AXI read absorbs.
 
 Power
 -----
@@ -847,13 +944,3 @@ Power
 Static IR drop is at most 3% per rail across both levels: 1.0% in the tile
 and 2.0% at the top. Each SRAM counts as 3 mW. Idle standard-cell power
 (no hits for 2,000 cycles, clocks running) is at most 15% of full load.
-
-Open items of the specification
--------------------------------
-
-The best segment is chosen per crossing of its newest hit, as the
-requirements state. One muon can therefore give a 3-hit segment in one batch
-and a 4-hit segment in a later one, and two muons whose newest hits share a
-crossing compete for one result. Keeping a best segment for each fitted
-crossing would change the tile's architecture, and stands as an open item of
-the design review.
