@@ -126,7 +126,7 @@ allows 1.5 times them, so they are not a restatement of the estimates.
    * - fit_lane
      - tile
      - FIT_LANES
-     - pipelined mean-timer fit and four best-segment slots
+     - pipelined mean-timer fit and four best-segment slots, one a cell class
    * - crossing_table
      - tile
      - 1
@@ -155,9 +155,10 @@ is 3564 or more is invalid.
 
 The crossing timer counts the cycle in the crossing (0 to 24), the crossing
 number (0 to 3563) and a crossing sequence number that counts every crossing
-and does not restart at the orbit. Every ring at the top (the DT and RPC slot
-rings and the cluster history) is indexed by the low bits of the sequence
-number, never by the crossing number, because 3564 is not a power of two.
+and does not restart at the orbit. The DT and RPC slot rings are indexed by
+the low bits of the sequence number, never by the crossing number, because
+3564 is not a power of two. The cluster history, 36 crossings deep, keeps a
+write pointer of its own that counts modulo 36.
 Differences between crossing numbers are taken modulo 3564.
 
 The bc0 input marks one crossing of every orbit. The crossing that it marks is
@@ -484,45 +485,65 @@ batch ``X'`` gives ``F' >= X' - 16 > F``. One muon therefore gives one segment
 however its hits fall into batches, and two muons whose newest hits share a
 crossing keep a segment each.
 
-Each lane ends in four best-segment slots. A slot holds a result and its
-fitted crossing as the five-bit offset ``floor(T0 / 32)`` from ``X - 16``. In
-every cycle a valid result goes to the slot that holds its offset and replaces
-the content when the register is empty or the result's key is strictly lower.
-A result whose offset no slot holds takes the lowest free slot. With all four
-slots in use it is turned away and counted in SLOT_FULL. Each slot compares
-its own offset and key with the result's in parallel, so the loop holds a slot
-register, a 20-bit magnitude compare beside a five-bit equality, and the
-slot's write enable. The lane's last pipeline stage registers the key and the
-offset. Every hypothesis carries its crossing tag, and the slots are captured
-and cleared where the end-of-crossing marker reaches the lane's output, so
-that no result moves into another batch. The 4-hit hypotheses of a batch are
-issued before its 3-hit ones, so the slots fill with 4-hit results first.
+Within a batch the results first compete by cell class, the bits 4:3 of the
+cell number of the combination's lowest present layer. Every laterality of a
+combination has the same class, and so do the combinations of one muon unless
+its track crosses a boundary of the eight-cell groups, while two muons in one
+superlayer fall into different classes unless their cells differ by a multiple
+of 32 or lie in one group. Each lane ends in four best-segment slots, one a
+class. In every cycle a valid result goes to the slot of its class and
+replaces the content when the slot is empty or the result's key is strictly
+lower. The slot is chosen by bits that the last pipeline stage registers, so
+the loop holds the slot register, a 20-bit magnitude compare and a 2:1 select,
+as before. Every hypothesis carries its crossing tag, and the slots are
+captured and cleared where the end-of-crossing marker reaches the lane's
+output, so that no result moves into another batch.
 
-The captured slots of a batch pass one a cycle, lane 0 first and each lane's
-slots in order, through the merge pipeline, which computes each result's t0,
-position and slope with the batch's configuration bank. They then enter the
-crossing table, whose eight entries each hold one fitted crossing's best
-segment, its key and its hypothesis number. A result replaces the entry of its
-fitted crossing when it is better: between results of one batch the lower key
-and then the lower canonical hypothesis number wins, and a result of a later
-batch must have a strictly lower key. A result whose fitted crossing has no
-entry takes the lowest free entry, and with all eight in use it is turned
-away and counted in SLOT_FULL. After the last result of batch ``X`` has
-entered, the entry of crossing ``X - 16``, if there is one, leaves the table
-for the eight-entry segment queue. Every crossing has a batch, so every entry
-leaves exactly once, and a realignment clears the table with the rest of the
-tile. A batch takes 12 cycles to drain and three more through the merge, within
-its 25.
+At the capture the lanes' slots of each class are merged: the lowest key
+wins, and between equal keys the lowest canonical hypothesis number. The best
+of a class does not depend on which lane a hypothesis went to. The batch then
+has up to four candidates, which pass one a cycle, class 0 first, through the
+merge pipeline, where each gets its t0, position and slope from the batch's
+configuration bank. The former issues an end-of-crossing marker at least five
+cycles after the previous one, holding back a row that would bring it earlier,
+so the four candidates of one batch have left the capture registers before the
+next batch is captured.
+
+The candidates then enter the crossing table, whose eight entries each hold
+one fitted crossing (its 12-bit crossing number), the best segment found for
+it, its key, its hypothesis number and the batch sequence number that wrote
+it. A candidate replaces the entry of its fitted crossing when it is better:
+from the entry's own batch it needs a lower key, or an equal key and a lower
+hypothesis number, and from a later batch a strictly lower key. A candidate
+whose fitted crossing has no entry takes the lowest free entry. With all eight
+in use it is turned away and counted in SLOT_FULL. This update also completes
+in one cycle, since the next candidate can name the same crossing: the loop is
+eight 12-bit equalities, a 27-bit compare selected by the batch test, and the
+lowest-free priority.
+
+After the last candidate of batch ``X`` has entered, every entry whose fitted
+crossing lies 16 to 1,781 crossings before ``X`` leaves the table for the
+eight-entry segment queue, the oldest first, one a cycle. In operation that is
+the entry of ``X - 16`` alone, but a batch that the former lost sends no
+marker, and the next batch then releases both crossings, so no entry is left
+behind. A realignment and a core reset clear the table.
 
 A segment that finds the queue full is dropped and counted. The queue is full
 by its count before a pop in the same cycle, so a segment that arrives with a
 pop of a full queue is dropped too. The stat port reports each batch once,
-after its entry has been released, with the number of results that the batch
-turned away (SLOT_FULL) beside its other counts.
+after its releases, with the number of candidates that the table turned away
+(SLOT_FULL) beside its other counts.
 
-The slots and the crossing table add about 1,750 registers to the tile, three
-more slots of 126 bits in each lane and eight entries of about 80 bits, or
-about 4,500 cells with their compare and select logic.
+Within a class and batch only the best result survives, as the whole batch's
+best did before. A 3-hit combination's lateralities all have chi-square 0, so
+the lowest hypothesis number among them is kept, and where that is a wrong
+laterality its segment carries the wrong fitted crossing. Two muons of one
+class in one batch give one segment. Both stay limits of the design.
+
+The slots, the capture registers and the crossing table add about 2,200
+registers to the tile: three more slots of 126 bits in each lane, four capture
+entries and eight table entries of about 107 bits, or about 4,500 cells with
+their compare and select logic.
 
 RPC matcher
 ~~~~~~~~~~~
@@ -530,16 +551,17 @@ RPC matcher
 The top pops each tile's queue into a matcher lane of its own, one segment in
 flight a lane. The cluster history is written by the RPC readers at crossing
 ``C - L + 1``, each slot tagged with its crossing number and holding up to four
-clusters (two a stream). A segment of fitted crossing ``F`` now leaves its tile
-after batch ``F + 16`` has drained, up to 15 cycles later than a segment
-decided at its newest hit's batch, so the history covers the 17-crossing
+clusters (two a stream). A segment of fitted crossing ``F`` leaves its tile
+after batch ``F + 16`` has drained, so the history covers the 17-crossing
 window, the tile's pipeline with the drain, and eight crossings of queue wait,
-with one crossing on each side. It holds 36 crossings, four more than a
-history sized for the newest hit's batch, which leaves a crossing to spare
-beyond the drain.
+with one crossing on each side. The worst age at the matcher grows only by
+the drain and the releases, a few cycles, but a segment now waits in its tile
+until batch ``F + 16`` even when all its hits came early. The history holds 36
+crossings in a ring of its own, indexed by a write pointer that counts modulo
+36, so that a segment of age 34 still finds ``F - 1``.
 
 For a segment of fitted crossing ``F``, with ``H`` the newest crossing in the
-history, ``age = (H - F) mod 3564``. If ``age > 35`` the crossing has left the
+history, ``age = (H - F) mod 3564``. If ``age > 34`` the crossing has left the
 history: the segment goes out unmatched with history_miss set, and is counted
 in HISTORY_MISS. Otherwise up to four clusters are selected, first those of
 crossing ``F``, then ``F - 1``, then ``F + 1``, each crossing in the order
@@ -589,7 +611,7 @@ sp_valid and sp_ready transfer) is at most 9 cycles without contention:
    * - 6
      - output arbitration
    * - 7
-     - output register at the north edge
+     - output register in the band below the north edge's pins, which are reached on M7 over the upper tiles
    * - 8
      - transfer at the port
 
@@ -756,8 +778,9 @@ register within reach of its edge. Drift-velocity and geometry values reach
 each tile through the registered config bus, and each lane keeps its own copy,
 so no net fans out to every lane. No multicycle path is planned.
 
-The best-segment loop is a slot register, a 20-bit magnitude compare beside a
-five-bit equality, and the slot's write enable, in one cycle. The fit lanes are pipelined so
+The best-segment loop is a slot register, a 20-bit magnitude compare and a
+2:1 select back into the register, in one cycle. The crossing table's update
+is a second one-cycle loop (see Best segments), and both are measured. The fit lanes are pipelined so
 that no stage holds more than one partial product tree. Their depth is set by
 placed timing at the slow corner with scan flops, clock gates, 5% OCV and
 uncertainty in.
