@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_hypotheses_per_crossing"
 min = 75
+
+# the outline at RTL freeze: the tile's cells fill 58% of its core
+[[goal]]
+figure = "die_area_um2"
+max = 12361

@@ -41,12 +41,3 @@ reason = "the hit port carries the hit word whole; the tile takes a hit's crossi
 top = "fit_tile_tb"
 files = ["rtl/spb_pkg.sv", "rtl/clock_gate.sv", "rtl/hit_window.sv", "rtl/candidate_former.sv", "rtl/fit_lane.sv", "rtl/segment_queue.sv", "rtl/tile_config.sv", "rtl/fit_tile.sv", "model/spb_model_pkg.sv", "tests/fit_tile_tb.sv"]
 plusargs = ["+test=takes", "+test=rows"]
-
-# the outline at RTL freeze
-[[goal]]
-figure = "die_width_um"
-max = 117.018
-
-[[goal]]
-figure = "die_height_um"
-max = 105.632

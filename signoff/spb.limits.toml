@@ -68,3 +68,9 @@ min = 75
 [[goal]]
 figure = "bench_segment_latency_cycles"
 max = 9
+
+# the outline at which the top's own cells at RTL freeze fill 52% of the area that the
+# tiles at their frozen outline, the SRAMs and their halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 121300

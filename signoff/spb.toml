@@ -268,12 +268,3 @@ sources.VSS = [
     ["M9", 444.700, 248.250], ["M9", 444.700, 253.250], ["M9", 450.100, 243.250], ["M9", 450.100, 248.250],
     ["M9", 450.100, 253.250], ["M9", 455.500, 243.250], ["M9", 455.500, 248.250], ["M9", 455.500, 253.250],
 ]
-
-# the outline at RTL freeze
-[[goal]]
-figure = "die_width_um"
-max = 504.036
-
-[[goal]]
-figure = "die_height_um"
-max = 256.5
