@@ -236,8 +236,9 @@ Findings of the second reading
        combination in a later one gives two segments of one crossing, and two
        muons whose newest hits share a crossing compete for one result.
      - serious
-     - None yet. A best segment for each fitted crossing changes the tile's
-       architecture and needs its own review. Listed as an open item.
+     - Specified: the best segment of each fitted crossing, queued once after
+       its last batch (see Findings on the fitted-crossing change). The RTL is
+       not yet changed.
      - open; listed in signoff/pending
    * - S3
      - core_clk and axi_clk arrive on separate pins, and 100 ps of skew
@@ -298,3 +299,80 @@ Measurements), and one figure called for an RTL change before the freeze.
        no longer while its report waits. In the same probe the root gate is
        open in 1,100 of 2,500 idle cycles.
      - idle power measurement (make check-power); bench, all runs
+
+Findings on the fitted-crossing change and the partition for 52%
+----------------------------------------------------------------
+
+The specification's answer to S2 and its new partition of the top were
+reviewed from the requirements and the changed specification alone, by working
+cases through them. The first draft kept four slots a lane by fitted crossing
+and drained twelve results a batch into the crossing table. The rows give what
+that draft did wrong and how the specification now reads. None of the fixes is
+yet in the RTL, so no row is covered by a test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Muon A at crossing 100 (cells 10, 9, 10, 9; hits in crossings 103,
+       112, 105 and 110) and muon B at 104 (cell 50, all hits in 112). Keyed
+       by fitted crossing alone, the wrong lateralities survive as entries of
+       their own: B's hypothesis 28 fits crossing 96 with chi-square 0, A's
+       3-hit subsets fit 97 and 101, B's fit 106, and the tile sends six
+       segments where two are expected.
+     - serious
+     - Results first compete by cell class (bits 4:3 of the cell of the
+       combination's lowest present layer), so a combination's lateralities
+       meet in one slot and the lower key, then the lower hypothesis number,
+       wins. The table then keeps one entry a fitted crossing. A 3-hit
+       combination whose wrong laterality has the lowest number still gives
+       its own segment, which is stated as a limit.
+     - open: bench case of the two muons, not yet written
+   * - C2
+     - A batch whose hypotheses are all 3-hit, followed by an empty batch,
+       brings two end markers one cycle apart to the lanes, while the drain
+       of twelve captured results takes twelve cycles: 11 of them are lost.
+     - serious
+     - The lanes' slots are merged by class at the capture, so a batch has
+       four candidates at most, and the former issues a marker no sooner
+       than five cycles after the previous one.
+     - open: RTL not yet changed
+   * - C3
+     - A batch that the former loses sends no marker, so the entry of its
+       crossing less 16 is never released, and after eight losses the table
+       turns every result away.
+     - serious
+     - After each batch every entry 16 to 1,781 crossings old is released,
+       oldest first, so the next batch releases the lost batch's crossing
+       too. A realignment and a core reset clear the table.
+     - open: RTL not yet changed
+   * - C4
+     - Two consecutive results into the table can name the same crossing, so
+       its update is a one-cycle loop of its own, wider than the lane's, and
+       the first draft budgeted only the lane's.
+     - moderate
+     - Both loops are specified, and both are to be measured on the routed
+       tile.
+     - open: the loop measurement reads the lane's loop only
+   * - C5
+     - A 36-crossing history indexed by the low bits of the sequence number
+       does not exist, and in a 36-slot ring a segment of age 35 finds crossing
+       H where F - 1 was.
+     - moderate
+     - The history keeps a write pointer of its own modulo 36, and an age
+       over 34 is a miss.
+     - open: RTL not yet changed
+   * - C6
+     - The latency table placed the output register at the north edge,
+       inside the 1.08 um strip that carries no top wiring below M7.
+     - minor
+     - The register stands in the band below the pins, reached on M7 over the
+       upper tiles; its wire counts in the output budget.
+     - open: layout not yet run
+
