@@ -135,11 +135,15 @@ $(T)/views/inputs.sum: $(T)/final/done FORCE
 	$(call sums,$(T)/final/final.odb $(T)/final/final.spef flow/views.tcl $(call COMMON_SCRIPTS,fit_tile),$(SETTINGS_TEXT))
 
 VIEW := FLOW_NO_DRIVERS=1 FLOW_TREE_BUILT=1
+# then the constraints of each mode as they stand behind the tree, at the slow corner
+MODE := FLOW_TREE_BUILT=1 FLOW_CORNERS=SS
 $(T)/views/done: $(T)/views/inputs.sum
 	mkdir -p $(@D)
 	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(VIEW) FLOW_CORNERS=SS,_SS)
 	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(VIEW) FLOW_CORNERS=TT,_TT)
 	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(VIEW) FLOW_CORNERS=FF,_FF)
+	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(MODE) FLOW_VIEW_MODE=func,_func)
+	$(call layout,fit_tile,views,$(T)/final/final.odb,$(@D),$(MODE) FLOW_VIEW_MODE=shift,_shift)
 	touch $@
 
 tile-views: $(T)/views/done
@@ -194,24 +198,54 @@ $(S)/views/done: $(S)/views/inputs.sum
 	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(VIEW) FLOW_CORNERS=SS,_SS)
 	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(VIEW) FLOW_CORNERS=TT,_TT)
 	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(VIEW) FLOW_CORNERS=FF,_FF)
+	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(MODE) FLOW_VIEW_MODE=func,_func)
+	$(call layout,spb,views,$(S)/final/final.odb,$(@D),$(TOP_LAYOUT) $(MODE) FLOW_VIEW_MODE=shift,_shift)
 	touch $@
 
 top-views: $(S)/views/done
 
-# what leaves the team for each level: layout, abstract, timing views, netlist, parasitics
-# and the constraints in force behind the tree
+# what leaves the team for each level: layout, abstract, timing views at three corners, netlist,
+# parasitics and the constraints of each mode behind the tree, with a manifest and checksums
 HANDOFF := build/handoff
+
+# $(call handoff_level,LEVEL,CELL,OUTPUT): the level's files under its cell's name, its lines of the
+# manifest, and the check of its views, which compares the clock-to-output at OUTPUT across corners
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(2).gds
+	cp $(BUILD)/$(1)/final/final.v $(HANDOFF)/$(1)/$(2).v
+	cp $(BUILD)/$(1)/final/final.spef $(HANDOFF)/$(1)/$(2).spef
+	cp $(BUILD)/$(1)/views/$(2).lef $(BUILD)/$(1)/views/$(2)_SS.lib $(BUILD)/$(1)/views/$(2)_TT.lib \
+	    $(BUILD)/$(1)/views/$(2)_FF.lib $(BUILD)/$(1)/views/$(2)_func.sdc $(BUILD)/$(1)/views/$(2)_shift.sdc $(HANDOFF)/$(1)/
+	printf '%s\n' \
+	    "$(1)/$(2).gds | - | make $(BUILD)/$(1)/final/final.gds: final.def streamed by def2stream.py with the cells' GDS$(if $(filter spb,$(1)), and the tile's; the SRAMs stay empty cells)" \
+	    "$(1)/$(2).v | - | flow/final.tcl: write_verilog, taps and fill left out" \
+	    "$(1)/$(2).spef | one RC set (the platform's rcx_patterns.rules) for SS, TT and FF | flow/final.tcl: extract_parasitics, write_spef" \
+	    "$(1)/$(2).lef | - | flow/views.tcl, SS session: write_abstract_lef -bloat_occupied_layers" \
+	    "$(1)/$(2)_SS.lib | SS, 0.63 V, 100 C | flow/views.tcl, SS libraries alone: write_timing_model from constraints/$(1)/func.sdc with scan_en free, no input drivers, propagated clocks and the SPEF" \
+	    "$(1)/$(2)_TT.lib | TT, 0.70 V, 25 C | flow/views.tcl, TT libraries alone: as the SS view" \
+	    "$(1)/$(2)_FF.lib | FF, 0.77 V, 0 C | flow/views.tcl, FF libraries alone: as the SS view" \
+	    "$(1)/$(2)_func.sdc | func, reference pins chosen at SS | flow/views.tcl, SS session: write_sdc of constraints/$(1)/func.sdc, scan_en at 0, input drivers, propagated clocks" \
+	    "$(1)/$(2)_shift.sdc | shift, reference pins chosen at SS | flow/views.tcl, SS session: write_sdc of constraints/$(1)/shift.sdc, scan_en at 1, input drivers, propagated clocks" \
+	    "$(1) database | - | $$(sha256sum $(BUILD)/$(1)/final/final.odb)" >> $(HANDOFF)/MANIFEST
+	python3 scripts/handover.py views --dir $(HANDOFF)/$(1) --cell $(2) --pin $(3) > $(HANDOFF)/$(1).check; \
+	    status=$$?; cat $(HANDOFF)/$(1).check; cat $(HANDOFF)/$(1).check >> $(HANDOFF)/checks.txt; \
+	    rm $(HANDOFF)/$(1).check; test $$status -eq 0
+endef
+
 handoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds $(S)/views/done
-	rm -rf $(HANDOFF)
-	$(foreach level,fit_tile spb,mkdir -p $(HANDOFF)/$(level) && \
-	    cp $(BUILD)/$(level)/final/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	    cp $(BUILD)/$(level)/final/final.v $(HANDOFF)/$(level)/$(level).v && \
-	    cp $(BUILD)/$(level)/final/final.spef $(HANDOFF)/$(level)/$(level).spef && \
-	    cp $(BUILD)/$(level)/final/final.sdc $(HANDOFF)/$(level)/$(level).sdc && \
-	    cp $(BUILD)/$(level)/views/*.lef $(BUILD)/$(level)/views/*_SS.lib $(BUILD)/$(level)/views/*_TT.lib \
-	        $(BUILD)/$(level)/views/*_FF.lib $(HANDOFF)/$(level)/ &&) true
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	printf '%s\n' "file | corner or mode | made by" > $(HANDOFF)/MANIFEST
+	$(call handoff_level,fit_tile,fit_tile,seg_valid)
+	$(call handoff_level,spb,spb_top,sp_valid)
+	cd $(HANDOFF) && sha256sum MANIFEST checks.txt */* > SHA256SUMS
 	ls -l $(HANDOFF)/*
+
+# the views check must find a fast view that is the slow one, and the figures' gatherer each
+# missing figure
+.PHONY: check-handoff-fails
+check-handoff-fails: handoff
+	python3 scripts/handover.py self-test --views $(HANDOFF)/fit_tile --cell fit_tile --pin seg_valid
 
 # the project's own checks of the built layouts
 own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
