@@ -28,6 +28,7 @@ LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1200
 
+LAYOUT_TOOL := laypnr
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck --version 2>&1; poppy --version 2>&1)
 
 # $(call synthesize,TOP,FILES,SDC,OUT,MACRO_LIBS,BLACKBOXES)
