@@ -333,6 +333,18 @@ FLAT_ARGS = --mode func constraints/spb/func.sdc --mode shift constraints/spb/sh
 check-flat: $(S)/final/done $(T)/final/done
 	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
 
+# hold buffers of the routed top by the class of endpoint that they serve, at SS and FF
+HOLD_SPLIT_ARGS = --layout '$(LAYOUT_TOOL)' $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(T)/views/fit_tile.lef \
+	--corner FF "$(FF_LIBS) $(SRAM_LIB) $(T)/views/fit_tile_FF.lib" --corner SS "$(SS_LIBS) $(SRAM_LIB) $(T)/views/fit_tile_SS.lib" \
+	--sdc constraints/spb/func.sdc --platform $(PLATFORM_DIR)
+.PHONY: check-hold-split check-hold-split-fails
+check-hold-split: $(S)/final/done
+	python3 scripts/hold_split.py $(HOLD_SPLIT_ARGS) --odb $(S)/final/final.odb --spef $(S)/final/final.spef --out $(M)/hold_split
+
+# a database without hold buffers must end in 'cannot run' (exit 2), never in a pass
+check-hold-split-fails: $(S)/resize/done
+	python3 scripts/hold_split.py $(HOLD_SPLIT_ARGS) --odb $(S)/resize/resize.odb --out $(M)/hold_split_fails; test $$? -eq 2
+
 check-flat-fails:
 	python3 scripts/test_flat_timing.py
 
