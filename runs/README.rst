@@ -242,3 +242,25 @@ last column.
      -
      -
      - own_checks_2.rst
+   * - top-hold-1
+     - spb
+     - hold buffers split by class; leaf-ordered chains tried to global route
+     - +28.2 (trial, global route)
+     -
+     -
+     -
+     -
+     - 17,239 hold buffers in 78,339
+     -
+     - top_hold_1.rst
+   * - top-fp52-1
+     - spb
+     - 52% with the previous partition, two trials to global route
+     -
+     -
+     -
+     - 682 tracks (trial 1)
+     -
+     -
+     -
+     - top_fp52_1.rst
