@@ -76,6 +76,12 @@ Chain lengths stay at 11,793 and 11,792 flops with the tiles' chains, and
 1,169 on axi_clk; the scan shift simulation passes on both levels' re-stitched
 netlists. In the tile the tree-stage hold buffers fell from 1,304 to 255.
 
+The leaf order was then taken out of the flow again. In a build from a clean
+checkout the tile's global route, after the re-ordered tree stage, ended with
+16 overflows (one gcell edge over by one track at the end of the extra
+iterations) and the flow stopped there, where the previous flow routes
+clean. The change needs its routing effect on the tile understood first.
+
 What remains: the crossing class needs a design change, a core-domain copy of
 the active set taken once per commit, after which only the commit toggle
 crosses; about 4,600 to 5,100 buffers would go. With that, the trial's counts
