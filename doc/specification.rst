@@ -958,7 +958,7 @@ only narrow, registered buses cross the middle:
 
 The segment latency keeps its stages, because the round-robin select sits in
 front of the transport register. A segment that waits for its half's
-transport is in contention, and the counter read takes three more core cycles,
+transport is in contention, and the counter read takes four more core cycles,
 which the AXI read absorbs.
 
 Power
