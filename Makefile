@@ -284,8 +284,9 @@ check-flow-fails: $(T)/scan_stitch/done
 	$(call layout,fit_tile,check_faults,$(T)/scan_stitch/scan_stitch.odb,$(T)/check_faults)
 	grep -h 'passed, ' $(T)/check_faults/check_faults.log
 
-check-floorplan-top: $(S)/resize/done $(T)/resize/done
+check-floorplan-top: $(S)/resize/done $(T)/resize/done $(S)/final/done
 	python3 scripts/floorplan_check.py --level spb $(addprefix --lef ,$(PLACE_LEFS) $(T)/views/fit_tile.lef) --floorplan $(S)/floorplan/floorplan.def --block fit_tile=$(T)/resize/resize.def $(S)/resize/resize.def
+	python3 scripts/floorplan_check.py --level spb $(addprefix --lef ,$(PLACE_LEFS) $(T)/views/fit_tile.lef) --floorplan $(S)/floorplan/floorplan.def --block fit_tile=$(T)/resize/resize.def $(S)/final/final.def
 
 check-floorplan-fails: $(T)/resize/done
 	python3 scripts/test_floorplan_check.py $(addprefix --lef ,$(PLACE_LEFS)) --tile $(T)/resize/resize.def $(T)/floorplan/floorplan.def flow/fit_tile
@@ -348,11 +349,11 @@ check-hold-split-fails: $(S)/resize/done
 check-flat-fails:
 	python3 scripts/test_flat_timing.py
 
-POWER_ARGS = $(KIT_LEFS) --libs "$(TT_LIBS)" --sdc constraints/fit_tile/func.sdc --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv --model sim/fakeram7_256x32.sv $(SIM) --platform $(PLATFORM_DIR) --netlist $(T)/final/final.v --def $(T)/final/final.def --spef $(T)/final/final.spef
-check-power: $(T)/final/done
+POWER_ARGS = --libs "$(TT_LIBS)" --sram-lib $(SRAM_LIB) --corner TT --sdc constraints/spb/func.sdc --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv --model sim/fakeram7_256x32.sv $(SIM) --top-netlist $(S)/final/final.v --top-spef $(S)/final/final.spef --netlist $(T)/final/final.v --spef $(T)/final/final.spef
+check-power: $(S)/final/done $(T)/final/done
 	python3 scripts/power_windows.py $(POWER_ARGS) --out $(M)/power
 
-check-power-fails: $(T)/final/done
+check-power-fails: $(S)/final/done $(T)/final/done
 	python3 scripts/test_power_windows.py $(POWER_ARGS) --out $(M)/power_test
 
 # the design description and the bench of the top, which tests the tiles where they stand

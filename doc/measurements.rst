@@ -40,7 +40,7 @@ see it fail.
      - no X or Z once reset has acted
      - ``scripts/test_reset_x.py``
    * - ``scripts/power_windows.py``
-     - idle against full-load standard-cell power of a tile
+     - idle against full-load standard-cell power of the whole block
      - 15%
      - ``scripts/test_power_windows.py``
    * - ``scripts/power_sources.py``
@@ -53,11 +53,22 @@ Floorplan and scan check
 ------------------------
 
 The check reads a level's DEF with the LEF of every master. Signal pins must sit
-on the edges that the Floorplan section gives, and no pin or wire may lie above
-the level's top signal layer: M6 in the tile, M7 at the top, where M7 may only
-run over a tile. Supply pins stand on M6 in the tile, on the M6 tracks as placed
-and as mirrored, and on M9 alone at the top, where supply wiring may use M8 and
-M9.
+on the edges that the Floorplan section gives. No signal pin, wire or via may
+reach above the level's top signal layer, which is M6 in the tile and M7 at the
+top. Supply pins stand on M6 in the tile, on the M6 tracks as placed and as
+mirrored, and on M9 alone at the top, where supply wiring may use M8 and M9.
+
+At the top, the tiles' bounding box leaves strips of 1.08 um between the tile
+rows and the north and south die edges. The top's signal pins stand on M7 at the
+die edge in these strips, and the router reaches them there, so M7 in a strip
+counts as pin access: every M7 pin shape must touch the die edge, and every M7
+wire in a strip must lie within 10 um of a pin of its own net. The router often
+drops from the pin to M6, runs a few microns along the strip and climbs back to
+M7 beside the pin, which is why the reach is wider than the pin. Elsewhere the
+top's M7 may run over the tiles, the band and the channels between tile columns.
+An earlier form of the rule allowed M7 only over the tiles. That rule faulted
+every edge pin, although the requirement limits the top's signal routing to M1
+to M7 and says nothing about where M7 runs.
 
 At the top, T0 to T3 must stand in one row, west to east and in orientation N,
 and T4 to T7 above them in FS. Each channel between tile columns is at most
@@ -71,7 +82,8 @@ The tile's cells over its rows' area must be within one point of 58%. The top's
 cells over its free area must be within two points of 52%. The free area is the
 rows' bounding box less the tiles, the SRAMs with their 1 um halos and the
 channel lengths beyond the SRAMs. The flow's own setting must state the same
-figure.
+figure. Each run prints its level's utilization with the target, and at the top
+also the free area and the channel widths.
 
 Each chain is traced from its ``scan_in`` through buffers, inverters and the
 scan flops' SI and QN pins, and through a tile from its ``scan_in[i]`` to its
@@ -88,8 +100,12 @@ The self-test passes a good layout of each level and damages copies of it: a
 pin moved, a chain cut, a supply pin shifted or moved to another layer, a
 scan enable dropped, a wire on a forbidden layer, a flop clocked from logic,
 rows or cells taken away, a setting changed, a tile turned, an SRAM turned,
-mirrored or moved, and a chain that ends on a synchronizer. A damage counts as
-caught only if it brings a fault that the good layout does not have.
+mirrored or moved, and a chain that ends on a synchronizer. At the top it also
+adds a signal wire on M8, a via up to M8, an M7 wire in the south strip on a net
+without a pin and on a pin's net 224 um from its pin, and moves an M7 pin off
+the die edge. A damage counts as caught only if it brings a fault that the good
+layout does not have. One more copy carries an M7 wire over the band, which must
+bring no new fault.
 
 SLVT share
 ----------
@@ -160,18 +176,57 @@ Idle against full-load power
 ----------------------------
 
 The workload runs at RTL first, to read its windows from the FIGURE lines
-``full_start_ns`` to ``full_end_ns`` and ``idle_start_ns`` to ``idle_end_ns``.
-It then runs twice more with every tile as its placed netlist and the kit's
-cell models. Each run dumps the pins of the cells of tile 0 through one window,
-and must print the same windows and pass. OpenROAD reads each dump, shifted to
-start at time 0, onto the tile's layout at the typical corner with the
-functional constraints, and reports the window's power. The result is the idle
-total over the full-load total. At least 95% of the pins must take their
+``full_start_ns`` to ``full_end_ns`` (the sustained run) and ``idle_start_ns``
+to ``idle_end_ns`` (no hits for 2,000 cycles, clocks running). It then runs
+twice more with the top and every tile as their routed netlists and the kit's
+cell models. Each run dumps every cell pin of the block through one window,
+and must print the same windows and the same totals of hits, superprimitives
+and cycles. The timer reads the top's netlist and the tile's netlist, links the
+top, and reads the top's SPEF and the tile's SPEF once for each tile instance.
+It then reads each dump, shifted to start at time 0, with the top's functional
+constraints at the typical corner (TT), and reports the window's power by group
+and for every tile and SRAM instance. At least 95% of the pins must take their
 activity from the dump.
 
-The figure rests on one tile. On the routed tile it holds the tile's clock tree
-and the extracted wires; on a placed tile the wires are estimated and the tree
-is missing. The top's own cells and its clock tree are not in it.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - taken from
+   * - standard cells of the block
+     - the design total less the Macro group
+   * - clock tree
+     - the Clock group: buffers, inverters and clock gates of the clock network
+       in the top and in the tiles
+   * - other standard cells
+     - the Sequential and Combinational groups, flops' clock pins included
+   * - each tile
+     - the tile instance's row, its own clock tree included
+   * - the top's own cells
+     - the block's standard cells less the eight tiles
+   * - SRAMs
+     - the Macro group, and 3 mW for each of the ten
+
+The result is the idle share of the block's standard-cell power, the idle total
+over the full-load total, and it must not exceed 15%. The shares of tile 0 and
+of the top's own cells are printed beside it. The SRAMs stay out of the share.
+Their Liberty model exists at the typical corner only and is not characterized
+against a layout, so both SRAM figures are estimates, and the 3 mW of the
+Power section is the figure for IR analysis.
+
+The activity comes from a simulation of the routed netlists rather than from
+RTL activity mapped by register names, since a run of one window took about
+ten minutes and both windows run side by side. The simulation has no delays,
+so glitch power is missing from both windows. The routed top enters reset with
+unknown outputs, and its ready and valid outputs are still unknown three and
+four cycles after the reset falls, where the bench expects them low. A netlist
+run that fails on these reset-output checks alone, with the totals of the RTL
+run, is used with a warning. Any other failure stops the script.
+
+The script exits with 2 when an input file, a window's figure, a netlist run or
+a section of a power report (a group line, a tile's row, the SRAM rows or the
+annotation counts) is missing. Its test removes each of these in turn and
+lowers the limit to 0.1%.
 
 Feed points
 -----------

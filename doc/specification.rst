@@ -889,7 +889,7 @@ then along it.
      - M1 to M6
      - rails, straps up to M6, pins on M6
    * - spb_top
-     - M1 to M7, M7 only over tiles
+     - M1 to M7, with M7 pins and their access at the die edge
      - M7 straps, M8 and M9 mesh, feed points on M9
 
 The outline follows from the utilization targets. The tile core is its cell

@@ -38,7 +38,7 @@ LEVELS = {
         "supply_layer": "M6",
         "top_layer": "M6",
         "top_supply_layer": "M6",
-        "over_blocks_only": [],
+        "edge_strip_layers": [],
         "mirrored_supply_pins": True,
         "domains": {"core_clk": [0, 1]},
         "chain_blocks": {},
@@ -57,7 +57,9 @@ LEVELS = {
         "supply_layer": "M9",
         "top_layer": "M7",
         "top_supply_layer": "M9",
-        "over_blocks_only": ["M7"],
+        # M7 in the strips between the die edge and the tiles only as pin access
+        "edge_strip_layers": ["M7"],
+        "pin_reach": 10.0,
         "mirrored_supply_pins": False,
         "domains": {"core_clk": list(range(8)), "axi_clk": [8]},
         "chain_blocks": {k: f"u_tile{k}" for k in range(8)},
@@ -73,6 +75,7 @@ LEVELS = {
     },
 }
 
+ROUTING_WORDS = {"NEW", "RECT", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", "SHAPE", "DO", "BY", "STEP"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 M6_TRACK = (16, 64)
 
@@ -88,6 +91,8 @@ class Layout:
         self.special_layers = set()
         self.net_layers = defaultdict(set)
         self.wires = defaultdict(list)
+        self.net_vias = defaultdict(set)
+        self.via_layers = {}
         self.halos = {}
 
 
@@ -170,6 +175,9 @@ def read_def(path, wire_layers=()):
             "shapes": shapes,
         }
 
+    for part in statements(text, "VIAS"):
+        layout.via_layers[part.split()[1]] = set(re.findall(r"\b(M\d|Pad)\b", part))
+
     for part in statements(text, "NETS"):
         name = part.split()[1]
         head, _, routing = part.partition("+")
@@ -177,6 +185,7 @@ def read_def(path, wire_layers=()):
         layout.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d|Pad)\b", part):
             layout.net_layers[name].add(layer)
+        layout.net_vias[name].update(set(re.findall(r"\)\s+([A-Za-z_]\w*)", routing)) - ROUTING_WORDS)
         if wire_layers and any(layer in wire_layers for layer in layout.net_layers[name]):
             for layer, points in wire_pieces(routing):
                 if layer in wire_layers:
@@ -215,6 +224,18 @@ def read_sizes_once(paths):
             sides_text = "".join(sorted(side for side in sides))
             sizes[name] = (width, height, kind.group(1) if kind else "CORE", sides_text)
     return sizes
+
+
+@functools.lru_cache(maxsize=4)
+def read_lef_vias(paths):
+    """Metal layers of every fixed via that the LEF files define."""
+    vias = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^\s*VIA (\S+)(.*?)^\s*END \1\b", text, re.S | re.M):
+            vias[name] = set(re.findall(r"^\s*LAYER (M\d|Pad)\b", body, re.M))
+    return vias
 
 
 def read_setting(paths, name):
@@ -387,6 +408,7 @@ def check_utilization(layout, sizes, rules, settings, faults, figures):
     figures["core_area_um2"] = round(core_area, 1)
     figures["starting_utilization"] = round(utilization, 4)
     target, tolerance = rules["utilization"], rules["utilization_tolerance"]
+    figures["utilization_target"] = f"{target} within {tolerance}"
     if abs(utilization - target) > tolerance + 1e-9:
         faults.append(f"starting utilization {utilization:.3f} is more than {tolerance:.2f} from {target}")
 
@@ -399,9 +421,9 @@ def check_utilization(layout, sizes, rules, settings, faults, figures):
             faults.append(f"the flow's utilization setting {setting} in {source} is not {target}")
 
 
-def check_pins(layout, rules, blocks, faults, figures):
+def check_pins(layout, rules, frame, faults, figures):
     sides = defaultdict(int)
-    over_blocks = defaultdict(list)
+    edge_access = defaultdict(int)
     for name, pin in layout.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -419,11 +441,14 @@ def check_pins(layout, rules, blocks, faults, figures):
         for shape in pin["shapes"]:
             if LAYER_ORDER.index(shape[0]) > LAYER_ORDER.index(rules["top_layer"]):
                 faults.append(f"pin {name} is on {shape[0]}, above {rules['top_layer']}")
-            elif shape[0] in rules["over_blocks_only"] and not inside_any(pin_box(shape), blocks):
-                over_blocks[shape[0]].append(name)
-    for layer, names in over_blocks.items():
-        faults.append(f"{len(names)} pins on {layer} outside the tiles, such as {names[0]}")
+            elif shape[0] in rules["edge_strip_layers"] and frame and not inside_any(pin_box(shape), [frame]):
+                if at_die_edge(layout, pin_box(shape)):
+                    edge_access[shape[0]] += 1
+                else:
+                    faults.append(f"pin {name} on {shape[0]} lies in an edge strip away from the die edge")
     figures["pin_sides"] = dict(sides)
+    if rules["edge_strip_layers"]:
+        figures["edge_strip_pins"] = dict(edge_access)
 
 
 def inside_any(box, blocks):
@@ -431,7 +456,77 @@ def inside_any(box, blocks):
     return any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in blocks)
 
 
-def check_layers(layout, rules, blocks, faults):
+def at_die_edge(layout, box):
+    x0, y0, x1, y1 = layout.die
+    return box[0] <= x0 or box[1] <= y0 or box[2] >= x1 or box[3] >= y1
+
+
+def tile_frame(boxes):
+    """Bounding box of the tiles; the edge strips lie between it and the die edge."""
+    if not boxes:
+        return None
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def outside_parts(start, end, frame):
+    """The stretches of a straight wire that lie outside the frame."""
+    (ax, ay), (bx, by) = start, end
+    fx0, fy0, fx1, fy1 = frame
+    if ax == bx:
+        low, high = sorted((ay, by))
+        if not fx0 <= ax <= fx1:
+            return [((ax, low), (ax, high))]
+        parts = []
+        if low < fy0:
+            parts.append(((ax, low), (ax, min(high, fy0))))
+        if high > fy1:
+            parts.append(((ax, max(low, fy1)), (ax, high)))
+        return parts
+    if ay == by:
+        low, high = sorted((ax, bx))
+        if not fy0 <= ay <= fy1:
+            return [((low, ay), (high, ay))]
+        parts = []
+        if low < fx0:
+            parts.append(((low, ay), (min(high, fx0), ay)))
+        if high > fx1:
+            parts.append(((max(low, fx1), ay), (high, ay)))
+        return parts
+    if inside_any((*start, *start), [frame]) and inside_any((*end, *end), [frame]):
+        return []
+    return [(start, end)]
+
+
+def check_edge_strips(layout, rules, frame, faults, figures):
+    """Wires on the strip layers may leave the tiles' frame only near a pin of their own net."""
+    if not rules["edge_strip_layers"]:
+        return
+    if frame is None:
+        faults.append("no tiles to bound the edge strips")
+        return
+    reach = round(rules["pin_reach"] * layout.units)
+    pin_boxes = defaultdict(list)
+    for pin in layout.pins.values():
+        if pin["use"] not in ("POWER", "GROUND"):
+            for shape in pin["shapes"]:
+                x0, y0, x1, y1 = pin_box(shape)
+                pin_boxes[pin["net"]].append((x0 - reach, y0 - reach, x1 + reach, y1 + reach))
+    access = defaultdict(set)
+    for layer in rules["edge_strip_layers"]:
+        for net, points in layout.wires[layer]:
+            pieces = list(zip(points, points[1:])) or [(points[0], points[0])] if points else []
+            for start, end in pieces:
+                for near, far in outside_parts(start, end, frame):
+                    if inside_any((min(near[0], far[0]), min(near[1], far[1]), max(near[0], far[0]), max(near[1], far[1])),
+                                  pin_boxes.get(net, [])):
+                        access[layer].add(net)
+                        continue
+                    faults.append(f"net {net} runs on {layer} in an edge strip away from its pins, "
+                                  f"at ({near[0] / layout.units:.3f}, {near[1] / layout.units:.3f})")
+    figures["edge_strip_access_nets"] = {layer: len(nets) for layer, nets in access.items()}
+
+
+def check_layers(layout, rules, lef_vias, faults):
     found = 0
     for name, pin in layout.pins.items():
         if pin["use"] not in ("POWER", "GROUND"):
@@ -455,12 +550,15 @@ def check_layers(layout, rules, blocks, faults):
         for layer in layers:
             if LAYER_ORDER.index(layer) > LAYER_ORDER.index(rules["top_layer"]):
                 faults.append(f"net {net} is routed on {layer}, above {rules['top_layer']}")
-    for layer in rules["over_blocks_only"]:
-        for net, points in layout.wires[layer]:
-            for x, y in points:
-                if not inside_any((x, y, x, y), blocks):
-                    faults.append(f"net {net} runs on {layer} outside the tiles, at ({x / layout.units:.3f}, {y / layout.units:.3f})")
-                    break
+    for net, vias in layout.net_vias.items():
+        for via in sorted(vias):
+            layers = layout.via_layers.get(via, lef_vias.get(via))
+            if layers is None:
+                faults.append(f"net {net} uses the via {via}, which neither the DEF nor the LEF defines")
+                continue
+            above = [layer for layer in layers if LAYER_ORDER.index(layer) > LAYER_ORDER.index(rules["top_layer"])]
+            if above:
+                faults.append(f"net {net} has the via {via} up to {max(above, key=LAYER_ORDER.index)}, above {rules['top_layer']}")
 
 
 def check_macros(layout, sizes, rules, faults, figures):
@@ -780,16 +878,17 @@ def block_chain_lengths_once(specs, lef_paths):
 
 def check(def_path, lef_paths, level, floorplan=None, settings=None, blocks=()):
     rules = LEVELS[level]
-    layout = read_def(def_path, rules["over_blocks_only"])
+    layout = read_def(def_path, rules["edge_strip_layers"])
     sizes = read_sizes(lef_paths)
     faults, figures = [], {}
     if floorplan is None:
         faults.append("no floorplan DEF given for the starting utilization")
     else:
         check_utilization(read_def(floorplan), sizes, rules, settings or [], faults, figures)
-    boxes = [box for box in tile_boxes(layout, sizes).values()] if rules["tiles"] else []
-    check_pins(layout, rules, boxes, faults, figures)
-    check_layers(layout, rules, boxes, faults)
+    frame = tile_frame(list(tile_boxes(layout, sizes).values())) if rules["tiles"] else None
+    check_pins(layout, rules, frame, faults, figures)
+    check_layers(layout, rules, read_lef_vias(tuple(lef_paths)), faults)
+    check_edge_strips(layout, rules, frame, faults, figures)
     check_macros(layout, sizes, rules, faults, figures)
     block_lengths = block_chain_lengths(blocks, lef_paths)
     trace_chains(layout, sizes, rules, faults, figures, block_lengths)

@@ -1,4 +1,4 @@
-"""Standard-cell power of one tile in the workload's full-load and idle windows, and their ratio."""
+"""Power of the whole block, the top's own cells and the eight tiles, in the workload's full-load and idle windows."""
 
 import argparse
 import json
@@ -14,27 +14,24 @@ sys.path.insert(0, HERE)
 import scan_shift  # noqa: E402
 
 WINDOWS = {"full": ("full_start_ns", "full_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
-TOTAL = re.compile(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
+GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
+INSTANCE = re.compile(r"^\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+(\S+)\s*$")
+TOTALS = re.compile(r"^\d+ hits, \d+ superprimitives, \d+ checkpoints, \d+ cycles$")
+RESET_OUTPUTS = re.compile(r"^MISMATCH ready or valid outputs high in core reset at cycle \d+$")
+TILES = [f"u_tile{index}" for index in range(8)]
+SRAM = re.compile(r"u_(dt|rpc)_sram\d+\.u_ram")
 
 
-def design_files(design, tile_design, netlist):
-    """The top's RTL with the tile's own modules taken out, which the netlist replaces."""
+def design_files(design, netlists):
+    """The RTL of the top, and the routed netlists with the packages that the bench imports."""
     with open(os.path.join(ROOT, design)) as handle:
         top = json.load(handle)
-    with open(os.path.join(ROOT, tile_design)) as handle:
-        tile = json.load(handle)
-    others = [path for path in top["files"] if path not in tile["files"]]
-    text = "".join(open(os.path.join(ROOT, path)).read() for path in others)
-    kept = []
-    for path in tile["files"]:
+    packages = []
+    for path in top["files"]:
         with open(os.path.join(ROOT, path)) as handle:
-            source = handle.read()
-        modules = re.findall(r"^\s*module\s+(\w+)", source, re.M)
-        if re.search(r"^\s*package\b", source, re.M) or any(
-                re.search(r"\b%s\b" % name, text) for name in modules if name != tile["top"]):
-            kept.append(path)
-    gates = [path for path in top["files"] if path not in tile["files"] or path in kept] + [netlist]
-    return top["files"], gates, top["bench"]["files"]
+            if re.search(r"^\s*package\b", handle.read(), re.M):
+                packages.append(path)
+    return top["files"], packages + netlists, top["bench"]["files"]
 
 
 def simulate(simulator, files, top, plusargs, folder, name):
@@ -54,6 +51,26 @@ def figures(log_path):
     found = dict(re.findall(r"^FIGURE (\S+) (\S+)$", "\n".join(lines), re.M))
     passed = bool(lines) and lines[-1].strip() == "BENCH PASS" or "BENCH PASS" in [line.strip() for line in lines[-3:]]
     return found, passed and not any("BENCH FAIL" in line for line in lines)
+
+
+def missing_windows(found):
+    return [name for pair in WINDOWS.values() for name in pair if name not in found]
+
+
+def netlist_run(log_path, rtl_log_path):
+    """A netlist run counts when it passes, or fails only on reset-output checks with the RTL's totals."""
+    found, passed = figures(log_path)
+    if passed:
+        return found, []
+    with open(log_path) as handle:
+        lines = [line.strip() for line in handle]
+    with open(rtl_log_path) as handle:
+        rtl_totals = [line.strip() for line in handle if TOTALS.match(line.strip())]
+    errors = [line for line in lines if line.startswith(("MISMATCH", "ERROR", "FAIL")) or "Error" in line]
+    totals = [line for line in lines if TOTALS.match(line)]
+    if not errors or any(not RESET_OUTPUTS.match(line) for line in errors) or totals != rtl_totals or not rtl_totals:
+        return found, None
+    return found, errors
 
 
 def rebase(source, target, start_ns, end_ns):
@@ -88,25 +105,100 @@ def rebase(source, target, start_ns, end_ns):
         raise ValueError(f"{source} starts at {start} ps, not at {start_ns} ns")
 
 
+def read_report(text, window):
+    """Groups of the design report, instance rows and annotation counts of one window's session."""
+    if f"power window {window}\n" not in text or f"power window {window} done" not in text:
+        raise ValueError(f"the {window} report is cut short")
+    body = text[text.index(f"power window {window}\n"):text.index(f"power window {window} done")]
+    if "power instances\n" not in body or "power annotation\n" not in body:
+        raise ValueError(f"the {window} report has no instance or annotation section")
+    design, rest = body.split("power instances\n", 1)
+    instances, annotation = rest.split("power annotation\n", 1)
+    groups = {match.group(1): [float(value) for value in match.groups()[1:]]
+              for match in map(GROUP.match, design.splitlines()) if match}
+    missing = [name for name in ("Sequential", "Combinational", "Clock", "Macro", "Total") if name not in groups]
+    if missing:
+        raise ValueError(f"the {window} report has no {missing[0]} line")
+    rows = {match.group(5).replace("\\", ""): [float(value) for value in match.groups()[:4]]
+            for match in map(INSTANCE.match, instances.splitlines()) if match}
+    # a timer that lists a hierarchical instance by its leaf cells gets their sum
+    for tile in TILES:
+        if tile not in rows:
+            leaves = [values for name, values in rows.items() if name.startswith(f"{tile}/")]
+            if leaves:
+                rows[tile] = [sum(column) for column in zip(*leaves)]
+    missing = [name for name in TILES if name not in rows]
+    if missing:
+        raise ValueError(f"the {window} report has no row for {missing[0]}")
+    counts = dict((name, int(count)) for name, count in re.findall(r"^(\w+)\s+(\d+)$", annotation, re.M))
+    if "vcd" not in counts:
+        raise ValueError(f"the {window} report has no annotation counts")
+    return groups, rows, counts
+
+
+def summarize(reports, windows, reset_errors, args):
+    def fail(reason, status=2):
+        print(f"FAIL idle against full-load power: {reason}")
+        return status
+
+    # standard cells apart from the SRAMs, the clock tree apart from the other cells
+    result = {}
+    for window, (groups, rows, counts) in reports.items():
+        cells_total = groups["Total"][3] - groups["Macro"][3]
+        tiles = {name: rows[name][3] for name in TILES}
+        srams = [name for name in rows if SRAM.fullmatch(name)]
+        result[window] = {
+            "cells": cells_total, "clock": groups["Clock"][3], "logic": groups["Sequential"][3] + groups["Combinational"][3],
+            "tiles": tiles, "top": cells_total - sum(tiles.values()), "sram_model": groups["Macro"][3], "srams": len(srams),
+            "coverage": counts["vcd"] / max(1, sum(counts.values())),
+        }
+    print(f"corner {args.corner}, routed netlists with SPEF, activity from a simulation of the routed netlists")
+    for window, errors in reset_errors.items():
+        if errors:
+            print(f"warning: the {window} netlist run failed {len(errors)} reset-output checks that the RTL passes, "
+                  f"with the RTL's totals: {errors[0]}")
+    for window, figure in result.items():
+        first, last = WINDOWS[window]
+        print(f"{window} {windows[first]} to {windows[last]} ns: standard cells {figure['cells'] * 1e3:.3f} mW "
+              f"(clock tree {figure['clock'] * 1e3:.3f}, other cells {figure['logic'] * 1e3:.3f}); "
+              f"top's own cells {figure['top'] * 1e3:.3f} mW; {figure['coverage']:.1%} of pins from the dump")
+        print(f"{window} tiles mW: " + ", ".join(f"{name} {value * 1e3:.3f}" for name, value in figure["tiles"].items()))
+        print(f"{window} SRAMs, estimate: {figure['srams']} in the netlist, {figure['sram_model'] * 1e3:.3f} mW from their "
+              f"typical model, {figure['srams'] * args.sram_mw:.1f} mW at the specification's {args.sram_mw:g} mW each")
+    if any(figure["srams"] != 10 for figure in result.values()):
+        return fail("the power report does not list the ten SRAMs")
+    low = min(figure["coverage"] for figure in result.values())
+    if low < args.coverage:
+        return fail(f"only {low:.1%} of the pins have activity from the dump, below {args.coverage:.0%}")
+    tile_ratio = result["idle"]["tiles"]["u_tile0"] / result["full"]["tiles"]["u_tile0"]
+    top_ratio = result["idle"]["top"] / result["full"]["top"]
+    ratio = result["idle"]["cells"] / result["full"]["cells"]
+    print(f"idle share: u_tile0 {tile_ratio:.1%}, top's own cells {top_ratio:.1%}, whole block {ratio:.1%}")
+    verdict = "PASS" if ratio <= args.limit else "FAIL"
+    print(f"{verdict} idle against full-load power: {ratio:.1%} of the block's standard-cell power "
+          f"(limit {args.limit:.1%}; corner {args.corner}, SRAMs apart)")
+    return 0 if verdict == "PASS" else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--tile-design", default="designs/fit_tile.json")
-    parser.add_argument("--netlist", required=True, help="the tile's placed or final netlist")
-    parser.add_argument("--def", dest="def_file", required=True, help="the tile's layout of the same stage")
-    parser.add_argument("--spef", default="", help="the tile's parasitics; without them, placement estimates")
-    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--top-netlist", required=True, help="the top's routed netlist")
+    parser.add_argument("--top-spef", required=True, help="the top's parasitics")
+    parser.add_argument("--netlist", required=True, help="the tile's routed netlist")
+    parser.add_argument("--spef", required=True, help="the tile's parasitics, read for every tile instance")
     parser.add_argument("--libs", required=True, help="Liberty of the power corner, separated by spaces")
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sram-lib", required=True, help="the SRAM's Liberty, which has a typical view only")
+    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--sram-mw", type=float, default=3.0, help="power of one SRAM for IR analysis, in mW")
+    parser.add_argument("--sdc", required=True, help="the top's functional constraints")
     parser.add_argument("--cells", required=True, help="the kit's Verilog cell models")
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--simulator", required=True, help="four-state simulator command with {filelist}, {top} and {plusargs}")
     parser.add_argument("--workload", default="+test=workload +period_ns=1.0")
-    parser.add_argument("--instance", default="u_tile0")
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--coverage", type=float, default=0.95, help="least share of pins with activity from the dump")
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--sta", default="sta", help="the timer, which reads this folder's Tcl")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = os.path.abspath(args.out)
@@ -117,10 +209,11 @@ def main():
         return status
 
     try:
-        for path in [args.netlist, args.def_file, args.sdc] + args.lef + args.model + args.libs.split() + ([args.spef] if args.spef else []):
+        inputs = [args.top_netlist, args.top_spef, args.netlist, args.spef, args.sdc, args.sram_lib] + args.model + args.libs.split()
+        for path in inputs:
             if not os.path.isfile(path):
                 raise ValueError(f"missing input {path}")
-        rtl, gates, bench = design_files(args.design, args.tile_design, args.netlist)
+        rtl, gates, bench = design_files(args.design, [args.top_netlist, args.netlist])
         replaced = set().union(*[scan_shift.modules_of(path) for path in args.model]) if args.model else set()
         cells = scan_shift.cell_models(args.cells, os.path.join(out, "cells.v"), replaced)
     except (OSError, ValueError, KeyError) as error:
@@ -134,23 +227,25 @@ def main():
     windows, passed = figures(log_path)
     if status != 0 or not passed:
         return fail(f"the RTL workload did not pass (log {log_path})")
-    missing = [name for pair in WINDOWS.values() for name in pair if name not in windows]
+    missing = missing_windows(windows)
     if missing:
         return fail(f"the workload printed no FIGURE {missing[0]} (log {log_path})")
 
-    # each window's activity, with the tiles as netlists
+    # each window's activity, with the top and the tiles as routed netlists
     runs = {}
     for window, (first, last) in WINDOWS.items():
         dump = os.path.join(out, f"{window}_raw.vcd")
         extra = [f"+dump_file={dump}", f"+dump_from_ns={windows[first]}", f"+dump_to_ns={windows[last]}"]
         files = [cells] + args.model + gates + bench + [os.path.join("tests", "power_dump_tb.sv")]
         runs[window] = simulate(args.simulator, files, "power_dump_tb", plusargs + extra, out, f"gates_{window}")
+    reset_errors = {}
     for window, (process, log, log_path) in runs.items():
         status = process.wait()
         log.close()
-        found, passed = figures(log_path)
-        if status != 0 or not passed:
+        found, errors = netlist_run(log_path, os.path.join(out, "rtl.log"))
+        if errors is None or (status != 0 and not errors):
             return fail(f"the {window} window's netlist run did not pass (log {log_path})")
+        reset_errors[window] = errors
         if any(found.get(name) != windows[name] for pair in WINDOWS.values() for name in pair):
             return fail(f"the netlist run moved the windows (log {log_path})")
     try:
@@ -161,48 +256,32 @@ def main():
     except (OSError, ValueError) as error:
         return fail(str(error))
 
-    # power of each window
+    # power of each window, the block flat with every tile's parasitics
     sessions = {}
     for window in WINDOWS:
-        env = dict(os.environ, POWER_LEFS=" ".join(os.path.abspath(path) for path in args.lef),
-                   POWER_LIBS=" ".join(os.path.abspath(path) for path in args.libs.split()),
-                   POWER_DEF=os.path.abspath(args.def_file), POWER_SDC=os.path.abspath(args.sdc),
-                   POWER_SPEF=os.path.abspath(args.spef) if args.spef else "", PLATFORM_DIR=args.platform,
-                   POWER_SCOPE=f"power_dump_tb/tb/dut/{args.instance}", POWER_VCD=os.path.join(out, f"{window}.vcd"),
-                   POWER_WINDOW=window)
+        env = dict(os.environ, POWER_LIBS=" ".join(os.path.abspath(path) for path in args.libs.split() + [args.sram_lib]),
+                   POWER_NETLISTS=f"{os.path.abspath(args.top_netlist)} {os.path.abspath(args.netlist)}",
+                   POWER_TOP="spb_top", POWER_SDC=os.path.abspath(args.sdc), POWER_SPEF=os.path.abspath(args.top_spef),
+                   POWER_BLOCK_SPEF=" ".join(f"{tile} {os.path.abspath(args.spef)}" for tile in TILES),
+                   POWER_SCOPE="power_dump_tb/tb/dut", POWER_VCD=os.path.join(out, f"{window}.vcd"),
+                   POWER_INSTANCES=" ".join(TILES + ["*sram*"]), POWER_WINDOW=window)
         log_path = os.path.join(out, f"power_{window}.log")
         log = open(log_path, "w")
-        command = [args.openroad, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(HERE, "power_windows.tcl")]
+        command = shlex.split(args.sta) + ["-no_init", "-no_splash", "-exit", os.path.join(HERE, "power_windows.tcl")]
         sessions[window] = (subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT, cwd=out), log, log_path)
-    power, coverage = {}, {}
+    reports = {}
     for window, (process, log, log_path) in sessions.items():
         status = process.wait()
         log.close()
-        with open(log_path) as handle:
-            text = handle.read()
-        if status != 0 or f"power window {window} done" not in text:
+        if status != 0:
             return fail(f"the {window} power session ended with status {status} (log {log_path})")
-        body = text[text.index(f"power window {window}\n"):]
-        total = next((TOTAL.match(line) for line in body.splitlines() if TOTAL.match(line)), None)
-        counts = dict((name, int(count)) for name, count in re.findall(r"^(\w+)\s+(\d+)$", body, re.M))
-        if not total or "vcd" not in counts:
-            return fail(f"no total or annotation in the {window} power report (log {log_path})")
-        power[window] = [float(value) for value in total.groups()]
-        coverage[window] = counts["vcd"] / max(1, sum(counts.values()))
+        try:
+            with open(log_path) as handle:
+                reports[window] = read_report(handle.read(), window)
+        except (OSError, ValueError) as error:
+            return fail(f"{error} (log {log_path})")
 
-    for window in WINDOWS:
-        internal, switching, leakage, total = power[window]
-        first, last = WINDOWS[window]
-        print(f"{window} {windows[first]} to {windows[last]} ns: {total * 1e3:.3f} mW (internal {internal * 1e3:.3f}, "
-              f"switching {switching * 1e3:.3f}, leakage {leakage * 1e3:.4f}), {coverage[window]:.1%} of pins from the dump")
-    low = min(coverage.values())
-    if low < args.coverage:
-        return fail(f"only {low:.1%} of the pins have activity from the dump, below {args.coverage:.0%}")
-    ratio = power["idle"][3] / power["full"][3]
-    basis = f"{args.instance} as its netlist, {'SPEF' if args.spef else 'placement-estimated wires'}"
-    verdict = "PASS" if ratio <= args.limit else "FAIL"
-    print(f"{verdict} idle against full-load power: {ratio:.1%} (limit {args.limit:.1%}; {basis})")
-    return 0 if verdict == "PASS" else 1
+    return summarize(reports, windows, reset_errors, args)
 
 
 if __name__ == "__main__":

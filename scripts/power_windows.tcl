@@ -1,23 +1,30 @@
-foreach lef $::env(POWER_LEFS) {
-    read_lef $lef
-}
 foreach lib $::env(POWER_LIBS) {
     read_liberty $lib
 }
-read_def $::env(POWER_DEF)
-read_sdc $::env(POWER_SDC)
+foreach netlist $::env(POWER_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(POWER_TOP)
 
-# wires: extracted where the layout is routed, else estimated from the placement
-if {$::env(POWER_SPEF) ne ""} {
-    read_spef $::env(POWER_SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics: the top's own, then each tile instance's
+read_spef $::env(POWER_SPEF)
+foreach {instance spef} $::env(POWER_BLOCK_SPEF) {
+    if {[llength [get_cells $instance]] != 1} {
+        error "no instance $instance for $spef"
+    }
+    read_spef -path $instance $spef
 }
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 
 puts "power window $::env(POWER_WINDOW)"
-report_power
+report_power -digits 4
+puts "power instances"
+report_power -digits 4 -instances [get_cells $::env(POWER_INSTANCES)]
+puts "power annotation"
 report_activity_annotation
 puts "power window $::env(POWER_WINDOW) done"

@@ -64,6 +64,40 @@ def route_on(layer, x, y):
     return damage
 
 
+def route_net_on(net, layer, x, y, expected):
+    def damage(text):
+        begin, end = statement_of(text, r"%s \( PIN " % re.escape(net), nets_start(text))
+        wire = f"\n      + ROUTED {layer} ( {x} {y} ) ( {x + 4000} * )"
+        return text[:end] + wire + text[end:], expected
+    damage.__name__ = f"route_{net.split('[')[0]}_on_{layer}_at_{x}_{y}"
+    return damage
+
+
+def strip_wire(text):
+    begin, end = statement_of(text, r"\( \S+ SI \)", nets_start(text))
+    wire = "\n      + ROUTED M7 ( 300016 200 ) ( * 900 )"
+    return text[:end] + wire + text[end:], "in an edge strip away from its pins"
+
+
+def band_wire(text):
+    """M7 over the band between the tile rows is allowed: no new fault."""
+    begin, end = statement_of(text, r"\( \S+ SI \)", nets_start(text))
+    wire = "\n      + ROUTED M7 ( 300016 110000 ) ( * 140000 )"
+    return text[:end] + wire + text[end:], None
+
+
+def via_to_m8(text):
+    begin, end = statement_of(text, r"\( \S+ SI \)", nets_start(text))
+    wire = "\n      + ROUTED M7 ( 300016 120000 ) VIA78"
+    return text[:end] + wire + text[end:], "via VIA78 up to M8, above M7"
+
+
+def pin_off_edge(text):
+    match = re.search(r"(- dt_data\[0\] \+ NET dt_data\[0\].*?\+ FIXED \( -?\d+ )35( \) N)", text, re.S)
+    return text[:match.start()] + match.group(1) + "700" + match.group(2) + text[match.end():], \
+        "pin dt_data[0] on M7 lies in an edge strip away from the die edge"
+
+
 def clock_from_logic(text):
     nets = nets_start(text)
     match = re.search(r"\( (\S+\$_DFF\S*) CLK \)", text[nets:])
@@ -155,6 +189,14 @@ def run_case(name, level, inputs, key, damage, lefs, blocks, good_faults, result
         faults, _ = floorplan_check.check(damaged["def"], lefs, level, damaged["floorplan"], [damaged["settings"]], blocks)
     finally:
         os.unlink(handle.name)
+    if expected is None:
+        new = [fault for fault in faults if fault not in good_faults]
+        if new:
+            print(f"FAIL {level} {name} brings a fault: {new[0]}")
+        else:
+            print(f"ok   {level} {name} passes")
+        results.append(not new)
+        return
     caught = [fault for fault in faults if expected in fault and fault not in good_faults]
     if caught:
         print(f"ok   {level} {name} fails: {caught[0]}")
@@ -174,7 +216,9 @@ TOP_CASES = [
     ("def", turn_tile), ("def", turn_sram), ("def", mirror_sram),
     ("def", swap_srams("u_dt_sram0.u_ram", "u_dt_sram1.u_ram", "not in order from the band")),
     ("def", swap_srams("u_dt_sram2.u_ram", "u_rpc_sram0.u_ram", "not in the channel")),
-    ("def", route_on("M7", 300000, 120000)), ("def", route_on("M8", 300000, 120000)),
+    ("def", route_on("M8", 300000, 120000)), ("def", via_to_m8), ("def", strip_wire),
+    ("def", route_net_on("dt_data[0]", "M7", 300016, 200, "net dt_data[0] runs on M7 in an edge strip away from its pins")),
+    ("def", pin_off_edge), ("def", band_wire),
     ("def", end_on_synchronizer), ("floorplan", drop_cells), ("settings", settings_off),
 ]
 

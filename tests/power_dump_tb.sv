@@ -3,7 +3,7 @@ module power_dump_tb;
 
   spb_tb tb ();
 
-  // the pins of one tile's cells through one window of the workload
+  // the pins of every cell of the block, the tiles' included, through one window of the workload
   string file;
   int    from_ns;
   int    to_ns;
@@ -16,7 +16,7 @@ module power_dump_tb;
     end
     $dumpfile(file);
     #(from_ns);
-    $dumpvars(2, tb.dut.u_tile0);
+    $dumpvars(3, tb.dut);
     #(to_ns - from_ns);
     $dumpoff;
   end
