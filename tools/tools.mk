@@ -123,3 +123,8 @@ endef
 
 # four-state simulation; the scripts fill in {filelist}, {top} and {plusargs}
 FOUR_STATE_SIM := poppy sim -nospecify --top {top} -f {filelist} {plusargs}
+
+# $(call layout_script,SCRIPT,LOG): one script in the layout tool, its inputs set in the environment by the caller
+define layout_script
+	laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+endef
