@@ -20,10 +20,12 @@
     "rtl/axi_regs.sv",
     "rtl/config_bus.sv",
     "rtl/status_counters.sv",
+    "rtl/tile_counters.sv",
     "rtl/hit_window.sv",
     "rtl/candidate_former.sv",
     "rtl/fit_lane.sv",
     "rtl/segment_queue.sv",
+    "rtl/crossing_table.sv",
     "rtl/tile_config.sv",
     "rtl/fit_tile.sv",
     "rtl/spb_top.sv"
@@ -75,7 +77,8 @@
       "+test=orbit",
       "+test=rpc",
       "+test=axi",
-      "+test=random"
+      "+test=random",
+      "+test=fitted"
     ]
   },
   "spec": "doc/specification.rst",

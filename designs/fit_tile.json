@@ -7,6 +7,7 @@
     "rtl/candidate_former.sv",
     "rtl/fit_lane.sv",
     "rtl/segment_queue.sv",
+    "rtl/crossing_table.sv",
     "rtl/tile_config.sv",
     "rtl/fit_tile.sv"
   ],
@@ -24,47 +25,22 @@
     "sync": true
   },
   "bench": {
-    "top": "spb_tb",
+    "top": "fit_tile_tb",
     "files": [
-      "rtl/sync_cell.sv",
-      "rtl/reset_sync.sv",
-      "rtl/hit_sram.sv",
-      "rtl/hit_fifo.sv",
-      "rtl/skid_register.sv",
-      "rtl/crossing_timer.sv",
-      "rtl/dt_feeder.sv",
-      "rtl/rpc_feeder.sv",
-      "rtl/dt_reader.sv",
-      "rtl/rpc_reader.sv",
-      "rtl/cluster_history.sv",
-      "rtl/matcher_lane.sv",
-      "rtl/rpc_matcher.sv",
-      "rtl/sp_output.sv",
-      "rtl/axi_regs.sv",
-      "rtl/config_bus.sv",
-      "rtl/status_counters.sv",
-      "rtl/spb_top.sv",
-      "sim/fakeram7_256x32.sv",
       "model/spb_model_pkg.sv",
-      "tb/spb_bench_pkg.sv",
-      "tb/spb_tb.sv"
+      "tests/fit_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_tile0",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=resets",
-      "+test=stall",
-      "+test=burst",
-      "+test=review",
-      "+test=commit",
-      "+test=orbit",
-      "+test=rpc",
-      "+test=axi",
-      "+test=random"
+      "+test=fitted",
+      "+test=table",
+      "+test=dense",
+      "+test=steps",
+      "+test=takes",
+      "+test=rows"
     ]
   },
   "spec": "doc/specification.rst",

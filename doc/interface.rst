@@ -249,13 +249,17 @@ driven by the top's reset distribution.
      - out
      - hits dropped by the window since the last report
    * - stat_queue_drop
-     - 1
+     - 4
      - out
-     - the crossing's segment found the queue full
+     - segments that the batch's releases found the queue full for, 0 to 8
    * - stat_segment
-     - 1
+     - 4
      - out
-     - the crossing's segment entered the queue
+     - segments that the batch's releases put into the queue, 0 to 8
+   * - stat_slot_full
+     - 8
+     - out
+     - candidates of the batch that the crossing table turned away, reported with the batch's other counts
    * - scan_en
      - 1
      - in
@@ -278,9 +282,10 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Configuration registers are
 in the axi_clk domain and read back their shadow value. A commit copies the
-whole shadow set into the active set in one axi_clk cycle. Counters are in the
-core_clk domain, reset by core reset only, and wrap. Bits not listed read 0
-and ignore writes.
+whole shadow set into the active set in one axi_clk cycle, and the core-side
+units take their copies of the active set in the axi_clk cycle that follows.
+Counters are in the core_clk domain, reset by core reset only, and wrap. Bits
+not listed read 0 and ignore writes.
 
 .. list-table:: Configuration and control
    :header-rows: 1
@@ -421,6 +426,10 @@ and ignore writes.
      - SEGMENTS[k]
      - 16
      - segments queued by tile k
+   * - 0x200 + 32k + 24
+     - SLOT_FULL[k]
+     - 16
+     - candidates turned away by tile k's full crossing table
    * - 0x300
      - BC0_ERRORS
      - 16
@@ -455,10 +464,12 @@ AXI4-Lite behaviour
 
 The slave takes one write and one read at a time. A write's address and data
 are accepted together, in the cycle in which both valids are high, and its
-response follows. A read's data follows its address. The responses are OKAY,
-SLVERR (2) for a counter while the core is in reset, and DECERR (3) for an
-address that no register holds. A write to a read-only register is ignored
-with OKAY. Byte strobes apply to configuration registers.
+response follows. A read's data follows its address, one axi_clk cycle after
+the address transfer for a configuration register and four cycles after it for
+a counter, whose value is collected from the counter units beside the tiles.
+The responses are OKAY, SLVERR (2) for a counter while the core is in reset,
+and DECERR (3) for an address that no register holds. A write to a read-only
+register is ignored with OKAY. Byte strobes apply to configuration registers.
 
 Colliding requests
 ------------------

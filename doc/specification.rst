@@ -532,7 +532,20 @@ A segment that finds the queue full is dropped and counted. The queue is full
 by its count before a pop in the same cycle, so a segment that arrives with a
 pop of a full queue is dropped too. The stat port reports each batch once,
 after its releases, with the number of candidates that the table turned away
-(SLOT_FULL) beside its other counts.
+(SLOT_FULL) beside its other counts, and with the numbers of its releases that
+entered the queue and that found it full, 0 to 8 each, so that SEGMENTS and
+QUEUE_DROP count every release, also the several of a batch after a lost one.
+
+Timing of the tail. The slots are captured in the cycle that the marker
+reaches the lane's output, or one cycle later where the marker's own row gave
+a result, so that the row's result is in its batch. The drain always takes
+four steps, one a class, whether or not a class has a candidate, so that its
+timing does not depend on the data. The table's releases begin in the second
+cycle after the batch's last candidate, and an entry that a release empties
+is free to a candidate in the same cycle. A configuration take waits for the
+bank to be held no longer than the batch's last candidate, at most 19 cycles.
+The merge pipeline, the table and the queue's write side run on a clock gated
+by their own activity, held on in scan shift.
 
 Within a class and batch only the best result survives, as the whole batch's
 best did before. A 3-hit combination's lateralities all have chi-square 0, so
@@ -587,6 +600,10 @@ Output
 
 The output stage arbitrates the eight matcher lanes round robin onto the
 64-bit superprimitive stream, starting after the lane last granted. The
+round robin orders only the segments that wait at the stage together: each
+half's transport brings one segment a cycle, so equal segments of all tiles
+reach the stage over four cycles, and one that finds the output register
+empty leaves first. The
 latency from a segment leaving a tile's queue (the cycle of its seg_valid and
 seg_ready transfer) to its superprimitive at the output port (the cycle of its
 sp_valid and sp_ready transfer) is at most 9 cycles without contention:
@@ -627,7 +644,15 @@ Configuration
 -------------
 
 Software writes the shadow set and makes it active with one write of
-CONTROL.COMMIT. The active set drives the top's units directly. The config bus
+CONTROL.COMMIT. The active set lies in the axi_clk domain, and each core_clk
+unit that reads it keeps a copy of the fields that it uses, loaded while
+ACTIVE_CHANGED stands after a commit or an AXI reset. A copy's load is held
+off at every axi_clk edge where the active set takes a value (a commit, or
+the AXI reset), so a copy takes only a value that has stood for at least one
+core cycle, also when a second commit or an AXI reset follows a commit at
+once. The copies therefore carry no hold check from the active set (a hold
+exception whose condition the bench asserts at every axi_clk edge), and the
+units never see a value that changes at their own clock edge. The config bus
 repeats the tile part of the active set without pause, one word a crossing, so
 it costs little idle power. A commit, an AXI reset and the end of a core reset
 each restart the pass at word 0. The tile stages the words of a pass and takes

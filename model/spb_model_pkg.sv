@@ -10,8 +10,13 @@ package spb_model_pkg;
   localparam int WINDOW_DEPTH = 16;
   localparam int SLOT_HITS = 16;
   localparam int SLOT_CLUSTERS = 2;
-  localparam int HISTORY_CROSSINGS = 32;
+  localparam int HISTORY_CROSSINGS = 36;
+  localparam int HISTORY_REACH = 34;
   localparam int QUEUE_DEPTH = 8;
+  localparam int CELL_CLASSES = 4;
+  localparam int TABLE_ENTRIES = 8;
+  localparam int RELEASE_AGE_FIRST = 16;
+  localparam int RELEASE_AGE_LAST = 1781;
   localparam int PASS_WORDS = 9;
   localparam int SELECTED_CLUSTERS = 4;
   localparam int ID_VALUE = 'h53504231;
@@ -87,6 +92,8 @@ package spb_model_pkg;
     bit four_hit;
     int key;
     int number;
+    int fitted;
+    int cell_class;
   } segment_t;
 
   typedef struct {
@@ -226,7 +233,7 @@ package spb_model_pkg;
     if (a >= ADDR_DT_MASK && a < ADDR_DT_MASK + 4 * TILES) return REGION_CONFIG;
     if (a >= ADDR_RPC_MASK && a < ADDR_RPC_MASK + 4 * RPC_STREAMS) return REGION_CONFIG;
     if (a >= ADDR_DT_COUNTERS && a < ADDR_RPC_COUNTERS + 16 * RPC_STREAMS) return REGION_COUNTER;
-    if (a >= ADDR_TILE_COUNTERS && a < ADDR_TILE_COUNTERS + 32 * TILES && (a & 31) < 24)
+    if (a >= ADDR_TILE_COUNTERS && a < ADDR_TILE_COUNTERS + 32 * TILES && (a & 31) < 28)
       return REGION_COUNTER;
     if (a >= ADDR_BC0_ERRORS && a <= ADDR_CROSSING) return REGION_COUNTER;
     return REGION_UNMAPPED;
@@ -450,6 +457,8 @@ package spb_model_pkg;
     seg.four_hit = (c.count == 4);
     seg.key = 0;
     seg.number = c.first_number + k;
+    seg.fitted = 0;
+    seg.cell_class = (c.cell_number[0] >> 3) & 3;
     set = layer_set_of(c);
 
     for (int j = 0; j < c.count; j++) begin
@@ -578,6 +587,7 @@ package spb_model_pkg;
     seg.slope = saturate(floor_shift(p1 * vs, 16), 12);
     seg.chi2 = chi2;
     seg.key = (c.count == 4) ? chi2 : ((1 << 16) | chi2);
+    seg.fitted = modulo(longint'(crossing) - 16 + (t0 >>> 5), CROSSINGS_PER_ORBIT);
     return seg;
   endfunction
 
@@ -595,19 +605,127 @@ package spb_model_pkg;
     int overflow;
     combination_t combinations[$];
 
-    function segment_t best(tile_set_t cfg);
-      segment_t winner;
+    // the best result of each cell class, class 0 first; canonical order keeps the lowest number
+    function void candidates(tile_set_t cfg, ref segment_t list[$]);
+      segment_t winner[CELL_CLASSES];
       segment_t result;
-      winner.valid = 0;
-      winner.key = 0;
-      winner.number = 0;
+      for (int j = 0; j < CELL_CLASSES; j++) winner[j].valid = 0;
       foreach (combinations[i]) begin
         for (int k = 0; k < combinations[i].hypotheses; k++) begin
           result = fit_hypothesis(combinations[i], k, cfg, crossing);
-          if (result.valid && (!winner.valid || result.key < winner.key)) winner = result;
+          if (result.valid && (!winner[result.cell_class].valid || result.key < winner[result.cell_class].key))
+            winner[result.cell_class] = result;
         end
       end
-      return winner;
+      list.delete();
+      for (int j = 0; j < CELL_CLASSES; j++) if (winner[j].valid) list.push_back(winner[j]);
+    endfunction
+  endclass
+
+  // crossing table: the best segment of each fitted crossing until its last batch has drained
+
+  typedef struct {
+    bit valid;
+    segment_t segment;
+    longint batch;
+  } table_entry_t;
+
+  class crossing_table;
+    table_entry_t entry[TABLE_ENTRIES];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int i = 0; i < TABLE_ENTRIES; i++) entry[i].valid = 0;
+    endfunction
+
+    function crossing_table copy();
+      crossing_table other;
+      other = new();
+      other.entry = entry;
+      return other;
+    endfunction
+
+    function int used();
+      int n;
+      n = 0;
+      for (int i = 0; i < TABLE_ENTRIES; i++) n += entry[i].valid;
+      return n;
+    endfunction
+
+    // returns 0 when the candidate is turned away by a full table
+    function bit insert(segment_t candidate, longint batch);
+      int free;
+      free = -1;
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        if (entry[i].valid && entry[i].segment.fitted == candidate.fitted) begin
+          if (entry[i].batch == batch ?
+              (candidate.key < entry[i].segment.key ||
+               (candidate.key == entry[i].segment.key && candidate.number < entry[i].segment.number)) :
+              candidate.key < entry[i].segment.key) begin
+            entry[i].segment = candidate;
+            entry[i].batch = batch;
+          end
+          return 1;
+        end
+        if (!entry[i].valid && free < 0) free = i;
+      end
+      if (free < 0) return 0;
+      entry[free].valid = 1;
+      entry[free].segment = candidate;
+      entry[free].batch = batch;
+      return 1;
+    endfunction
+
+    // after batch crossing has drained: every entry 16 to 1781 crossings older, the oldest first
+    function void release_after(int crossing, ref segment_t out[$]);
+      int age[TABLE_ENTRIES];
+      int oldest;
+      out.delete();
+      for (int i = 0; i < TABLE_ENTRIES; i++)
+        age[i] = entry[i].valid ? crossing_difference(crossing, entry[i].segment.fitted) : -1;
+      do begin
+        oldest = -1;
+        for (int i = 0; i < TABLE_ENTRIES; i++)
+          if (age[i] >= RELEASE_AGE_FIRST && age[i] <= RELEASE_AGE_LAST && (oldest < 0 || age[i] > age[oldest]))
+            oldest = i;
+        if (oldest >= 0) begin
+          out.push_back(entry[oldest].segment);
+          entry[oldest].valid = 0;
+          age[oldest] = -1;
+        end
+      end while (oldest >= 0);
+    endfunction
+
+    function string signature();
+      string text;
+      text = "";
+      for (int i = 0; i < TABLE_ENTRIES; i++)
+        if (entry[i].valid)
+          text = {text, $sformatf("%0d:%0d/%0d/%0d/%0d/%0d/%0d/%0d;", i, entry[i].segment.fitted,
+                                  entry[i].segment.key, entry[i].segment.number, entry[i].batch,
+                                  entry[i].segment.t0, entry[i].segment.position, entry[i].segment.slope)};
+      return text;
+    endfunction
+
+    // a digest of the live entries, for telling table states apart
+    function longint digest();
+      longint value;
+      value = 0;
+      for (int i = 0; i < TABLE_ENTRIES; i++)
+        if (entry[i].valid) begin
+          value = value * 1000003 + i + 1;
+          value = value * 1000003 + entry[i].segment.fitted;
+          value = value * 1000003 + entry[i].segment.key;
+          value = value * 1000003 + entry[i].segment.number;
+          value = value * 1000003 + entry[i].batch;
+          value = value * 1000003 + entry[i].segment.t0;
+          value = value * 1000003 + entry[i].segment.position;
+          value = value * 1000003 + entry[i].segment.slope;
+        end
+      return value;
     endfunction
   endclass
 
@@ -800,7 +918,7 @@ package spb_model_pkg;
     m.cluster_time = 0;
     m.slope = seg.slope;
     m.overflow = 0;
-    if (age > HISTORY_CROSSINGS - 1) begin
+    if (age > HISTORY_REACH) begin
       m.history_miss = 1;
       return m;
     end

@@ -33,11 +33,13 @@ module axi_regs (
   output logic [255:0] active_dt_mask,
   output logic [63:0]  active_rpc_mask,
   output logic         active_changed,
+  output logic         active_loading,
   output logic         commit_toggle,
   output logic         axi_in_reset,
   input  logic         core_in_reset,
   input  logic         timer_aligned,
   input  logic         tiles_configured,
+  output logic         counter_read,
   output logic [11:2]  counter_addr,
   input  logic [31:0]  counter_data
 );
@@ -72,7 +74,7 @@ module axi_regs (
     logic result;
     case (addr[11:8])
       4'h1: result = !addr[7] || addr[6:5] == 2'd0;
-      4'h2: result = addr[4:2] <= 3'd5;
+      4'h2: result = addr[4:2] <= 3'd6;
       4'h3: result = addr[7:5] == 3'd0 && addr[4:2] <= 3'd6;
       default: result = 1'b0;
     endcase
@@ -215,6 +217,10 @@ module axi_regs (
     differs <= shadow != active;
   end
 
+  // the active set takes a new value at this clock's next edge; the core side's copies are
+  // never loaded at that edge, so they take each value one core cycle or more after it stands
+  assign active_loading = commit || !rst_n;
+
   assign active_lag = active[0][3:0];
   assign active_vdrift = active[1][15:0];
   assign active_tmax = active[2][9:0];
@@ -233,13 +239,14 @@ module axi_regs (
   logic        read_ready;
   logic        read_busy;
   logic        read_pending;
-  logic        read_wait;
+  logic [1:0]  read_wait;
   logic [11:2] read_addr;
   logic        read_transfer;
   logic [31:0] config_value;
 
   assign read_transfer = read_ready && s_axi_arvalid;
   assign s_axi_arready = read_ready;
+  assign counter_read = read_pending;
   assign counter_addr = read_addr;
 
   always_comb begin
@@ -257,23 +264,28 @@ module axi_regs (
     end
   end
 
-  // a counter's value crosses from the core side and is taken a cycle later
+  // a counter's word is collected from the units beside the tiles on the core side, which
+  // takes six core cycles from the address, so it is taken three cycles later than a register's
+  logic counter_waits;
+
+  assign counter_waits = read_wait != 2'd0 && is_counter(read_addr);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ready <= 1'b0;
       read_busy <= 1'b0;
       read_pending <= 1'b0;
-      read_wait <= 1'b0;
+      read_wait <= 2'd0;
       s_axi_rvalid <= 1'b0;
     end else begin
       read_ready <= !read_ready && !read_busy && s_axi_arvalid;
       if (read_transfer) begin
         read_busy <= 1'b1;
         read_pending <= 1'b1;
-        read_wait <= 1'b1;
+        read_wait <= 2'd3;
       end else if (read_pending) begin
-        if (read_wait && is_counter(read_addr)) begin
-          read_wait <= 1'b0;
+        if (counter_waits) begin
+          read_wait <= read_wait - 2'd1;
         end else begin
           read_pending <= 1'b0;
           s_axi_rvalid <= 1'b1;
@@ -289,7 +301,7 @@ module axi_regs (
     if (read_transfer) begin
       read_addr <= s_axi_araddr[11:2];
     end
-    if (read_pending && !(read_wait && is_counter(read_addr))) begin
+    if (read_pending && !counter_waits) begin
       if (is_counter(read_addr)) begin
         s_axi_rdata <= core_in_reset ? 32'd0 : counter_data;
         s_axi_rresp <= core_in_reset ? SLVERR : OKAY;

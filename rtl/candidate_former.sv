@@ -27,6 +27,7 @@ module candidate_former
   output logic [4:0]                 remove_batch,
 
   input  logic                       take,
+  input  logic                       end_hold,
 
   output logic [LANES-1:0]           slot_valid,
   output logic [LANES-1:0]           slot_end,
@@ -792,7 +793,8 @@ module candidate_former
     end
   end
 
-  // issue decision: one row of LANES slots a cycle, at most one crossing boundary a row
+  // issue decision: one row of LANES slots a cycle, at most one crossing boundary a row; while
+  // end_hold is set a row stops short of the next end marker
   logic [2:0]            look_end;
   logic [2:0][LANES-1:0] look_last;
   logic [1:0]            available;
@@ -840,7 +842,7 @@ module candidate_former
     lane_k            = '0;
     for (int j = 0; j <= LANES; j++) begin
       if (!stop && (entry < available) && look_end[entry]) begin
-        if (boundary) begin
+        if (boundary || end_hold) begin
           stop = 1'b1;
         end else begin
           boundary          = 1'b1;

@@ -5,17 +5,13 @@ module cluster_history (
   input  logic        scan_en,
   input  logic        write,
   input  logic [11:0] write_crossing,
-  input  logic [4:0]  write_index,
   input  logic [1:0]  write_count0,
   input  logic [37:0] write_clusters0,
   input  logic [1:0]  write_count1,
   input  logic [37:0] write_clusters1,
   output logic [11:0] newest_crossing,
-  output logic [11:0] oldest_crossing,
-  output logic        window_wraps,
-  output logic [4:0]  index_offset,
-  input  logic [4:0]  select_index,
-  input  logic        select_minus,
+  output logic [5:0]  newest_slot,
+  input  logic [5:0]  select_index,
   input  logic        select_plus,
   input  logic        select_miss,
   output logic [3:0]  selected_valid,
@@ -25,9 +21,11 @@ module cluster_history (
 
   // an entry is {stream, position[13:0], phase[4:0]}
   localparam int ENTRY = 20;
+  localparam int SLOTS = 36;
+  localparam logic [5:0] LAST_SLOT = 6'(SLOTS - 1);
 
   logic                  stage_valid;
-  logic [4:0]            stage_index;
+  logic [5:0]            stage_index;
   logic [2:0]            stage_count;
   logic [4*ENTRY-1:0]    stage_entries;
   logic [4*ENTRY-1:0]    packed_entries;
@@ -35,8 +33,8 @@ module cluster_history (
   logic [2*ENTRY-1:0]    stream1_entries;
   logic                  stage_clk;
   logic                  count_clk;
-  logic [2:0]            slot_count [32];
-  logic [4*ENTRY-1:0]    slot_entries [32];
+  logic [2:0]            slot_count [SLOTS];
+  logic [4*ENTRY-1:0]    slot_entries [SLOTS];
 
   // both streams of one crossing packed in selection order
   always_comb begin
@@ -56,25 +54,21 @@ module cluster_history (
   // part-select at a negative offset, which Verilator evaluates wrongly
   assign packed_entries = (4*ENTRY)'(stream0_entries) | ((4*ENTRY)'(stream1_entries) << (ENTRY * 32'(write_count0)));
 
-  // the newest crossing moves one cycle ahead of its slot data, as the lanes' age registers lag by one;
-  // the bounds of the 32 crossings held go with it
-  logic [12:0] oldest_difference;
+  // a ring of its own, written in turn; the newest crossing and its slot move one cycle ahead of
+  // the slot data, as the lanes' age registers lag by one
+  logic [5:0] next_slot;
 
-  assign oldest_difference = {1'b0, write_crossing} - 13'd31;
+  assign next_slot = newest_slot == LAST_SLOT ? 6'd0 : newest_slot + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       newest_crossing <= 12'd0;
-      oldest_crossing <= 12'd0;
-      window_wraps <= 1'b0;
-      index_offset <= 5'd0;
+      newest_slot <= LAST_SLOT;
       stage_valid <= 1'b0;
     end else begin
       if (write) begin
         newest_crossing <= write_crossing;
-        oldest_crossing <= oldest_difference[12] ? 12'(oldest_difference + 13'd3564) : oldest_difference[11:0];
-        window_wraps <= oldest_difference[12];
-        index_offset <= write_index - write_crossing[4:0];
+        newest_slot <= next_slot;
       end
       stage_valid <= write;
     end
@@ -88,7 +82,7 @@ module cluster_history (
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_index <= write_index;
+    stage_index <= next_slot;
     stage_count <= {1'b0, write_count0} + {1'b0, write_count1};
     stage_entries <= packed_entries;
   end
@@ -102,23 +96,23 @@ module cluster_history (
   );
 
   always_ff @(posedge count_clk) begin
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (!rst_n || flush) begin
         slot_count[i] <= 3'd0;
-      end else if (stage_valid && stage_index == 5'(i)) begin
+      end else if (stage_valid && stage_index == 6'(i)) begin
         slot_count[i] <= stage_count;
       end
     end
   end
 
   // slot data, one gated group a slot
-  for (genvar i = 0; i < 32; i++) begin : g_slot
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic               slot_clk;
     logic [4*ENTRY-1:0] value;
 
     clock_gate u_gate (
       .clk,
-      .enable((stage_valid && stage_index == 5'(i)) || !rst_n),
+      .enable((stage_valid && stage_index == 6'(i)) || !rst_n),
       .test_enable(scan_en),
       .gated_clock(slot_clk)
     );
@@ -130,25 +124,25 @@ module cluster_history (
     assign slot_entries[i] = value;
   end
 
-  // read port: three neighbouring slots from four banks of eight
-  logic [4:0]         window_index [3];
-  logic [2:0]         bank_row [4];
+  // read port: three neighbouring slots from four banks of nine
+  logic [5:0]         window_index [3];
+  logic [3:0]         bank_row [4];
   logic [2:0]         bank_count [4];
   logic [4*ENTRY-1:0] bank_entries [4];
   logic [2:0]         window_count [3];
   logic [4*ENTRY-1:0] window_entries [3];
 
   assign window_index[0] = select_index;
-  assign window_index[1] = select_index - 5'd1;
-  assign window_index[2] = select_index + 5'd1;
+  assign window_index[1] = select_index == 6'd0 ? LAST_SLOT : select_index - 6'd1;
+  assign window_index[2] = select_index == LAST_SLOT ? 6'd0 : select_index + 6'd1;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_row[b] = window_index[2][4:2];
+      bank_row[b] = window_index[2][5:2];
       if (window_index[0][1:0] == 2'(b)) begin
-        bank_row[b] = window_index[0][4:2];
+        bank_row[b] = window_index[0][5:2];
       end else if (window_index[1][1:0] == 2'(b)) begin
-        bank_row[b] = window_index[1][4:2];
+        bank_row[b] = window_index[1][5:2];
       end
       bank_count[b] = slot_count[{bank_row[b], 2'(b)}];
       bank_entries[b] = slot_entries[{bank_row[b], 2'(b)}];
@@ -159,14 +153,14 @@ module cluster_history (
     end
   end
 
-  // first four clusters of crossings F, F - 1 and F + 1
+  // first four clusters of crossings F, F - 1 and F + 1; F - 1 is always held, as a miss starts at age 35
   logic [2:0] count_now;
   logic [2:0] count_before;
   logic [2:0] count_after;
   logic [3:0] count_total;
 
   assign count_now = select_miss ? 3'd0 : window_count[0];
-  assign count_before = (select_miss || !select_minus) ? 3'd0 : window_count[1];
+  assign count_before = select_miss ? 3'd0 : window_count[1];
   assign count_after = (select_miss || !select_plus) ? 3'd0 : window_count[2];
   assign count_total = {1'b0, count_now} + {1'b0, count_before} + {1'b0, count_after};
   assign selected_overflow = count_total > 4'd4;

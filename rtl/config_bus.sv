@@ -5,6 +5,8 @@ module config_bus (
   input  logic [4:0]   time_cycle,
   input  logic         commit_toggle,
   input  logic         axi_in_reset,
+  input  logic         active_changed,
+  input  logic         active_loading,
   input  logic [9:0]   active_tmax,
   input  logic [15:0]  active_chi2_cut,
   input  logic [15:0]  active_vdrift,
@@ -20,6 +22,27 @@ module config_bus (
   localparam logic [4:0] LAST_STEP = 5'd17;
   localparam logic [4:0] SEND_CYCLE = 5'd20;
   localparam logic [3:0] LAST_WORD = 4'd8;
+
+  // configuration copy, taken only in the cycles after a commit
+  logic         copy_clk;
+  logic [9:0]   copy_tmax;
+  logic [15:0]  copy_chi2_cut;
+  logic [15:0]  copy_vdrift;
+  logic [127:0] copy_wire_offset;
+
+  clock_gate u_copy_gate (
+    .clk,
+    .enable(active_changed && !active_loading),
+    .test_enable(scan_en),
+    .gated_clock(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_tmax <= active_tmax;
+    copy_chi2_cut <= active_chi2_cut;
+    copy_vdrift <= active_vdrift;
+    copy_wire_offset <= active_wire_offset;
+  end
 
   // restart causes
   logic commit_seen;
@@ -111,7 +134,7 @@ module config_bus (
 
   always_ff @(posedge multiply_clk) begin
     if (time_cycle == 5'd0) begin
-      multiplicand <= active_vdrift;
+      multiplicand <= copy_vdrift;
       constant <= constant_of_word;
       product <= 18'd0;
     end else begin
@@ -126,8 +149,8 @@ module config_bus (
 
   always_comb begin
     case (word)
-      4'd0: common_value = {7'd0, active_tmax};
-      4'd1: common_value = {1'b0, active_chi2_cut};
+      4'd0: common_value = {7'd0, copy_tmax};
+      4'd1: common_value = {1'b0, copy_chi2_cut};
       default: common_value = product[16:0];
     endcase
   end
@@ -143,7 +166,7 @@ module config_bus (
     cfg_addr <= word;
     for (int k = 0; k < 8; k++) begin
       if (word == 4'd2) begin
-        cfg_data[k*17 +: 17] <= {active_wire_offset[k*16+15], active_wire_offset[k*16 +: 16]};
+        cfg_data[k*17 +: 17] <= {copy_wire_offset[k*16+15], copy_wire_offset[k*16 +: 16]};
       end else begin
         cfg_data[k*17 +: 17] <= common_value;
       end

@@ -4,6 +4,9 @@ module crossing_timer (
   input  logic        bc0,
   input  logic [11:0] bc0_crossing,
   input  logic [3:0]  active_lag,
+  input  logic        active_changed,
+  input  logic        active_loading,
+  input  logic        scan_en,
   output logic [4:0]  cycle,
   output logic [11:0] crossing,
   output logic [4:0]  sequence_number,
@@ -21,7 +24,7 @@ module crossing_timer (
   localparam logic [4:0]  FLUSH_CYCLES = 5'd16;
 
   logic        bc0_pin;
-  logic [11:0] marked_crossing;
+  logic [11:0] copy_bc0_crossing;
   logic [4:0]  cycle_next;
   logic [11:0] crossing_next;
   logic        crossing_ends;
@@ -31,7 +34,22 @@ module crossing_timer (
 
   always_ff @(posedge clk) begin
     bc0_pin <= bc0;
-    marked_crossing <= bc0_crossing;
+  end
+
+  // configuration copy, taken only in the cycles after a commit
+  logic       copy_clk;
+  logic [3:0] copy_lag;
+
+  clock_gate u_copy_gate (
+    .clk,
+    .enable(active_changed && !active_loading),
+    .test_enable(scan_en),
+    .gated_clock(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_bc0_crossing <= bc0_crossing;
+    copy_lag <= active_lag;
   end
 
   // free count
@@ -46,7 +64,7 @@ module crossing_timer (
   end
 
   // bc0 is seen a cycle after its pin cycle, which was cycle 0: the timer then shows cycle 1
-  assign expected = aligned && cycle == 5'd1 && crossing == marked_crossing;
+  assign expected = aligned && cycle == 5'd1 && crossing == copy_bc0_crossing;
   assign realign = bc0_pin && !expected;
 
   always_ff @(posedge clk) begin
@@ -60,7 +78,7 @@ module crossing_timer (
     end else begin
       if (realign) begin
         cycle <= 5'd2;
-        crossing <= marked_crossing;
+        crossing <= copy_bc0_crossing;
       end else begin
         cycle <= cycle_next;
         crossing <= crossing_next;
@@ -87,7 +105,7 @@ module crossing_timer (
   logic [4:0]  sequence_loaded;
   logic [12:0] oldest_difference;
 
-  assign crossing_loaded = realign ? marked_crossing : crossing_next;
+  assign crossing_loaded = realign ? copy_bc0_crossing : crossing_next;
   assign sequence_loaded = (realign || crossing_ends) ? sequence_number + 5'd1 : sequence_number;
   assign oldest_difference = {1'b0, crossing_loaded} - 13'd15;
 
@@ -106,7 +124,7 @@ module crossing_timer (
   // the lag is taken while the core is held in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lag <= active_lag < 4'd2 ? 4'd2 : active_lag;
+      lag <= copy_lag < 4'd2 ? 4'd2 : copy_lag;
     end
   end
 

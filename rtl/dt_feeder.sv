@@ -15,6 +15,7 @@ module dt_feeder (
   input  logic [3:0]  lag,
   input  logic [31:0] active_mask,
   input  logic        active_changed,
+  input  logic        active_loading,
   input  logic        dt_valid,
   input  logic [31:0] dt_data,
   output logic        dt_ready,
@@ -44,7 +45,7 @@ module dt_feeder (
   logic        root_enable;
   logic        root_clk;
   logic        mask_clk;
-  logic [31:0] mask;
+  logic [31:0] copy_mask;
 
   // time base copy beside the ring; the entry check reads the timer itself, and as the fifo puts
   // a cycle between entry and exit, the copy used at the exit is never older than the entry's view
@@ -62,16 +63,16 @@ module dt_feeder (
 
   assign crossing_start = local_cycle == 5'd0;
 
-  // channel mask copy
+  // channel copy_mask copy
   clock_gate u_mask_gate (
     .clk,
-    .enable(active_changed || !rst_n),
+    .enable((active_changed || !rst_n) && !active_loading),
     .test_enable(scan_en),
     .gated_clock(mask_clk)
   );
 
   always_ff @(posedge mask_clk) begin
-    mask <= active_mask;
+    copy_mask <= active_mask;
   end
 
   // skid register on the stream
@@ -97,7 +98,7 @@ module dt_feeder (
     .out_pop(skid_pop)
   );
 
-  // mask and window age on entry to the fifo; a hit that is late already is sent 16 crossings back
+  // copy_mask and window age on entry to the fifo; a hit that is late already is sent 16 crossings back
   logic [11:0] hit_crossing;
   logic        hit_masked;
   logic        hit_invalid;
@@ -111,7 +112,7 @@ module dt_feeder (
   logic        fifo_push;
 
   assign hit_crossing = skid_data[16:5];
-  assign hit_masked = mask[{skid_data[18:17], skid_data[25:23]}];
+  assign hit_masked = copy_mask[{skid_data[18:17], skid_data[25:23]}];
   assign hit_invalid = {1'b0, hit_crossing} >= ORBIT;
   assign after_oldest = hit_crossing >= time_oldest;
   assign before_newest = hit_crossing <= time_crossing;

@@ -16,12 +16,12 @@ module fit_lane
   input  logic [1:0][9:0]  bank_tmax,
   input  logic [1:0][15:0] bank_chi2_cut,
 
-  output logic        capture_valid,
-  output logic        capture_found,
-  output logic        capture_new_set,
-  output logic        capture_bank,
-  output fit_result_t capture_result,
-  output logic        busy
+  output logic                           capture_valid,
+  output logic [CELL_CLASSES-1:0]        capture_found,
+  output fit_result_t [CELL_CLASSES-1:0] capture_result,
+  output logic                           capture_new_set,
+  output logic                           capture_bank,
+  output logic                           busy
 );
 
   localparam int STAGES = 10;
@@ -53,7 +53,10 @@ module fit_lane
     closing_bank <= {closing_bank[STAGES-2:0], slot_end_bank};
   end
 
-  assign busy = |{valid, closing};
+  logic late;
+  logic closing_seen;
+
+  assign busy = |{valid, closing, late, closing_seen};
 
   // stage clocks, each opened by the valid entering it
   logic [STAGES-1:0] stage_clk;
@@ -119,8 +122,12 @@ module fit_lane
   logic signed [5:0] k1_next;
   logic signed [4:0] k2_next;
   logic       [15:0] reciprocal_next;
+  logic        [1:0] class_next;
 
   assign s0_four = &s0.present;
+
+  // cell class: bits 4:3 of the cell of the lowest present layer, which is 0 or 1
+  assign class_next = s0.present[0] ? s0.cell_number[0][4:3] : s0.cell_number[1][4:3];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -179,6 +186,7 @@ module fit_lane
   logic [3:0]       s1_side;
   logic [3:0]       s1_present;
   logic [6:0]       s1_number;
+  logic [1:0]       s1_class;
   logic signed [5:0] s1_k1;
   logic signed [4:0] s1_k2;
   logic        [15:0] s1_reciprocal;
@@ -192,6 +200,7 @@ module fit_lane
     s1_side         <= s0.side;
     s1_present      <= s0.present;
     s1_number       <= s0.number;
+    s1_class        <= class_next;
     s1_k1           <= k1_next;
     s1_k2           <= k2_next;
     s1_reciprocal   <= reciprocal_next;
@@ -243,6 +252,7 @@ module fit_lane
   logic [3:0]         s2_side;
   logic [3:0]         s2_present;
   logic [6:0]         s2_number;
+  logic [1:0]         s2_class;
   logic signed [5:0]  s2_k1;
   logic signed [4:0]  s2_k2;
   logic        [15:0] s2_reciprocal;
@@ -256,6 +266,7 @@ module fit_lane
     s2_side         <= s1_side;
     s2_present      <= s1_present;
     s2_number       <= s1_number;
+    s2_class        <= s1_class;
     s2_k1           <= s1_k1;
     s2_k2           <= s1_k2;
     s2_reciprocal   <= s1_reciprocal;
@@ -274,6 +285,7 @@ module fit_lane
   logic [3:0]         s3_side;
   logic [3:0]         s3_present;
   logic [6:0]         s3_number;
+  logic [1:0]         s3_class;
   logic        [15:0] s3_reciprocal;
 
   always_ff @(posedge stage_clk[3]) begin
@@ -284,6 +296,7 @@ module fit_lane
     s3_side         <= s2_side;
     s3_present      <= s2_present;
     s3_number       <= s2_number;
+    s3_class        <= s2_class;
     s3_reciprocal   <= s2_reciprocal;
   end
 
@@ -295,6 +308,7 @@ module fit_lane
   logic [3:0]         s4_side;
   logic [3:0]         s4_present;
   logic [6:0]         s4_number;
+  logic [1:0]         s4_class;
 
   always_ff @(posedge stage_clk[4]) begin
     s4_product      <= 18'((34'(s3_numerator) * 34'(s3_reciprocal)) >> 16);
@@ -304,6 +318,7 @@ module fit_lane
     s4_side         <= s3_side;
     s4_present      <= s3_present;
     s4_number       <= s3_number;
+    s4_class        <= s3_class;
   end
 
   // stage 5: crossing time and drift-time window
@@ -332,6 +347,7 @@ module fit_lane
   logic [3:0][17:0]   s5_wire;
   logic [3:0]         s5_present;
   logic [6:0]         s5_number;
+  logic [1:0]         s5_class;
   logic [9:0]         s5_t0;
   logic               s5_ok;
 
@@ -340,6 +356,7 @@ module fit_lane
     s5_wire         <= s4_wire;
     s5_present      <= s4_present;
     s5_number       <= s4_number;
+    s5_class        <= s4_class;
     s5_t0           <= t0_next;
     s5_ok           <= t0_ok && (&delta_ok);
   end
@@ -348,6 +365,7 @@ module fit_lane
   logic [3:0][19:0]   s6_x;
   logic [3:0]         s6_present;
   logic [6:0]         s6_number;
+  logic [1:0]         s6_class;
   logic [9:0]         s6_t0;
   logic               s6_ok;
 
@@ -357,6 +375,7 @@ module fit_lane
     end
     s6_present <= s5_present;
     s6_number  <= s5_number;
+    s6_class   <= s5_class;
     s6_t0      <= s5_t0;
     s6_ok      <= s5_ok;
   end
@@ -384,6 +403,7 @@ module fit_lane
   logic [3:0][19:0]   s7_x;
   logic [3:0]         s7_present;
   logic [6:0]         s7_number;
+  logic [1:0]         s7_class;
   logic [9:0]         s7_t0;
   logic               s7_ok;
 
@@ -395,6 +415,7 @@ module fit_lane
     s7_residual_ok <= &residual_ok;
     s7_present     <= s6_present;
     s7_number      <= s6_number;
+    s7_class       <= s6_class;
     s7_t0          <= s6_t0;
     s7_ok          <= s6_ok;
   end
@@ -405,6 +426,7 @@ module fit_lane
   logic [3:0][19:0]   s8_x;
   logic [3:0]         s8_present;
   logic [6:0]         s8_number;
+  logic [1:0]         s8_class;
   logic [9:0]         s8_t0;
   logic               s8_ok;
 
@@ -416,6 +438,7 @@ module fit_lane
     s8_x           <= s7_x;
     s8_present     <= s7_present;
     s8_number      <= s7_number;
+    s8_class       <= s7_class;
     s8_t0          <= s7_t0;
     s8_ok          <= s7_ok;
   end
@@ -442,6 +465,7 @@ module fit_lane
   assign result_ok = s8_ok && (!s8_four || (chi2 <= chi2_cut));
 
   fit_result_t s9_result;
+  logic [1:0]  s9_class;
   logic        s9_ok;
 
   always_ff @(posedge stage_clk[9]) begin
@@ -450,71 +474,97 @@ module fit_lane
     s9_result.t0       <= s8_t0;
     s9_result.present  <= s8_present;
     s9_result.position <= s8_x;
+    s9_class           <= s8_class;
     s9_ok              <= result_ok;
   end
 
-  // best-segment register
-  logic        result_found;
-  logic        result_ends;
-  logic        result_after;
-  logic        best_valid;
-  fit_result_t best;
-  logic        better;
-  logic        take;
-  logic        best_clk;
-  logic        capture_clk;
+  // best-segment slots, one a cell class; the class bits come from a register so that the loop
+  // stays slot, key compare and select
+  logic                    result_found;
+  logic                    result_ends;
+  logic                    result_after;
+  logic                    restart;
+  logic [CELL_CLASSES-1:0] result_hit;
+  logic [CELL_CLASSES-1:0] best_valid;
+  logic                    capture_clk;
 
   assign result_found = valid[STAGES-1] && s9_ok;
   assign result_ends  = closing[STAGES-1];
   assign result_after = closing_after[STAGES-1];
-  assign better       = result_found && (!best_valid || (s9_result.key < best.key));
-  assign take         = better || (result_found && result_ends && !result_after);
 
+  // the slots are captured and start the next crossing at the marker, or a cycle later where the
+  // marker's row gave this lane a result of the closing crossing, which the slots take first
+  assign restart = (result_ends && !result_after) || late;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (restart || rst),
+    .test_enable (scan_en),
+    .gated_clock (capture_clk)
+  );
+
+  for (genvar c = 0; c < CELL_CLASSES; c++) begin : g_class
+    logic        best_clk;
+    fit_result_t best;
+    logic        better;
+    logic        take;
+
+    assign result_hit[c] = result_found && (s9_class == 2'(c));
+    assign better        = result_hit[c] && (!best_valid[c] || (s9_result.key < best.key));
+    assign take          = better || (result_hit[c] && restart);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_hit[c] || rst),
+      .test_enable (scan_en),
+      .gated_clock (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      if (take) begin
+        best <= s9_result;
+      end
+    end
+
+    fit_result_t captured;
+
+    always_ff @(posedge capture_clk) begin
+      captured <= best;
+    end
+
+    assign capture_result[c] = captured;
+  end
+
+  always_ff @(posedge capture_clk) begin
+    capture_found <= best_valid;
+  end
+
+  // capture_valid follows the marker by two cycles in every lane, whichever cycle took the slots;
   // a crossing whose first slot carried a new set takes it into the merge as well
   logic new_set_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      best_valid      <= 1'b0;
+      best_valid      <= '0;
+      late            <= 1'b0;
+      closing_seen    <= 1'b0;
       capture_valid   <= 1'b0;
       capture_new_set <= 1'b0;
+      capture_bank    <= 1'b0;
       new_set_seen    <= 1'b0;
     end else begin
-      best_valid    <= result_ends ? (result_found && !result_after) : (best_valid || result_found);
-      capture_valid <= result_ends;
+      best_valid    <= restart ? result_hit : (best_valid | result_hit);
+      late          <= result_ends && result_after;
+      closing_seen  <= result_ends;
+      capture_valid <= closing_seen;
       if (result_ends) begin
         capture_new_set <= new_set_seen || (loading[STAGES-1] && result_after);
+        capture_bank    <= closing_bank[STAGES-1];
         new_set_seen    <= loading[STAGES-1] && !result_after;
       end else begin
         new_set_seen    <= new_set_seen || loading[STAGES-1];
       end
     end
-  end
-
-  clock_gate u_best_gate (
-    .clk         (clk),
-    .enable      (result_found | rst),
-    .test_enable (scan_en),
-    .gated_clock (best_clk)
-  );
-
-  always_ff @(posedge best_clk) begin
-    if (take) begin
-      best <= s9_result;
-    end
-  end
-
-  clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (result_ends | rst),
-    .test_enable (scan_en),
-    .gated_clock (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_found  <= best_valid || (result_found && result_after);
-    capture_bank   <= closing_bank[STAGES-1];
-    capture_result <= (better && result_after) ? s9_result : best;
   end
 
 endmodule

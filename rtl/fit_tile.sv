@@ -24,8 +24,9 @@ module fit_tile
   output logic [15:0] stat_drop4,
   output logic [15:0] stat_drop3,
   output logic [4:0]  stat_overflow,
-  output logic        stat_queue_drop,
-  output logic        stat_segment,
+  output logic [3:0]  stat_queue_drop,
+  output logic [3:0]  stat_segment,
+  output logic [7:0]  stat_slot_full,
 
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -87,16 +88,20 @@ module fit_tile
     .take        (take)
   );
 
-  // front gate over window and former, back gate over lanes and merge: a crossing without hits
-  // keeps the window and the former clocked only until its end marker is issued
+  // front gate over window and former, back gate over the lanes, tail gate over the merge and the
+  // crossing table: a crossing without hits keeps the window and the former clocked only until its
+  // end marker is issued, and the lanes only until they have captured it
   logic root_clk;
   logic back_clk;
+  logic tail_clk;
   logic window_occupied;
   logic former_busy;
   logic [FIT_LANES-1:0] lane_busy;
   logic merge_busy;
+  logic table_busy;
   logic take_waiting;
   logic back_enable;
+  logic tail_enable;
 
   clock_gate u_root_gate (
     .clk         (core_clk),
@@ -110,6 +115,13 @@ module fit_tile
     .enable      (back_enable),
     .test_enable (scan_en),
     .gated_clock (back_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clock (tail_clk)
   );
 
   // hit window
@@ -169,11 +181,12 @@ module fit_tile
   logic                         set_issue;
   logic                         set_bank;
   logic                         bank_write;
-  // the batch number and skip flag of the report serve the former alone
+  // the skip flag of the report serves the former alone
   /* verilator lint_off UNUSEDSIGNAL */
   batch_info_t                  report_info;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                         report_taken;
+  logic                         end_hold;
 
   candidate_former #(
     .LANES (FIT_LANES)
@@ -198,6 +211,7 @@ module fit_tile
     .remove          (remove),
     .remove_batch    (remove_batch),
     .take            (bank_write),
+    .end_hold        (end_hold),
     .slot_valid      (slot_valid),
     .slot_end        (slot_end),
     .slot_end_after  (slot_end_after),
@@ -240,6 +254,22 @@ module fit_tile
     assign bank_config[b] = held;
   end
 
+  // end markers reach the lanes at least five cycles apart, so that a batch's four candidates
+  // leave the capture registers before the next capture
+  logic [1:0] end_gap;
+
+  always_ff @(posedge back_clk) begin
+    if (rst) begin
+      end_gap <= '0;
+    end else if (slot_end[0]) begin
+      end_gap <= 2'd3;
+    end else if (end_gap != 2'd0) begin
+      end_gap <= end_gap - 2'd1;
+    end
+  end
+
+  assign end_hold = slot_end[0] || (end_gap != 2'd0);
+
   // fit lanes
   // every lane sees the end marker in the same cycle, so lane 0's capture flags stand for all
   /* verilator lint_off UNUSEDSIGNAL */
@@ -247,8 +277,8 @@ module fit_tile
   logic [FIT_LANES-1:0]         capture_new_set;
   logic [FIT_LANES-1:0]         capture_bank;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [FIT_LANES-1:0]         capture_found;
-  fit_result_t [FIT_LANES-1:0]  capture_result;
+  logic [FIT_LANES-1:0][CELL_CLASSES-1:0]        capture_found;
+  fit_result_t [FIT_LANES-1:0][CELL_CLASSES-1:0] capture_result;
 
   for (genvar n = 0; n < FIT_LANES; n++) begin : g_lane
     fit_lane u_lane (
@@ -266,93 +296,169 @@ module fit_tile
       .bank_chi2_cut   ({bank_config[1].chi2_cut, bank_config[0].chi2_cut}),
       .capture_valid   (capture_valid[n]),
       .capture_found   (capture_found[n]),
+      .capture_result  (capture_result[n]),
       .capture_new_set (capture_new_set[n]),
       .capture_bank    (capture_bank[n]),
-      .capture_result  (capture_result[n]),
       .busy            (lane_busy[n])
     );
   end
 
-  // merge: lowest key, then lowest hypothesis number
-  logic        winner_found;
-  fit_result_t winner;
+  // drain: one class a cycle from class 0, while the lanes hold their captures; every class takes
+  // its step, found or not, so that the step is a register
+  logic [CELL_CLASSES-1:0] drain_pick;
+  logic [CELL_CLASSES-2:0] drain_step;
+  logic                    drain_active;
+  logic                    drain_last;
+
+  assign drain_pick   = {drain_step, capture_valid[0]};
+  assign drain_active = |drain_pick;
+  assign drain_last   = drain_pick[CELL_CLASSES-1];
+  assign report_taken = drain_last;
+
+  always_ff @(posedge tail_clk) begin
+    if (rst) begin
+      drain_step <= '0;
+    end else begin
+      drain_step <= drain_pick[CELL_CLASSES-2:0];
+    end
+  end
+
+  // merge of the class across lanes: lowest key, then lowest hypothesis number
+  logic [FIT_LANES-1:0]                   lane_found;
+  logic [FIT_LANES-1:0][26:0]             lane_order;
+  logic [FIT_LANES-1:0]                   lane_wins;
+  logic [FIT_LANES-1:0][CELL_CLASSES-1:0] lane_select;
+  logic                                   winner_found;
+  fit_result_t                            winner;
 
   always_comb begin
-    winner_found = 1'b0;
-    winner       = capture_result[0];
     for (int n = 0; n < FIT_LANES; n++) begin
-      if (capture_found[n] && (!winner_found || ({capture_result[n].key, capture_result[n].number} <
-                                                  {winner.key, winner.number}))) begin
-        winner_found = 1'b1;
-        winner       = capture_result[n];
+      lane_found[n] = |(capture_found[n] & drain_pick);
+      lane_order[n] = '0;
+      for (int c = 0; c < CELL_CLASSES; c++) begin
+        if (drain_pick[c]) begin
+          lane_order[n] = lane_order[n] | {capture_result[n][c].key, capture_result[n][c].number};
+        end
+      end
+    end
+    for (int n = 0; n < FIT_LANES; n++) begin
+      lane_wins[n] = lane_found[n];
+      for (int m = 0; m < n; m++) begin
+        if (lane_found[m] && (lane_order[m] <= lane_order[n])) begin
+          lane_wins[n] = 1'b0;
+        end
+      end
+      for (int m = n + 1; m < FIT_LANES; m++) begin
+        if (lane_found[m] && (lane_order[m] < lane_order[n])) begin
+          lane_wins[n] = 1'b0;
+        end
+      end
+      lane_select[n] = drain_pick & {CELL_CLASSES{lane_wins[n]}};
+    end
+    winner = '0;
+    for (int n = 0; n < FIT_LANES; n++) begin
+      for (int c = 0; c < CELL_CLASSES; c++) begin
+        if (lane_select[n][c]) begin
+          winner = winner | capture_result[n][c];
+        end
       end
     end
   end
 
-  assign report_taken = capture_valid[0];
+  assign winner_found = |lane_found;
 
-  // merge pipeline: weighted sums, velocity products, saturation
-  typedef struct packed {
-    logic [7:0]  hypotheses;
-    logic [15:0] drop4;
-    logic [15:0] drop3;
-  } batch_stats_t;
-
+  // merge pipeline: weighted sums, velocity products, saturation; the candidate's own fields are
+  // clocked only where a class was found
   logic             m1_valid;
   logic             m1_found;
+  logic             m1_last;
   logic             m1_new_set;
   logic             m1_bank;
+  logic [11:0]      m1_crossing;
+  logic [4:0]       m1_batch;
+  batch_stats_t     m1_stats;
   logic [19:0]      m1_key;
+  logic [6:0]       m1_number;
   logic [9:0]       m1_t0;
   logic [3:0]       m1_present;
   logic [3:0][19:0] m1_position;
-  logic [11:0]      m1_crossing;
-  batch_stats_t     m1_stats;
   logic        m2_valid;
   logic        m2_found;
+  logic        m2_last;
   logic        m2_new_set;
   logic        m2_bank;
   logic        m3_valid;
   logic        m3_found;
+  logic        m3_last;
   logic        merge_clk;
+  logic [2:0]  candidate_enable;
+  logic [2:0]  candidate_clk;
 
   assign merge_busy = m1_valid || m2_valid || m3_valid;
 
   // the lanes take a slot or an end marker in the cycle the former issues it
   assign back_enable = rst || (|slot_valid) || (|slot_end) || (|slot_end_after) || (|slot_load) || (|lane_busy) ||
-                       (|capture_valid) || merge_busy;
+                       (|capture_valid) || (end_gap != 2'd0);
+  assign tail_enable = rst || capture_valid[0] || (|drain_step) || merge_busy || table_busy;
 
-  always_ff @(posedge back_clk) begin
+  always_ff @(posedge tail_clk) begin
     if (rst) begin
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
       m3_valid <= 1'b0;
+      m1_found <= 1'b0;
+      m2_found <= 1'b0;
+      m3_found <= 1'b0;
+      m1_last  <= 1'b0;
+      m2_last  <= 1'b0;
+      m3_last  <= 1'b0;
     end else begin
-      m1_valid <= capture_valid[0];
+      m1_valid <= drain_active;
       m2_valid <= m1_valid;
       m3_valid <= m2_valid;
+      m1_found <= drain_active && winner_found;
+      m2_found <= m1_valid && m1_found;
+      m3_found <= m2_valid && m2_found;
+      m1_last  <= drain_last;
+      m2_last  <= m1_valid && m1_last;
+      m3_last  <= m2_valid && m2_last;
     end
   end
 
   clock_gate u_merge_gate (
-    .clk         (back_clk),
-    .enable      (capture_valid[0] || m1_valid || m2_valid || rst),
+    .clk         (tail_clk),
+    .enable      (drain_active || m1_valid || m2_valid || rst),
     .test_enable (scan_en),
     .gated_clock (merge_clk)
   );
 
+  assign candidate_enable = {m2_valid && m2_found, m1_valid && m1_found, drain_active && winner_found};
+
+  for (genvar k = 0; k < 3; k++) begin : g_candidate_gate
+    clock_gate u_gate (
+      .clk         (tail_clk),
+      .enable      (candidate_enable[k] || rst),
+      .test_enable (scan_en),
+      .gated_clock (candidate_clk[k])
+    );
+  end
+
   always_ff @(posedge merge_clk) begin
-    if (capture_valid[0]) begin
-      m1_found   <= winner_found;
-      m1_new_set <= capture_new_set[0];
-      m1_bank    <= capture_bank[0];
-      m1_key      <= winner.key;
-      m1_t0       <= winner.t0;
-      m1_present  <= winner.present;
-      m1_position <= winner.position;
+    if (drain_active) begin
+      m1_new_set  <= capture_new_set[0];
+      m1_bank     <= capture_bank[0];
       m1_crossing <= report_info.crossing;
+      m1_batch    <= report_info.batch;
       m1_stats    <= '{hypotheses: report_info.hypotheses, drop4: report_info.drop4, drop3: report_info.drop3};
     end
+  end
+
+  always_ff @(posedge candidate_clk[0]) begin
+    m1_key      <= winner.key;
+    m1_number   <= winner.number;
+    m1_t0       <= winner.t0;
+    m1_present  <= winner.present;
+    m1_position <= winner.position;
   end
 
   logic signed [19:0] x [4];
@@ -389,33 +495,43 @@ module fit_tile
     endcase
   end
 
-  // t0 = (32 (X - 16) + T0) mod 114048, with X - 16 taken mod 3564
+  // t0 = (32 (X - 16) + T0) mod 114048, with X - 16 taken mod 3564; its crossing field is the
+  // fitted crossing
   assign base_crossing = (m1_crossing >= 12'd16) ? m1_crossing - 12'd16 : m1_crossing + 12'(ORBIT_CROSSINGS - 16);
   assign t0_sum        = {1'b0, base_crossing, 5'd0} + 18'(m1_t0);
 
+  logic        [11:0] m2_crossing;
+  logic        [4:0]  m2_batch;
+  batch_stats_t       m2_stats;
   logic signed [23:0] m2_p0;
   logic signed [22:0] m2_p1;
-  logic [1:0]         m2_class;
+  logic [1:0]         m2_layer_set;
   logic [16:0]        m2_t0;
   logic [19:0]        m2_key;
-  batch_stats_t       m2_stats;
+  logic [6:0]         m2_number;
 
   always_ff @(posedge merge_clk) begin
     if (m1_valid) begin
-      m2_found   <= m1_found;
-      m2_new_set <= m1_new_set;
-      m2_bank    <= m1_bank;
-      m2_p0      <= 24'(w0[0]) * 24'(x[0]) + 24'(w0[1]) * 24'(x[1]) + 24'(w0[2]) * 24'(x[2]) + 24'(w0[3]) * 24'(x[3]);
-      m2_p1      <= 23'(24'(w1[0]) * 24'(x[0]) + 24'(w1[1]) * 24'(x[1]) + 24'(w1[2]) * 24'(x[2]) +
-                        24'(w1[3]) * 24'(x[3]));
-      m2_class   <= (&m1_present) ? 2'd0 : ((!m1_present[1] || !m1_present[2]) ? 2'd2 : 2'd1);
-      m2_t0      <= (t0_sum >= 18'(ORBIT_TIME)) ? 17'(t0_sum - 18'(ORBIT_TIME)) : t0_sum[16:0];
-      m2_key     <= m1_key;
-      m2_stats   <= m1_stats;
+      m2_new_set  <= m1_new_set;
+      m2_bank     <= m1_bank;
+      m2_crossing <= m1_crossing;
+      m2_batch    <= m1_batch;
+      m2_stats    <= m1_stats;
     end
   end
 
-  // bank use: a crossing holds its bank from its end marker's issue until the merge's last copy
+  always_ff @(posedge candidate_clk[1]) begin
+    m2_p0        <= 24'(w0[0]) * 24'(x[0]) + 24'(w0[1]) * 24'(x[1]) + 24'(w0[2]) * 24'(x[2]) + 24'(w0[3]) * 24'(x[3]);
+    m2_p1        <= 23'(24'(w1[0]) * 24'(x[0]) + 24'(w1[1]) * 24'(x[1]) + 24'(w1[2]) * 24'(x[2]) +
+                        24'(w1[3]) * 24'(x[3]));
+    m2_layer_set <= (&m1_present) ? 2'd0 : ((!m1_present[1] || !m1_present[2]) ? 2'd2 : 2'd1);
+    m2_t0        <= (t0_sum >= 18'(ORBIT_TIME)) ? 17'(t0_sum - 18'(ORBIT_TIME)) : t0_sum[16:0];
+    m2_key       <= m1_key;
+    m2_number    <= m1_number;
+  end
+
+  // bank use: a crossing holds its bank from its end marker's issue until its last candidate has
+  // read it in the merge
   always_ff @(posedge root_clk) begin
     if (rst) begin
       take_waiting <= 1'b0;
@@ -424,13 +540,22 @@ module fit_tile
     end
   end
 
-  always_ff @(posedge back_clk) begin
+  logic flight_clk;
+
+  clock_gate u_flight_gate (
+    .clk         (core_clk),
+    .enable      (slot_end[0] || (m2_valid && m2_last) || rst),
+    .test_enable (scan_en),
+    .gated_clock (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     if (rst) begin
       in_flight <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         in_flight[b] <= in_flight[b] + {3'd0, slot_end[0] && (slot_end_bank == 1'(b))} -
-                        {3'd0, m2_valid && (m2_bank == 1'(b))};
+                        {3'd0, m2_valid && m2_last && (m2_bank == 1'(b))};
       end
     end
   end
@@ -447,7 +572,7 @@ module fit_tile
   logic [15:0] wire_offset;
 
   clock_gate u_velocity_gate (
-    .clk         (back_clk),
+    .clk         (tail_clk),
     .enable      ((m1_valid && m1_new_set) || rst),
     .test_enable (scan_en),
     .gated_clock (velocity_clk)
@@ -463,7 +588,7 @@ module fit_tile
   end
 
   clock_gate u_offset_gate (
-    .clk         (back_clk),
+    .clk         (tail_clk),
     .enable      ((m2_valid && m2_new_set) || rst),
     .test_enable (scan_en),
     .gated_clock (offset_clk)
@@ -479,7 +604,7 @@ module fit_tile
   logic signed [23:0] slope_product;
 
   always_comb begin
-    case (m2_class)
+    case (m2_layer_set)
       2'd0: begin
         velocity_position = vp4;
         velocity_slope    = 17'(vs20);
@@ -498,28 +623,35 @@ module fit_tile
   assign position_product = 22'((38'(m2_p0) * 38'({1'b0, velocity_position})) >>> 16);
   assign slope_product    = 24'((40'(m2_p1) * 40'({1'b0, velocity_slope})) >>> 16);
 
+  logic        [11:0] m3_crossing;
+  logic        [4:0]  m3_batch;
+  batch_stats_t       m3_stats;
   logic signed [21:0] m3_position_scaled;
   logic signed [23:0] m3_slope_scaled;
   logic [16:0]        m3_t0;
   logic [19:0]        m3_key;
-  batch_stats_t       m3_stats;
+  logic [6:0]         m3_number;
 
   always_ff @(posedge merge_clk) begin
     if (m2_valid) begin
-      m3_found           <= m2_found;
-      m3_position_scaled <= position_product;
-      m3_slope_scaled    <= slope_product;
-      m3_t0              <= m2_t0;
-      m3_key             <= m2_key;
-      m3_stats           <= m2_stats;
+      m3_crossing <= m2_crossing;
+      m3_batch    <= m2_batch;
+      m3_stats    <= m2_stats;
     end
+  end
+
+  always_ff @(posedge candidate_clk[2]) begin
+    m3_position_scaled <= position_product;
+    m3_slope_scaled    <= slope_product;
+    m3_t0              <= m2_t0;
+    m3_key             <= m2_key;
+    m3_number          <= m2_number;
   end
 
   logic signed [22:0] position_sum;
   logic [15:0]        position;
   logic [11:0]        slope;
   logic [61:0]        segment;
-  logic               queue_full;
 
   assign position_sum = 23'(m3_position_scaled) + 23'($signed(wire_offset));
 
@@ -542,20 +674,52 @@ module fit_tile
 
   assign segment = {(m3_key[19:16] == 4'd0), m3_key[15:0], slope, position, m3_t0};
 
-  // output queue
+  // crossing table and output queue
+  logic         push;
+  logic [61:0]  push_data;
+  logic         queue_full;
+  logic         report_valid;
+  batch_stats_t report_stats;
+  logic [7:0]   report_slot_full;
+  logic [3:0]   report_segment;
+  logic [3:0]   report_queue_drop;
+
+  crossing_table u_table (
+    .clk                (tail_clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .candidate_valid    (m3_valid),
+    .candidate_found    (m3_found),
+    .candidate_last     (m3_last),
+    .candidate_segment  (segment),
+    .candidate_number   (m3_number),
+    .candidate_batch    (m3_batch),
+    .candidate_crossing (m3_crossing),
+    .candidate_stats    (m3_stats),
+    .push               (push),
+    .push_data          (push_data),
+    .queue_full         (queue_full),
+    .report_valid       (report_valid),
+    .report_stats       (report_stats),
+    .report_slot_full   (report_slot_full),
+    .report_segment     (report_segment),
+    .report_queue_drop  (report_queue_drop),
+    .busy               (table_busy)
+  );
+
   segment_queue u_queue (
     .clk       (core_clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .push      (m3_valid && m3_found),
-    .push_data (segment),
+    .push      (push),
+    .push_data (push_data),
     .full      (queue_full),
     .seg_valid (seg_valid),
     .seg_data  (seg_data),
     .seg_ready (seg_ready)
   );
 
-  // statistics, one report a batch
+  // statistics, one report a batch after its releases
   logic [4:0] overflow_count;
 
   always_ff @(posedge core_clk) begin
@@ -563,8 +727,8 @@ module fit_tile
       stat_valid     <= 1'b0;
       overflow_count <= '0;
     end else begin
-      stat_valid <= m3_valid;
-      if (m3_valid) begin
+      stat_valid <= report_valid;
+      if (report_valid) begin
         overflow_count <= {4'd0, dropped};
       end else if (dropped && (overflow_count != 5'd31)) begin
         overflow_count <= overflow_count + 5'd1;
@@ -576,18 +740,19 @@ module fit_tile
 
   clock_gate u_stat_gate (
     .clk         (core_clk),
-    .enable      (m3_valid || rst),
+    .enable      (report_valid || rst),
     .test_enable (scan_en),
     .gated_clock (stat_clk)
   );
 
   always_ff @(posedge stat_clk) begin
-    stat_hypotheses <= m3_stats.hypotheses;
-    stat_drop4      <= m3_stats.drop4;
-    stat_drop3      <= m3_stats.drop3;
+    stat_hypotheses <= report_stats.hypotheses;
+    stat_drop4      <= report_stats.drop4;
+    stat_drop3      <= report_stats.drop3;
     stat_overflow   <= overflow_count;
-    stat_queue_drop <= m3_found && queue_full;
-    stat_segment    <= m3_found && !queue_full;
+    stat_queue_drop <= report_queue_drop;
+    stat_segment    <= report_segment;
+    stat_slot_full  <= report_slot_full;
   end
 
 endmodule

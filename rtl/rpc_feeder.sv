@@ -15,6 +15,7 @@ module rpc_feeder (
   input  logic [3:0]  lag,
   input  logic [31:0] active_mask,
   input  logic        active_changed,
+  input  logic        active_loading,
   input  logic        rpc_valid,
   input  logic [31:0] rpc_data,
   output logic        rpc_ready,
@@ -24,7 +25,6 @@ module rpc_feeder (
   output logic        local_flush,
   output logic        batch_start,
   output logic [1:0]  batch_count,
-  output logic [4:0]  batch_sequence,
   output logic [11:0] batch_crossing,
   output logic        sram_enable,
   output logic        sram_write,
@@ -46,7 +46,7 @@ module rpc_feeder (
   logic        root_enable;
   logic        root_clk;
   logic        mask_clk;
-  logic [31:0] mask;
+  logic [31:0] copy_mask;
 
   // time base copy beside the ring; the entry check reads the timer itself, and as the fifo puts
   // a cycle between entry and exit, the copy used at the exit is never older than the entry's view
@@ -67,16 +67,16 @@ module rpc_feeder (
   // the cluster ring is read one crossing ahead of the hit rings
   assign ring_lag = lag - 4'd1;
 
-  // channel mask copy
+  // channel copy_mask copy
   clock_gate u_mask_gate (
     .clk,
-    .enable(active_changed || !rst_n),
+    .enable((active_changed || !rst_n) && !active_loading),
     .test_enable(scan_en),
     .gated_clock(mask_clk)
   );
 
   always_ff @(posedge mask_clk) begin
-    mask <= active_mask;
+    copy_mask <= active_mask;
   end
 
   // skid register on the stream
@@ -102,7 +102,7 @@ module rpc_feeder (
     .out_pop(skid_pop)
   );
 
-  // mask and window age on entry to the fifo; a hit that is late already is sent 16 crossings back
+  // copy_mask and window age on entry to the fifo; a hit that is late already is sent 16 crossings back
   logic [11:0] hit_crossing;
   logic        hit_masked;
   logic        hit_invalid;
@@ -116,7 +116,7 @@ module rpc_feeder (
   logic        fifo_push;
 
   assign hit_crossing = skid_data[16:5];
-  assign hit_masked = mask[skid_data[30:26]];
+  assign hit_masked = copy_mask[skid_data[30:26]];
   assign hit_invalid = {1'b0, hit_crossing} >= ORBIT;
   assign after_oldest = hit_crossing >= time_oldest;
   assign before_newest = hit_crossing <= time_crossing;
@@ -213,7 +213,6 @@ module rpc_feeder (
     if (crossing_start) begin
       batch_slot <= read_slot;
       batch_count <= slot_count[read_slot];
-      batch_sequence <= local_sequence - {1'b0, ring_lag};
       batch_crossing <= batch_difference[12] ? 12'(batch_difference + ORBIT) : batch_difference[11:0];
     end
   end

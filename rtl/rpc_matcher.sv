@@ -5,15 +5,19 @@ module rpc_matcher (
   input  logic          scan_en,
   input  logic [15:0]   active_match_window,
   input  logic [7:0]    active_match_gain,
+  input  logic          active_changed,
+  input  logic          active_loading,
   input  logic          history_write,
   input  logic [11:0]   history_crossing,
-  input  logic [4:0]    history_index,
   input  logic [1:0]    history_count0,
   input  logic [37:0]   history_clusters0,
   input  logic [1:0]    history_count1,
   input  logic [37:0]   history_clusters1,
   input  logic [7:0]    seg_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  // the low chi-square bits drop out of the superprimitive
   input  logic [495:0]  seg_data,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]    seg_ready,
   output logic [7:0]    result_valid,
   output logic [511:0]  result_word,
@@ -25,21 +29,27 @@ module rpc_matcher (
 
   localparam logic [11:0] LAST_CROSSING = 12'd3563;
 
-  logic [15:0] match_window;
-  logic [7:0]  match_gain;
+  // configuration copy, taken only in the cycles after a commit
+  logic        copy_clk;
+  logic [15:0] copy_match_window;
+  logic [7:0]  copy_match_gain;
 
-  always_ff @(posedge clk) begin
-    match_window <= active_match_window;
-    match_gain <= active_match_gain;
+  clock_gate u_copy_gate (
+    .clk,
+    .enable(active_changed && !active_loading),
+    .test_enable(scan_en),
+    .gated_clock(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_match_window <= active_match_window;
+    copy_match_gain <= active_match_gain;
   end
 
   // cluster history
   logic [11:0] newest_crossing;
-  logic [11:0] oldest_crossing;
-  logic        window_wraps;
-  logic [4:0]  index_offset;
-  logic [4:0]  select_index;
-  logic        select_minus;
+  logic [5:0]  newest_slot;
+  logic [5:0]  select_index;
   logic        select_plus;
   logic        select_miss;
   logic [3:0]  selected_valid;
@@ -53,17 +63,13 @@ module rpc_matcher (
     .scan_en,
     .write(history_write),
     .write_crossing(history_crossing),
-    .write_index(history_index),
     .write_count0(history_count0),
     .write_clusters0(history_clusters0),
     .write_count1(history_count1),
     .write_clusters1(history_clusters1),
     .newest_crossing,
-    .oldest_crossing,
-    .window_wraps,
-    .index_offset,
+    .newest_slot,
     .select_index,
-    .select_minus,
     .select_plus,
     .select_miss,
     .selected_valid,
@@ -71,11 +77,155 @@ module rpc_matcher (
     .selected_overflow
   );
 
-  // lanes
+  // collectors beside the tiles; a tile k is in half k[1] at place {k[2], k[0]}
+  logic [7:0]  collector_full_next;
+  logic [57:0] collector_data [8];
+  logic [3:0]  collector_age [8];
+  logic [7:0]  moving;
+  logic [7:0]  moving_next;
+  logic [7:0]  lane_idle;
+
+  for (genvar k = 0; k < 8; k++) begin : g_collector
+    logic        transfer;
+    logic        full;
+    logic        ready;
+    logic        data_clk;
+    logic [57:0] data;
+    logic [3:0]  age;
+
+    assign transfer = seg_valid[k] && ready;
+    assign collector_full_next[k] = transfer || (full && !moving[k]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        full <= 1'b0;
+        ready <= 1'b0;
+      end else begin
+        full <= collector_full_next[k];
+        ready <= !collector_full_next[k] || moving_next[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (transfer) begin
+        age <= 4'd1;
+      end else if (age != 4'd15) begin
+        age <= age + 4'd1;
+      end
+    end
+
+    clock_gate u_data_gate (
+      .clk,
+      .enable(transfer || !rst_n),
+      .test_enable(scan_en),
+      .gated_clock(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= {seg_data[k*62+49 +: 13], seg_data[k*62 +: 45]};
+    end
+
+    assign seg_ready[k] = ready;
+    assign collector_data[k] = data;
+    assign collector_age[k] = age;
+  end
+
+  // one transport register a half, granted round robin a cycle ahead to a full collector whose
+  // lane is free in the next cycle
+  logic        transport_valid [2];
+  logic [1:0]  transport_place [2];
+  logic [57:0] transport_data [2];
+  logic [3:0]  transport_age [2];
+  logic [11:0] selected_crossing [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_transport
+    logic [3:0]  eligible;
+    logic [3:0]  grant;
+    logic [3:0]  grant_next;
+    logic [1:0]  grant_place;
+    logic [1:0]  last_grant;
+    logic [57:0] chosen_data;
+    logic [3:0]  chosen_age;
+    logic        data_clk;
+    logic        valid;
+    logic [1:0]  place;
+    logic [57:0] data;
+    logic [3:0]  age;
+
+    for (genvar p = 0; p < 4; p++) begin : g_place
+      localparam int TILE = 4 * (p / 2) + 2 * h + p % 2;
+
+      assign eligible[p] = collector_full_next[TILE] && !grant[p] && lane_idle[TILE];
+      assign moving[TILE] = grant[p];
+      assign moving_next[TILE] = grant_next[p];
+    end
+
+    always_comb begin
+      grant_next = 4'd0;
+      grant_place = last_grant;
+      for (int step = 4; step >= 1; step--) begin
+        if (eligible[2'(last_grant + 2'(step))]) begin
+          grant_next = 4'd1 << (last_grant + 2'(step));
+          grant_place = last_grant + 2'(step);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        grant <= 4'd0;
+        last_grant <= 2'd3;
+      end else begin
+        grant <= grant_next;
+        if (|grant_next) begin
+          last_grant <= grant_place;
+        end
+      end
+    end
+
+    always_comb begin
+      chosen_data = 58'd0;
+      chosen_age = 4'd0;
+      for (int p = 0; p < 4; p++) begin
+        if (grant[p]) begin
+          chosen_data = chosen_data | collector_data[4 * (p / 2) + 2 * h + p % 2];
+          chosen_age = chosen_age | collector_age[4 * (p / 2) + 2 * h + p % 2];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= |grant;
+      end
+    end
+
+    clock_gate u_data_gate (
+      .clk,
+      .enable(|grant || !rst_n),
+      .test_enable(scan_en),
+      .gated_clock(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      place <= {grant[3] || grant[2], grant[3] || grant[1]};
+      data <= chosen_data;
+      age <= chosen_age == 4'd15 ? chosen_age : chosen_age + 4'd1;
+    end
+
+    assign transport_valid[h] = valid;
+    assign transport_place[h] = place;
+    assign transport_data[h] = data;
+    assign transport_age[h] = age;
+    assign selected_crossing[h] = chosen_data[16:5];
+  end
+
+  // lanes beside the matcher
   logic [7:0]  request;
   logic [7:0]  grant;
-  logic [4:0]  lane_index [8];
-  logic [7:0]  lane_minus;
+  logic [5:0]  lane_index [8];
   logic [7:0]  lane_plus;
   logic [7:0]  lane_miss;
   logic [15:0] lane_position [8];
@@ -88,6 +238,9 @@ module rpc_matcher (
   logic        refined_stream;
 
   for (genvar k = 0; k < 8; k++) begin : g_lane
+    localparam int HALF = (k / 2) % 2;
+    localparam logic [1:0] PLACE = 2'(2 * (k / 4) + k % 2);
+
     matcher_lane #(
       .SUPERLAYER(3'(k))
     ) u_lane (
@@ -95,16 +248,16 @@ module rpc_matcher (
       .rst_n,
       .flush,
       .scan_en,
-      .seg_valid(seg_valid[k]),
-      .seg_data(seg_data[k*62 +: 62]),
-      .seg_ready(seg_ready[k]),
+      .selected(moving[k]),
+      .selected_crossing(selected_crossing[HALF]),
+      .load(transport_valid[HALF] && transport_place[HALF] == PLACE),
+      .load_data(transport_data[HALF]),
+      .load_age(transport_age[HALF]),
+      .idle(lane_idle[k]),
       .newest_crossing,
-      .oldest_crossing,
-      .window_wraps,
-      .index_offset,
+      .newest_slot,
       .select_request(request[k]),
       .select_index(lane_index[k]),
-      .select_minus(lane_minus[k]),
       .select_plus(lane_plus[k]),
       .select_miss(lane_miss[k]),
       .select_grant(grant[k]),
@@ -150,14 +303,12 @@ module rpc_matcher (
   end
 
   always_comb begin
-    select_index = 5'd0;
-    select_minus = 1'b0;
+    select_index = 6'd0;
     select_plus = 1'b0;
     select_miss = 1'b0;
     for (int k = 0; k < 8; k++) begin
       if (grant[k]) begin
         select_index = select_index | lane_index[k];
-        select_minus = select_minus | lane_minus[k];
         select_plus = select_plus | lane_plus[k];
         select_miss = select_miss | lane_miss[k];
       end
@@ -249,7 +400,7 @@ module rpc_matcher (
 
   always_ff @(posedge pipeline_clk) begin
     for (int j = 0; j < 4; j++) begin
-      choose_valid[j] <= compare_valid[j] && distance[j][15:0] <= match_window;
+      choose_valid[j] <= compare_valid[j] && distance[j][15:0] <= copy_match_window;
       choose_offset[j] <= compare_offset[j];
       choose_stream[j] <= compare_stream[j];
       choose_phase[j] <= compare_phase[j];
@@ -319,7 +470,7 @@ module rpc_matcher (
   logic [11:0]        cluster_crossing;
 
   assign fitted_crossing = refine_time[16:5];
-  assign product = $signed(refine_dpos) * $signed({1'b0, match_gain});
+  assign product = $signed(refine_dpos) * $signed({1'b0, copy_match_gain});
   assign slope_sum = 17'(product >>> 10) + 17'($signed(refine_slope));
 
   always_comb begin

@@ -7,7 +7,6 @@ module rpc_reader (
   input  logic        batch_start,
   input  logic [1:0]  batch_count,
   input  logic [11:0] batch_crossing,
-  input  logic [4:0]  batch_sequence,
   output logic        read_valid,
   output logic        read_index,
   // verilator lint_off UNUSEDSIGNAL
@@ -16,7 +15,6 @@ module rpc_reader (
   // verilator lint_on UNUSEDSIGNAL
   output logic        history_write,
   output logic [11:0] history_crossing,
-  output logic [4:0]  history_index,
   output logic [1:0]  history_count,
   output logic [37:0] history_clusters
 );
@@ -85,7 +83,6 @@ module rpc_reader (
 
   always_ff @(posedge output_clk) begin
     history_crossing <= batch_crossing;
-    history_index <= batch_sequence;
     history_count <= batch_count;
     history_clusters <= {cluster[1], cluster[0]};
   end

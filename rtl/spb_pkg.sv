@@ -8,6 +8,10 @@ package spb_pkg;
   localparam int QUEUE_ENTRIES = 8;
   localparam int CONFIG_WORDS = 9;
   localparam int CHI2_MAX = 65535;
+  localparam int CELL_CLASSES = 4;
+  localparam int TABLE_ENTRIES = 8;
+  localparam int RELEASE_NEAREST = 16;
+  localparam int RELEASE_FARTHEST = 1781;
 
   // value widths follow from the 16-bit VDRIFT register
   typedef struct packed {
@@ -37,6 +41,12 @@ package spb_pkg;
     logic [3:0]       present;
     logic [3:0][19:0] position;
   } fit_result_t;
+
+  typedef struct packed {
+    logic [7:0]  hypotheses;
+    logic [15:0] drop4;
+    logic [15:0] drop3;
+  } batch_stats_t;
 
   typedef struct packed {
     logic [11:0] crossing;

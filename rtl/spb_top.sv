@@ -89,11 +89,13 @@ module spb_top (
   logic [255:0] active_dt_mask;
   logic [63:0]  active_rpc_mask;
   logic         active_changed;
+  logic         active_loading;
   logic         commit_toggle;
   logic         axi_in_reset;
   logic         core_in_reset;
   logic         timer_aligned;
   logic         configured;
+  logic         counter_read;
   logic [11:2]  counter_addr;
   logic [31:0]  counter_data;
 
@@ -129,11 +131,13 @@ module spb_top (
     .active_dt_mask,
     .active_rpc_mask,
     .active_changed,
+    .active_loading,
     .commit_toggle,
     .axi_in_reset,
     .core_in_reset,
     .timer_aligned,
     .tiles_configured(configured),
+    .counter_read,
     .counter_addr,
     .counter_data
   );
@@ -154,6 +158,9 @@ module spb_top (
     .bc0,
     .bc0_crossing(active_bc0_crossing),
     .active_lag,
+    .active_changed,
+    .active_loading,
+    .scan_en,
     .cycle(time_cycle),
     .crossing(time_crossing),
     .sequence_number(time_sequence),
@@ -179,6 +186,8 @@ module spb_top (
     .time_cycle,
     .commit_toggle,
     .axi_in_reset,
+    .active_changed,
+    .active_loading,
     .active_tmax,
     .active_chi2_cut,
     .active_vdrift,
@@ -206,8 +215,13 @@ module spb_top (
   logic [127:0] stat_drop4;
   logic [127:0] stat_drop3;
   logic [39:0]  stat_overflow;
-  logic [7:0]   stat_queue_drop;
-  logic [7:0]   stat_segment;
+  logic [31:0]  stat_queue_drop;
+  logic [31:0]  stat_segment;
+  logic [63:0]  stat_slot_full;
+  // counter read chains towards the centre: 0, 4, 1, 5 in the west half and 3, 7, 2, 6 in the east
+  logic         tile_read;
+  logic [7:2]   tile_addr;
+  logic [31:0]  counter_chain [8];
   logic [7:0]   dt_accepted;
   logic [7:0]   dt_masked;
   logic [7:0]   dt_drop_full;
@@ -223,9 +237,8 @@ module spb_top (
   logic [1:0]   rpc_drop_late;
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0]   history_write;
-  // the second reader's strobe, crossing and index equal the first's
+  // the second reader's strobe and crossing equal the first's
   logic [11:0]  history_crossing [2];
-  logic [4:0]   history_index [2];
   // verilator lint_on UNUSEDSIGNAL
   logic [1:0]   history_count [2];
   logic [37:0]  history_clusters [2];
@@ -261,6 +274,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[0*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[0]),
     .dt_data(dt_data[0*32 +: 32]),
     .dt_ready(dt_ready[0]),
@@ -325,11 +339,32 @@ module spb_top (
     .stat_drop4(stat_drop4[0*16 +: 16]),
     .stat_drop3(stat_drop3[0*16 +: 16]),
     .stat_overflow(stat_overflow[0*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[0]),
-    .stat_segment(stat_segment[0]),
+    .stat_queue_drop(stat_queue_drop[0*4 +: 4]),
+    .stat_segment(stat_segment[0*4 +: 4]),
+    .stat_slot_full(stat_slot_full[0*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[0*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd0)
+  ) u_tile_counters0 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[0]),
+    .scan_en,
+    .stat_valid(stat_valid[0]),
+    .stat_hypotheses(stat_hypotheses[0*8 +: 8]),
+    .stat_drop4(stat_drop4[0*16 +: 16]),
+    .stat_drop3(stat_drop3[0*16 +: 16]),
+    .stat_overflow(stat_overflow[0*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[0*4 +: 4]),
+    .stat_segment(stat_segment[0*4 +: 4]),
+    .stat_slot_full(stat_slot_full[0*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(32'd0),
+    .chain_out(counter_chain[0])
   );
 
   // column 1: feeder, ring, reader and tile
@@ -363,6 +398,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[1*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[1]),
     .dt_data(dt_data[1*32 +: 32]),
     .dt_ready(dt_ready[1]),
@@ -427,11 +463,32 @@ module spb_top (
     .stat_drop4(stat_drop4[1*16 +: 16]),
     .stat_drop3(stat_drop3[1*16 +: 16]),
     .stat_overflow(stat_overflow[1*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[1]),
-    .stat_segment(stat_segment[1]),
+    .stat_queue_drop(stat_queue_drop[1*4 +: 4]),
+    .stat_segment(stat_segment[1*4 +: 4]),
+    .stat_slot_full(stat_slot_full[1*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[1*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd1)
+  ) u_tile_counters1 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[1]),
+    .scan_en,
+    .stat_valid(stat_valid[1]),
+    .stat_hypotheses(stat_hypotheses[1*8 +: 8]),
+    .stat_drop4(stat_drop4[1*16 +: 16]),
+    .stat_drop3(stat_drop3[1*16 +: 16]),
+    .stat_overflow(stat_overflow[1*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[1*4 +: 4]),
+    .stat_segment(stat_segment[1*4 +: 4]),
+    .stat_slot_full(stat_slot_full[1*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(counter_chain[4]),
+    .chain_out(counter_chain[1])
   );
 
   // column 2: feeder, ring, reader and tile
@@ -465,6 +522,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[2*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[2]),
     .dt_data(dt_data[2*32 +: 32]),
     .dt_ready(dt_ready[2]),
@@ -529,11 +587,32 @@ module spb_top (
     .stat_drop4(stat_drop4[2*16 +: 16]),
     .stat_drop3(stat_drop3[2*16 +: 16]),
     .stat_overflow(stat_overflow[2*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[2]),
-    .stat_segment(stat_segment[2]),
+    .stat_queue_drop(stat_queue_drop[2*4 +: 4]),
+    .stat_segment(stat_segment[2*4 +: 4]),
+    .stat_slot_full(stat_slot_full[2*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[2*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd2)
+  ) u_tile_counters2 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[2]),
+    .scan_en,
+    .stat_valid(stat_valid[2]),
+    .stat_hypotheses(stat_hypotheses[2*8 +: 8]),
+    .stat_drop4(stat_drop4[2*16 +: 16]),
+    .stat_drop3(stat_drop3[2*16 +: 16]),
+    .stat_overflow(stat_overflow[2*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[2*4 +: 4]),
+    .stat_segment(stat_segment[2*4 +: 4]),
+    .stat_slot_full(stat_slot_full[2*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(counter_chain[7]),
+    .chain_out(counter_chain[2])
   );
 
   // column 3: feeder, ring, reader and tile
@@ -567,6 +646,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[3*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[3]),
     .dt_data(dt_data[3*32 +: 32]),
     .dt_ready(dt_ready[3]),
@@ -631,11 +711,32 @@ module spb_top (
     .stat_drop4(stat_drop4[3*16 +: 16]),
     .stat_drop3(stat_drop3[3*16 +: 16]),
     .stat_overflow(stat_overflow[3*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[3]),
-    .stat_segment(stat_segment[3]),
+    .stat_queue_drop(stat_queue_drop[3*4 +: 4]),
+    .stat_segment(stat_segment[3*4 +: 4]),
+    .stat_slot_full(stat_slot_full[3*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[3*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd3)
+  ) u_tile_counters3 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[3]),
+    .scan_en,
+    .stat_valid(stat_valid[3]),
+    .stat_hypotheses(stat_hypotheses[3*8 +: 8]),
+    .stat_drop4(stat_drop4[3*16 +: 16]),
+    .stat_drop3(stat_drop3[3*16 +: 16]),
+    .stat_overflow(stat_overflow[3*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[3*4 +: 4]),
+    .stat_segment(stat_segment[3*4 +: 4]),
+    .stat_slot_full(stat_slot_full[3*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(32'd0),
+    .chain_out(counter_chain[3])
   );
 
   // column 4: feeder, ring, reader and tile
@@ -669,6 +770,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[4*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[4]),
     .dt_data(dt_data[4*32 +: 32]),
     .dt_ready(dt_ready[4]),
@@ -733,11 +835,32 @@ module spb_top (
     .stat_drop4(stat_drop4[4*16 +: 16]),
     .stat_drop3(stat_drop3[4*16 +: 16]),
     .stat_overflow(stat_overflow[4*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[4]),
-    .stat_segment(stat_segment[4]),
+    .stat_queue_drop(stat_queue_drop[4*4 +: 4]),
+    .stat_segment(stat_segment[4*4 +: 4]),
+    .stat_slot_full(stat_slot_full[4*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[4*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd4)
+  ) u_tile_counters4 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[4]),
+    .scan_en,
+    .stat_valid(stat_valid[4]),
+    .stat_hypotheses(stat_hypotheses[4*8 +: 8]),
+    .stat_drop4(stat_drop4[4*16 +: 16]),
+    .stat_drop3(stat_drop3[4*16 +: 16]),
+    .stat_overflow(stat_overflow[4*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[4*4 +: 4]),
+    .stat_segment(stat_segment[4*4 +: 4]),
+    .stat_slot_full(stat_slot_full[4*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(counter_chain[0]),
+    .chain_out(counter_chain[4])
   );
 
   // column 5: feeder, ring, reader and tile
@@ -771,6 +894,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[5*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[5]),
     .dt_data(dt_data[5*32 +: 32]),
     .dt_ready(dt_ready[5]),
@@ -835,11 +959,32 @@ module spb_top (
     .stat_drop4(stat_drop4[5*16 +: 16]),
     .stat_drop3(stat_drop3[5*16 +: 16]),
     .stat_overflow(stat_overflow[5*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[5]),
-    .stat_segment(stat_segment[5]),
+    .stat_queue_drop(stat_queue_drop[5*4 +: 4]),
+    .stat_segment(stat_segment[5*4 +: 4]),
+    .stat_slot_full(stat_slot_full[5*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[5*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd5)
+  ) u_tile_counters5 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[5]),
+    .scan_en,
+    .stat_valid(stat_valid[5]),
+    .stat_hypotheses(stat_hypotheses[5*8 +: 8]),
+    .stat_drop4(stat_drop4[5*16 +: 16]),
+    .stat_drop3(stat_drop3[5*16 +: 16]),
+    .stat_overflow(stat_overflow[5*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[5*4 +: 4]),
+    .stat_segment(stat_segment[5*4 +: 4]),
+    .stat_slot_full(stat_slot_full[5*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(counter_chain[1]),
+    .chain_out(counter_chain[5])
   );
 
   // column 6: feeder, ring, reader and tile
@@ -873,6 +1018,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[6*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[6]),
     .dt_data(dt_data[6*32 +: 32]),
     .dt_ready(dt_ready[6]),
@@ -937,11 +1083,32 @@ module spb_top (
     .stat_drop4(stat_drop4[6*16 +: 16]),
     .stat_drop3(stat_drop3[6*16 +: 16]),
     .stat_overflow(stat_overflow[6*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[6]),
-    .stat_segment(stat_segment[6]),
+    .stat_queue_drop(stat_queue_drop[6*4 +: 4]),
+    .stat_segment(stat_segment[6*4 +: 4]),
+    .stat_slot_full(stat_slot_full[6*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[6*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd6)
+  ) u_tile_counters6 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[6]),
+    .scan_en,
+    .stat_valid(stat_valid[6]),
+    .stat_hypotheses(stat_hypotheses[6*8 +: 8]),
+    .stat_drop4(stat_drop4[6*16 +: 16]),
+    .stat_drop3(stat_drop3[6*16 +: 16]),
+    .stat_overflow(stat_overflow[6*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[6*4 +: 4]),
+    .stat_segment(stat_segment[6*4 +: 4]),
+    .stat_slot_full(stat_slot_full[6*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(counter_chain[2]),
+    .chain_out(counter_chain[6])
   );
 
   // column 7: feeder, ring, reader and tile
@@ -975,6 +1142,7 @@ module spb_top (
     .lag,
     .active_mask(active_dt_mask[7*32 +: 32]),
     .active_changed,
+    .active_loading,
     .dt_valid(dt_valid[7]),
     .dt_data(dt_data[7*32 +: 32]),
     .dt_ready(dt_ready[7]),
@@ -1039,11 +1207,32 @@ module spb_top (
     .stat_drop4(stat_drop4[7*16 +: 16]),
     .stat_drop3(stat_drop3[7*16 +: 16]),
     .stat_overflow(stat_overflow[7*5 +: 5]),
-    .stat_queue_drop(stat_queue_drop[7]),
-    .stat_segment(stat_segment[7]),
+    .stat_queue_drop(stat_queue_drop[7*4 +: 4]),
+    .stat_segment(stat_segment[7*4 +: 4]),
+    .stat_slot_full(stat_slot_full[7*8 +: 8]),
     .scan_en,
     .scan_in(2'b00),
     .scan_out(tile_scan_out[7*2 +: 2])
+  );
+
+  tile_counters #(
+    .TILE(3'd7)
+  ) u_tile_counters7 (
+    .clk(core_clk),
+    .rst_n(column_rst_n[7]),
+    .scan_en,
+    .stat_valid(stat_valid[7]),
+    .stat_hypotheses(stat_hypotheses[7*8 +: 8]),
+    .stat_drop4(stat_drop4[7*16 +: 16]),
+    .stat_drop3(stat_drop3[7*16 +: 16]),
+    .stat_overflow(stat_overflow[7*5 +: 5]),
+    .stat_queue_drop(stat_queue_drop[7*4 +: 4]),
+    .stat_segment(stat_segment[7*4 +: 4]),
+    .stat_slot_full(stat_slot_full[7*8 +: 8]),
+    .read_enable(tile_read),
+    .read_addr(tile_addr),
+    .chain_in(counter_chain[3]),
+    .chain_out(counter_chain[7])
   );
 
   // cluster stream 0
@@ -1053,7 +1242,6 @@ module spb_top (
   logic        rpc0_flush;
   logic        rpc0_batch_start;
   logic [1:0]  rpc0_batch_count;
-  logic [4:0]  rpc0_batch_sequence;
   logic [11:0] rpc0_batch_crossing;
   logic        rpc0_sram_enable;
   logic        rpc0_sram_write;
@@ -1078,6 +1266,7 @@ module spb_top (
     .lag,
     .active_mask(active_rpc_mask[0*32 +: 32]),
     .active_changed,
+    .active_loading,
     .rpc_valid(rpc_valid[0]),
     .rpc_data(rpc_data[0*32 +: 32]),
     .rpc_ready(rpc_ready[0]),
@@ -1087,7 +1276,6 @@ module spb_top (
     .local_flush(rpc0_flush),
     .batch_start(rpc0_batch_start),
     .batch_count(rpc0_batch_count),
-    .batch_sequence(rpc0_batch_sequence),
     .batch_crossing(rpc0_batch_crossing),
     .sram_enable(rpc0_sram_enable),
     .sram_write(rpc0_sram_write),
@@ -1117,13 +1305,11 @@ module spb_top (
     .batch_start(rpc0_batch_start),
     .batch_count(rpc0_batch_count),
     .batch_crossing(rpc0_batch_crossing),
-    .batch_sequence(rpc0_batch_sequence),
     .read_valid(rpc0_read_valid),
     .read_index(rpc0_read_index),
     .read_data(rpc0_sram_read_data),
     .history_write(history_write[0]),
     .history_crossing(history_crossing[0]),
-    .history_index(history_index[0]),
     .history_count(history_count[0]),
     .history_clusters(history_clusters[0])
   );
@@ -1135,7 +1321,6 @@ module spb_top (
   logic        rpc1_flush;
   logic        rpc1_batch_start;
   logic [1:0]  rpc1_batch_count;
-  logic [4:0]  rpc1_batch_sequence;
   logic [11:0] rpc1_batch_crossing;
   logic        rpc1_sram_enable;
   logic        rpc1_sram_write;
@@ -1160,6 +1345,7 @@ module spb_top (
     .lag,
     .active_mask(active_rpc_mask[1*32 +: 32]),
     .active_changed,
+    .active_loading,
     .rpc_valid(rpc_valid[1]),
     .rpc_data(rpc_data[1*32 +: 32]),
     .rpc_ready(rpc_ready[1]),
@@ -1169,7 +1355,6 @@ module spb_top (
     .local_flush(rpc1_flush),
     .batch_start(rpc1_batch_start),
     .batch_count(rpc1_batch_count),
-    .batch_sequence(rpc1_batch_sequence),
     .batch_crossing(rpc1_batch_crossing),
     .sram_enable(rpc1_sram_enable),
     .sram_write(rpc1_sram_write),
@@ -1199,13 +1384,11 @@ module spb_top (
     .batch_start(rpc1_batch_start),
     .batch_count(rpc1_batch_count),
     .batch_crossing(rpc1_batch_crossing),
-    .batch_sequence(rpc1_batch_sequence),
     .read_valid(rpc1_read_valid),
     .read_index(rpc1_read_index),
     .read_data(rpc1_sram_read_data),
     .history_write(history_write[1]),
     .history_crossing(history_crossing[1]),
-    .history_index(history_index[1]),
     .history_count(history_count[1]),
     .history_clusters(history_clusters[1])
   );
@@ -1230,9 +1413,10 @@ module spb_top (
     .scan_en,
     .active_match_window,
     .active_match_gain,
+    .active_changed,
+    .active_loading,
     .history_write(history_write[0]),
     .history_crossing(history_crossing[0]),
-    .history_index(history_index[0]),
     .history_count0(history_count[0]),
     .history_clusters0(history_clusters[0]),
     .history_count1(history_count[1]),
@@ -1278,13 +1462,6 @@ module spb_top (
     .rpc_masked,
     .rpc_drop_full,
     .rpc_drop_late,
-    .stat_valid,
-    .stat_hypotheses,
-    .stat_drop4,
-    .stat_drop3,
-    .stat_overflow,
-    .stat_queue_drop,
-    .stat_segment,
     .bc0_error,
     .sp_sent,
     .sp_matched,
@@ -1294,9 +1471,37 @@ module spb_top (
     .latency_last,
     .time_cycle,
     .time_crossing,
+    .read_active(counter_read),
     .read_addr(counter_addr),
+    .tile_read,
+    .tile_addr,
+    .west_word(counter_chain[5]),
+    .east_word(counter_chain[6]),
     .read_data(counter_data),
     .core_in_reset
   );
+
+`ifndef SYNTHESIS
+  // The core side's configuration copies carry no hold check from the active set (a hold
+  // exception in the constraints). That stands only if no copy is loaded at a core edge where the
+  // active set takes a new value: at each axi_clk edge, which is also a core_clk edge, an active
+  // set that loads a value unlike its own must find every copy's gate closed. Simulation only.
+  always @(posedge axi_clk) begin
+    logic changes;
+    logic [12:0] open_gates;
+    changes = 1'b0;
+    for (int r = 0; r < 25; r++)
+      if (u_axi_regs.shadow[r] !== u_axi_regs.active[r]) changes = 1'b1;
+    open_gates = {u_config_bus.u_copy_gate.enable, u_timer.u_copy_gate.enable,
+                  u_matcher.u_copy_gate.enable, u_rpc_feeder0.u_mask_gate.enable,
+                  u_rpc_feeder1.u_mask_gate.enable, u_dt_feeder0.u_mask_gate.enable,
+                  u_dt_feeder1.u_mask_gate.enable, u_dt_feeder2.u_mask_gate.enable,
+                  u_dt_feeder3.u_mask_gate.enable, u_dt_feeder4.u_mask_gate.enable,
+                  u_dt_feeder5.u_mask_gate.enable, u_dt_feeder6.u_mask_gate.enable,
+                  u_dt_feeder7.u_mask_gate.enable};
+    if (u_axi_regs.active_loading === 1'b1 && changes && open_gates !== '0)
+      $error("configuration copies %b loaded at the axi_clk edge where the active set changes", open_gates);
+  end
+`endif
 
 endmodule

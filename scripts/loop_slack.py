@@ -1,4 +1,5 @@
-"""Worst setup and hold slack of the paths from and to the lanes' best-segment registers, corner by corner."""
+"""Worst setup and hold slack of the paths from and to the best-segment registers, corner by corner: the
+lanes' class slots and the crossing table's entries."""
 
 import argparse
 import os
@@ -8,7 +9,8 @@ import sys
 import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-BEST_REGISTERS = r"^g_lane\[[0-9]+\]\.u_lane\.best(\[[0-9]+\]|_valid)\$"
+BEST_REGISTERS = (r"^(g_lane\[[0-9]+\]\.u_lane\.(g_class\[[0-9]+\]\.best|best_valid)"
+                  r"|u_table\.(g_entry\[[0-9]+\]\.(segment|number|batch)|entry_valid))\[[0-9]+\]\$")
 LINE = re.compile(r"^loop (\S+) (max|min) (from|to) registers (\d+) slack_ps (\S+) endpoint (\S+) wires \{(.*)\}$")
 
 

@@ -34,10 +34,3 @@ load_ff = 2
 what = "unread_input"
 names = ["hit_data[12]", "hit_data[13]", "hit_data[14]", "hit_data[15]", "hit_data[16]"]
 reason = "the hit port carries the hit word whole; the tile takes a hit's crossing from its batch marker, whose number uses bits 11:0, and of the hit keeps only phase, layer and cell, so bits 16:12 are read by nothing"
-
-# the tile at its own ports, with phases of strobe, marker and take that the top never
-# gives: a backlog in the former and takes that collide with a set's first row
-[[extra_bench]]
-top = "fit_tile_tb"
-files = ["rtl/spb_pkg.sv", "rtl/clock_gate.sv", "rtl/hit_window.sv", "rtl/candidate_former.sv", "rtl/fit_lane.sv", "rtl/segment_queue.sv", "rtl/tile_config.sv", "rtl/fit_tile.sv", "model/spb_model_pkg.sv", "tests/fit_tile_tb.sv"]
-plusargs = ["+test=takes", "+test=rows"]

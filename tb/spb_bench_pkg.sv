@@ -12,6 +12,8 @@ package spb_bench_pkg;
   localparam int TILE_WINDOW_OVERFLOW = 3;
   localparam int TILE_QUEUE_DROP = 4;
   localparam int TILE_SEGMENTS = 5;
+  localparam int TILE_SLOT_FULL = 6;
+  localparam int TILE_FIELDS = 7;
 
   // arrival classes at the feeder
   localparam int ARRIVAL_ACCEPTED = 0;
@@ -45,8 +47,9 @@ package spb_bench_pkg;
     int options;
     tile_set_t sets[2];
     int transition;
+    bit clear_before;
     batch_result result;
-    segment_t segment[2];
+    segment_t candidates[2][$];
   endclass
 
   class dp_state;
@@ -55,10 +58,21 @@ package spb_bench_pkg;
     int drops;
     int switched;
     dp_state parent;
-    int action;
+    int actions[$];
     int option;
     int overflow_low;
     int overflow_high;
+    int slot_full;
+    crossing_table table_state;
+  endclass
+
+  // one way of accounting for the segments that a batch released: 1 seen, 2 dropped, 3 lost
+  class dp_branch;
+    int seen;
+    int drops;
+    int low;
+    int high;
+    int actions[$];
   endclass
 
   class scoreboard;
@@ -70,6 +84,8 @@ package spb_bench_pkg;
     int printed;
     int uncertain;
     tile_model tiles[TILES];
+    crossing_table tables[TILES];
+    bit clear_next[TILES];
     tile_set_t in_force[TILES];
     transition_t transitions[$];
     int transition_count;
@@ -93,7 +109,7 @@ package spb_bench_pkg;
 
     longint dt_count[TILES][4];
     longint rpc_count[RPC_STREAMS][4];
-    longint tile_count[TILES][6];
+    longint tile_count[TILES][TILE_FIELDS];
     longint bc0_errors;
     longint sp_sent;
     longint matched;
@@ -121,6 +137,7 @@ package spb_bench_pkg;
       checking_enabled = 1;
       for (int k = 0; k < TILES; k++) begin
         tiles[k] = new(0);
+        tables[k] = new();
         external[k] = 0;
       end
       bc0_errors = 0;
@@ -136,11 +153,13 @@ package spb_bench_pkg;
     function void core_reset();
       for (int k = 0; k < TILES; k++) begin
         tiles[k].clear();
+        tables[k].clear();
+        clear_next[k] = 0;
         pending[k].delete();
         observed[k].delete();
         in_force[k] = tile_set_of(active, k);
         for (int i = 0; i < 4; i++) dt_count[k][i] = 0;
-        for (int i = 0; i < 6; i++) tile_count[k][i] = 0;
+        for (int i = 0; i < TILE_FIELDS; i++) tile_count[k][i] = 0;
         evaluated_per_batch_min[k] = -1;
         batch_total[k] = 0;
       end
@@ -180,6 +199,7 @@ package spb_bench_pkg;
         for (int i = 0; i < pending[k].size(); i++)
           if (pending[k][i].issue >= seq - 4 || pending[k][i].droppable) pending[k][i].lossable = 1;
         tiles[k].clear();
+        clear_next[k] = 1;
       end
       dt_slots.delete();
       rpc_slots.delete();
@@ -293,6 +313,8 @@ package spb_bench_pkg;
         end
         b.droppable = (stall_lo >= 0 && seq >= stall_lo && (stall_hi < 0 || seq <= stall_hi + 14));
         b.lossable = 0;
+        b.clear_before = clear_next[k];
+        clear_next[k] = 0;
         while (transitions.size() > 0 && transitions[0].hi < seq) begin
           in_force = transitions[0].sets;
           void'(transitions.pop_front());
@@ -365,7 +387,7 @@ package spb_bench_pkg;
         b = pending[k][i];
         if (b.result != null) continue;
         b.result = tiles[k].take_batch(b.seq, b.crossing, b.hits);
-        for (int o = 0; o < b.options; o++) b.segment[o] = b.result.best(b.sets[o]);
+        for (int o = 0; o < b.options; o++) b.result.candidates(b.sets[o], b.candidates[o]);
         tile_count[k][TILE_HYPOTHESES] += b.result.evaluated;
         if (b.issue >= watch_lo && b.issue <= watch_hi && b.result.evaluated < budget)
           short_batches.push_back($sformatf("tile %0d batch %0d: %0d hits, %0d hypotheses", k, b.seq,
@@ -406,13 +428,13 @@ package spb_bench_pkg;
       return found;
     endfunction
 
-    // finds an assignment of observed superprimitives to the batches' segments
+    // finds an assignment of observed superprimitives to the segments that the batches release
     function bit align_tile(int k, int expected_drops, bit final_tail_lossable, output int drops,
                             output int overflow_low_sum, output int overflow_high_sum);
       dp_state frontier[$];
       dp_state next[$];
       dp_state accepted;
-      bit seen_state[longint];
+      bit seen_state[longint][longint];
       int n;
       int m;
       n = pending[k].size();
@@ -428,6 +450,8 @@ package spb_bench_pkg;
         start.parent = null;
         start.overflow_low = 0;
         start.overflow_high = 0;
+        start.slot_full = 0;
+        start.table_state = tables[k];
         frontier.push_back(start);
       end
       while (frontier.size() > 0 && accepted == null) begin
@@ -445,25 +469,54 @@ package spb_bench_pkg;
           first_option = (b.options == 2 && s.switched) ? 1 : 0;
           last_option = b.options - 1;
           for (int opt = first_option; opt <= last_option; opt++) begin
-            segment_t seg;
+            crossing_table table_state;
+            segment_t released[$];
+            dp_branch branches[$];
             int switched;
-            seg = b.segment[opt];
+            int full;
             switched = (b.options == 2) ? opt : 0;
-            if (!seg.valid) begin
-              push_state(next, seen_state, s, s.batch + 1, s.seen, s.drops, switched, 0, opt, 0, 0, n);
-              continue;
+            if (b.clear_before) table_state = new();
+            else table_state = s.table_state.copy();
+            full = 0;
+            for (int i = 0; i < b.candidates[opt].size(); i++) if (!table_state.insert(b.candidates[opt][i], b.seq)) full++;
+            table_state.release_after(b.crossing, released);
+            begin
+              dp_branch root;
+              root = new();
+              root.seen = s.seen;
+              root.drops = s.drops;
+              root.low = 0;
+              root.high = 0;
+              branches.push_back(root);
             end
-            if (s.seen < m) begin
-              int low;
-              int high;
-              if (sp_matches(b, seg, k, s.seen, low, high))
-                push_state(next, seen_state, s, s.batch + 1, s.seen + 1, s.drops, switched, 1, opt, low,
-                           high, n);
+            foreach (released[r]) begin
+              dp_branch grown[$];
+              foreach (branches[i]) begin
+                dp_branch p;
+                dp_branch q;
+                p = branches[i];
+                if (p.seen < m) begin
+                  int low;
+                  int high;
+                  if (sp_matches(b, released[r], k, p.seen, low, high)) begin
+                    q = grow(p, 1);
+                    q.seen++;
+                    q.low += low;
+                    q.high += high;
+                    grown.push_back(q);
+                  end
+                end
+                if (b.droppable) begin
+                  q = grow(p, 2);
+                  q.drops++;
+                  grown.push_back(q);
+                end
+                if (b.lossable || (final_tail_lossable && p.seen == m)) grown.push_back(grow(p, 3));
+              end
+              branches = grown;
             end
-            if (b.droppable)
-              push_state(next, seen_state, s, s.batch + 1, s.seen, s.drops + 1, switched, 2, opt, 0, 0, n);
-            if (b.lossable || (final_tail_lossable && s.seen == m))
-              push_state(next, seen_state, s, s.batch + 1, s.seen, s.drops, switched, 3, opt, 0, 0, n);
+            foreach (branches[i])
+              push_state(next, seen_state, s, s.batch + 1, branches[i], switched, opt, table_state, full, n);
           end
         end
         if (frontier.size() == 0) begin
@@ -476,43 +529,66 @@ package spb_bench_pkg;
       overflow_high_sum = 0;
       if (accepted == null) return 0;
       drops = accepted.drops;
+      tables[k] = accepted.table_state;
+      tile_count[k][TILE_SLOT_FULL] += accepted.slot_full;
       dropped_issue[k].delete();
       held[k] = 0;
       for (dp_state s = accepted; s != null; s = s.parent) begin
-        if (s.action == 2) begin
-          dropped_issue[k].push_front(pending[k][s.batch - 1].issue);
-          held[k] = 0;
+        int index;
+        index = s.seen;
+        for (int a = s.actions.size() - 1; a >= 0; a--) begin
+          if (s.actions[a] == 2) begin
+            dropped_issue[k].push_front(pending[k][s.batch - 1].issue);
+            held[k] = 0;
+          end
+          if (s.actions[a] == 1) begin
+            index--;
+            if (observed[k][index].cycle > stall_lo_cycle && stall_lo_cycle >= 0 && dropped_issue[k].size() > 0)
+              held[k]++;
+          end
         end
-        if (s.action == 1 && observed[k][s.seen - 1].cycle > stall_lo_cycle && stall_lo_cycle >= 0 &&
-            dropped_issue[k].size() > 0)
-          held[k]++;
         overflow_low_sum += s.overflow_low;
         overflow_high_sum += s.overflow_high;
       end
       return 1;
     endfunction
 
-    function void push_state(ref dp_state next[$], ref bit seen_state[longint], input dp_state from,
-                             input int batch, input int seen, input int drops, input int switched,
-                             input int action, input int option, input int low, input int high,
-                             input int n);
+    function dp_branch grow(dp_branch from, int action);
+      dp_branch q;
+      q = new();
+      q.seen = from.seen;
+      q.drops = from.drops;
+      q.low = from.low;
+      q.high = from.high;
+      q.actions = from.actions;
+      q.actions.push_back(action);
+      return q;
+    endfunction
+
+    function void push_state(ref dp_state next[$], ref bit seen_state[longint][longint], input dp_state from,
+                             input int batch, input dp_branch branch, input int switched, input int option,
+                             input crossing_table table_state, input int full, input int n);
       longint key;
+      longint digest;
       dp_state s;
       // the switch between sets ends with the transition
       if (batch < n && pending_transition(from.batch) != pending_transition(batch)) switched = 0;
-      key = ((longint'(batch) * 4096 + seen) * 256 + drops) * 2 + switched;
-      if (seen_state.exists(key)) return;
-      seen_state[key] = 1;
+      key = ((longint'(batch) * 4096 + branch.seen) * 256 + branch.drops) * 2 + switched;
+      digest = table_state.digest();
+      if (seen_state.exists(key) && seen_state[key].exists(digest)) return;
+      seen_state[key][digest] = 1;
       s = new();
       s.batch = batch;
-      s.seen = seen;
-      s.drops = drops;
+      s.seen = branch.seen;
+      s.drops = branch.drops;
       s.switched = switched;
       s.parent = from;
-      s.action = action;
+      s.actions = branch.actions;
       s.option = option;
-      s.overflow_low = low;
-      s.overflow_high = high;
+      s.overflow_low = branch.low;
+      s.overflow_high = branch.high;
+      s.slot_full = from.slot_full + full;
+      s.table_state = table_state;
       next.push_back(s);
     endfunction
 
@@ -526,21 +602,40 @@ package spb_bench_pkg;
       string text;
       $display("  tile %0d: %0d batches pending, %0d superprimitives seen", k, pending[k].size(),
                observed[k].size());
-      for (int i = 0; i < pending[k].size(); i++) begin
-        raw_batch b;
-        b = pending[k][i];
-        for (int o = 0; o < b.options; o++)
-          if (b.segment[o].valid) begin
+      // candidates of every set, releases with the first set throughout
+      begin
+        crossing_table table_state;
+        int lines;
+        lines = 0;
+        table_state = tables[k].copy();
+        for (int i = 0; i < pending[k].size(); i++) begin
+          raw_batch b;
+          segment_t released[$];
+          b = pending[k][i];
+          if (lines > 60) break;
+          for (int o = 0; o < b.options; o++)
+            for (int j = 0; j < b.candidates[o].size(); j++) begin
+              lines++;
+              $display("    candidate of batch %0d (issue %0d, set %0d: TMAX %0d CHI2_CUT %0d offset %0d VP %0d/%0d/%0d VS %0d/%0d/%0d%s%s): class %0d fitted %0d key %0h number %0d",
+                       b.seq, b.issue, o, b.sets[o].tmax, b.sets[o].chi2_cut, b.sets[o].wire_offset,
+                       b.sets[o].vp4, b.sets[o].vp12, b.sets[o].vp28, b.sets[o].vs4, b.sets[o].vs20,
+                       b.sets[o].vs28, b.droppable ? ", droppable" : "", b.lossable ? ", lossable" : "",
+                       b.candidates[o][j].cell_class, b.candidates[o][j].fitted, b.candidates[o][j].key,
+                       b.candidates[o][j].number);
+            end
+          if (b.clear_before) table_state.clear();
+          for (int j = 0; j < b.candidates[0].size(); j++) if (!table_state.insert(b.candidates[0][j], b.seq))
+            $display("    batch %0d: candidate of class %0d turned away", b.seq, b.candidates[0][j].cell_class);
+          table_state.release_after(b.crossing, released);
+          foreach (released[j]) begin
             bit overflow;
-            text = describe_superprimitive(predict(b.segment[o], b, k, b.issue - lag + 2,
-                                                   active.match_window, active.match_gain, overflow));
-            $display("    expected batch %0d (issue %0d, set %0d: TMAX %0d CHI2_CUT %0d offset %0d VP %0d/%0d/%0d VS %0d/%0d/%0d%s%s): %s",
-                     b.seq, b.issue, o, b.sets[o].tmax, b.sets[o].chi2_cut, b.sets[o].wire_offset,
-                     b.sets[o].vp4, b.sets[o].vp12, b.sets[o].vp28, b.sets[o].vs4, b.sets[o].vs20,
-                     b.sets[o].vs28, b.droppable ? ", droppable" : "", b.lossable ? ", lossable" : "",
-                     text);
+            lines++;
+            text = describe_superprimitive(predict(released[j], b, k, b.issue - lag + 2, active.match_window,
+                                                   active.match_gain, overflow));
+            $display("    expected after batch %0d (issue %0d), fitted %0d: %s", b.seq, b.issue,
+                     released[j].fitted, text);
           end
-        if (i > 40) break;
+        end
       end
       for (int i = 0; i < observed[k].size(); i++) begin
         $display("    seen at cycle %0d crossing %0d: %s", observed[k][i].cycle, observed[k][i].seq,
@@ -708,10 +803,17 @@ package spb_bench_pkg;
     queued_word_t dt_queue[TILES][$];
     queued_word_t rpc_queue[RPC_STREAMS][$];
     int occupancy[TILES][LAYERS][longint];
+    longint last_at;
 
     function new(scoreboard board);
       sb = board;
       geometry_tmax = 492;
+      last_at = 0;
+    endfunction
+
+    // the crossing that holds the given cycle
+    function longint seq_of(longint at);
+      return align_seq + (at - align_cycle) / CYCLES_PER_CROSSING;
     endfunction
 
     function longint cycle_of(longint seq);
@@ -721,6 +823,7 @@ package spb_bench_pkg;
     function void queue_word(ref queued_word_t q[$], input int unsigned word, input longint at);
       queued_word_t w;
       int position;
+      if (at > last_at) last_at = at;
       w.word = word;
       w.cycle = at;
       position = q.size();
@@ -828,21 +931,34 @@ package spb_bench_pkg;
     function segment_t predict_isolated(muon_t m, int tmax, output longint batch_seq);
       generated_hit_t hits[$];
       tile_model t;
+      crossing_table table_state;
       batch_result r;
       segment_t best;
+      segment_t found[$];
+      segment_t released[$];
       longint newest;
       int unsigned words[$];
       muon_hits(m, tmax, hits);
       t = new(sb.budget);
+      table_state = new();
       newest = m.seq;
       foreach (hits[i]) if (hits[i].seq > newest) newest = hits[i].seq;
       best.valid = 0;
       batch_seq = newest;
-      for (longint s = m.seq; s <= newest; s++) begin
+      for (longint s = m.seq; s <= newest + WINDOW_CROSSINGS; s++) begin
+        int crossing;
+        crossing = modulo(longint'(m.crossing) + (s - m.seq), CROSSINGS_PER_ORBIT);
         words.delete();
         foreach (hits[i]) if (hits[i].seq == s) words.push_back(hits[i].word);
-        r = t.take_batch(s, modulo(longint'(m.crossing) + (s - m.seq), CROSSINGS_PER_ORBIT), words);
-        if (s == newest) best = r.best(sb.in_force[m.tile]);
+        r = t.take_batch(s, crossing, words);
+        r.candidates(sb.in_force[m.tile], found);
+        foreach (found[i]) void'(table_state.insert(found[i], s));
+        table_state.release_after(crossing, released);
+        foreach (released[i])
+          if (!best.valid || released[i].key < best.key) begin
+            best = released[i];
+            batch_seq = s;
+          end
       end
       return best;
     endfunction

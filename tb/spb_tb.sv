@@ -609,11 +609,36 @@ module spb_tb;
     end
   endtask
 
+  // the crossing after which the model's newest fitted crossing has surely left; without a prediction,
+  // that of the newest word sent
+  function automatic longint last_release_seq();
+    longint newest;
+    newest = -1;
+    for (int k = 0; k < TILES; k++) begin
+      // before calibration the model has no budget and must not fit the batches yet
+      if (sb.external[k] || sb.tables[k].used() > 0 || sb.budget == 0)
+        return st.seq_of(st.last_at) + WINDOW_CROSSINGS + sb.lag + 3;
+      sb.process_batches(k);
+      foreach (sb.pending[k][i])
+        for (int o = 0; o < sb.pending[k][i].options; o++)
+          foreach (sb.pending[k][i].candidates[o][j]) begin
+            longint fitted;
+            fitted = sb.pending[k][i].seq - crossing_difference(sb.pending[k][i].crossing,
+                                                                sb.pending[k][i].candidates[o][j].fitted);
+            if (fitted > newest) newest = fitted;
+          end
+    end
+    return (newest < 0) ? 0 : newest + WINDOW_CROSSINGS + sb.lag + 3;
+  endfunction
+
   // waits until the last hits have been read, fitted and sent
   task automatic drain_now();
     longint quiet;
     wait_streams_empty();
     wait_crossings(sb.lag + 3);
+
+    // every fitted crossing leaves after the batch 16 crossings later
+    wait_seq(last_release_seq(), 0);
     quiet = 0;
     while (quiet < 30) begin
       @(posedge core_clk);
@@ -925,6 +950,9 @@ module spb_tb;
     wait_cycles(2500);
     idle_end = ns_now();
     checkpoint("idle");
+    for (int k = 0; k < TILES; k++)
+      $display("tile %0d: %0d segments, %0d candidates turned away by a full table", k,
+               sb.tile_count[k][TILE_SEGMENTS], sb.tile_count[k][TILE_SLOT_FULL]);
     if (least == real'(int'(least))) $display("FIGURE hypotheses_per_crossing %0d", int'(least));
     else $display("FIGURE hypotheses_per_crossing %0.2f", least);
     $display("FIGURE full_start_ns %0d", longint'(full_start));
@@ -945,8 +973,8 @@ module spb_tb;
     if (sp_order.size() != TILES) sb.fail($sformatf("%s: %0d superprimitives seen", label, sp_order.size()));
     foreach (sp_order[i])
       if (sp_order[i] != (first + i) % TILES) begin
-        sb.fail($sformatf("%s: grant %0d went to tile %0d, expected %0d", label, i, sp_order[i],
-                          (first + i) % TILES));
+        sb.fail($sformatf("%s: grant %0d went to tile %0d, expected %0d (order %p)", label, i, sp_order[i],
+                          (first + i) % TILES, sp_order));
         break;
       end
   endtask
@@ -957,22 +985,31 @@ module spb_tb;
     int unsigned value;
     int resp;
     int largest;
-    int first;
+    int blockers[2] = '{3, 6};
     c = standard_config();
     bring_up(c, 0);
     largest = 0;
-    for (int k = 0; k < TILES; k++) begin
-      int count;
-      count = tile_sp_count[k];
-      clean_track(k, xing_seq + 2);
-      wait_sp(k, count + 1, "single segment");
+
+    // one track a tile, three crossings apart, so that each segment leaves alone
+    begin
+      int count[TILES];
+      longint s;
+      s = xing_seq + 2;
+      for (int k = 0; k < TILES; k++) begin
+        count[k] = tile_sp_count[k];
+        clean_track(k, s + 3 * k);
+      end
+      for (int k = 0; k < TILES; k++) begin
+        wait_sp(k, count[k] + 1, "single segment");
+        wait_cycles(20);
+        axi_read(ADDR_LATENCY, value, resp);
+        latency[k] = (value >> 4) & 15;
+        if (latency[k] > largest) largest = latency[k];
+        $display("tile %0d: latency %0d cycles", k, latency[k]);
+        if (resp != RESP_OKAY || (value & 15) != largest || (value >> 8) != 0)
+          sb.fail($sformatf("LATENCY reads %0h after tile %0d, largest so far %0d", value, k, largest));
+      end
       drain();
-      axi_read(ADDR_LATENCY, value, resp);
-      latency[k] = (value >> 4) & 15;
-      if (latency[k] > largest) largest = latency[k];
-      $display("tile %0d: latency %0d cycles", k, latency[k]);
-      if (resp != RESP_OKAY || (value & 15) != largest || (value >> 8) != 0)
-        sb.fail($sformatf("LATENCY reads %0h after tile %0d, largest so far %0d", value, k, largest));
     end
     $display("FIGURE segment_latency_cycles %0d", largest);
     if (largest > 9 || largest < 2) sb.fail($sformatf("uncontended latency %0d cycles", largest));
@@ -997,28 +1034,33 @@ module spb_tb;
         sb.fail($sformatf("LATENCY largest %0d, expected %0d", value & 15, largest));
     end
 
-    // equal segments of all tiles in one cycle are granted round robin
-    for (int round = 0; round < 2; round++) begin
+    // Equal segments of all tiles reach the output stage over a few cycles, since the shared match
+    // pipeline passes one a cycle. Two segments of one tile, a crossing apart, hold the output and
+    // the arbitration register while the link is stalled, so that all eight wait there together;
+    // they then leave round robin after that tile's lane.
+    foreach (blockers[round]) begin
       longint seq;
-      if (round == 1) begin
-        int count;
-        count = tile_sp_count[3];
-        clean_track(3, xing_seq + 2);
-        wait_sp(3, count + 1, "single segment");
-        drain();
-      end
-      first = (last_sp_tile + 1) % TILES;
       sp_order.delete();
       record_order = 1;
       sp_ready_mode = 0;
       seq = xing_seq + 2;
-      for (int k = 0; k < TILES; k++) clean_track(k, seq, 30);
+      // cells 50, 42 and 30 lie in three cell classes, so no batch merges two of the tracks
+      clean_track(blockers[round], seq);
+      clean_track(blockers[round], seq + 1, 42);
+      for (int k = 0; k < TILES; k++) clean_track(k, seq + 2, 30);
       while (!sp_valid) @(posedge core_clk);
-      wait_cycles(40);
+      // the eight leave their tiles two crossings after the first: four crossings cover it
+      wait_cycles(4 * CYCLES_PER_CROSSING);
       sp_ready_mode = 1;
       drain();
       record_order = 0;
-      check_rotation(first, "round robin");
+      if (sp_order.size() == TILES + 2 && sp_order[0] == blockers[round] && sp_order[1] == blockers[round]) begin
+        sp_order.delete(0);
+        sp_order.delete(0);
+        check_rotation((blockers[round] + 1) % TILES, "round robin");
+      end else
+        sb.fail($sformatf("round robin: %0d superprimitives, the first two expected from tile %0d, order %p",
+                          sp_order.size(), blockers[round], sp_order));
     end
     calibrate(WINDOW_CROSSINGS + 1);
     checkpoint("latency");
@@ -1252,18 +1294,20 @@ module spb_tb;
     c = standard_config();
     bring_up(c);
     first = xing_seq + 3;
-    for (longint s = first; s < first + 64; s++) begin
+    for (longint s = first; s < first + 78; s++) begin
       wait_seq(s - 2, 0);
       if (s - 2 == first + 12) begin
         sp_ready_mode = 0;
         sb.stall_lo = xing_seq;
         sb.stall_lo_cycle = cycle;
       end
-      if (s - 2 == first + 38) begin
+      // each tile sends a segment every other crossing once its table is full, so the stall is long
+      if (s - 2 == first + 52) begin
         sp_ready_mode = 1;
         sb.stall_hi = xing_seq;
       end
-      for (int k = 0; k < TILES; k++) st.traffic_muon(k, s, 60, 30, 40 + 2 * k, 0, 4'hF);
+      // muons of four cell classes in turn, so that the table keeps sending
+      for (int k = 0; k < TILES; k++) st.traffic_muon(k, s, 60, 30, 40 + 2 * k + 8 * int'(s % 4), 0, 4'hF);
     end
     checkpoint("link stalled");
     for (int k = 0; k < TILES; k++) begin
@@ -1342,7 +1386,7 @@ module spb_tb;
     int unsigned words[4][$];
     int fixed_late;
     int total;
-    segment_t segments[4][SLOT_HITS + 1];
+    segment_t found[4][SLOT_HITS + 1][$];
     batch_result results[4][SLOT_HITS + 1];
     int limit[4];
     int accepted;
@@ -1396,7 +1440,7 @@ module spb_tb;
         t = new(sb.budget);
         for (int i = 0; i < p; i++) prefix.push_back(words[c][i]);
         results[c][p] = t.take_batch(seq0 + c, st.crossing_ahead(seq0 + c), prefix);
-        segments[c][p] = results[c][p].best(sb.in_force[k]);
+        results[c][p].candidates(sb.in_force[k], found[c][p]);
       end
     end
     $display("burst tile %0d: %0d hits, %0d taken, %0d late, %0d superprimitives", k, total, accepted, late,
@@ -1415,6 +1459,8 @@ module spb_tb;
             longint h;
             longint d4;
             longint d3;
+            int full;
+            crossing_table table_state;
             p = '{p0, p1, p2, p3};
             if (p0 + p1 + p2 + p3 != accepted || total - accepted != late) continue;
             h = 0;
@@ -1428,12 +1474,17 @@ module spb_tb;
             if (h != hypotheses || d4 != drop4 || d3 != drop3) continue;
             good = 1;
             index = 0;
-            for (int c = 0; c < 4 && good; c++)
-              if (segments[c][p[c]].valid) begin
-                if (index >= seen.size() ||
-                    seen[index].data !== pack_superprimitive(segments[c][p[c]], none, k)) good = 0;
+            full = 0;
+            table_state = new();
+            for (int c = 0; c <= 3 + WINDOW_CROSSINGS && good; c++) begin
+              segment_t released[$];
+              if (c < 4) for (int i = 0; i < found[c][p[c]].size(); i++) if (!table_state.insert(found[c][p[c]][i], seq0 + c)) full++;
+              table_state.release_after(st.crossing_ahead(seq0 + c), released);
+              foreach (released[i]) begin
+                if (index >= seen.size() || seen[index].data !== pack_superprimitive(released[i], none, k)) good = 0;
                 index++;
               end
+            end
             if (!good || index != seen.size()) continue;
             $display("burst tile %0d: hits taken per crossing %0d %0d %0d %0d", k, p0, p1, p2, p3);
             sb.dt_count[k][DT_ACCEPTED] += accepted;
@@ -1442,6 +1493,7 @@ module spb_tb;
             sb.tile_count[k][TILE_DROP_4HIT] += drop4;
             sb.tile_count[k][TILE_DROP_3HIT] += drop3;
             sb.tile_count[k][TILE_SEGMENTS] += seen.size();
+            sb.tile_count[k][TILE_SLOT_FULL] += full;
             sb.sp_sent += seen.size();
             return 1;
           end
@@ -1502,9 +1554,9 @@ module spb_tb;
 
   // the design review's cases
 
-  task automatic read_tile_counters(int k, output int unsigned values[6]);
+  task automatic read_tile_counters(int k, output int unsigned values[TILE_FIELDS]);
     int resp;
-    for (int f = 0; f < 6; f++) axi_read(ADDR_TILE_COUNTERS + 32 * k + 4 * f, values[f], resp);
+    for (int f = 0; f < TILE_FIELDS; f++) axi_read(ADDR_TILE_COUNTERS + 32 * k + 4 * f, values[f], resp);
   endtask
 
   function automatic observed_t last_seen(int k);
@@ -1539,12 +1591,15 @@ module spb_tb;
 
   task automatic test_review();
     config_t c;
-    int unsigned start_values[6];
-    int unsigned end_values[6];
+    int unsigned start_values[TILE_FIELDS];
+    int unsigned end_values[TILE_FIELDS];
     longint s;
     int count;
-    int outputs[longint];
     int cluster_time;
+    int first;
+    int starts[TILES];
+    int four;
+    int index;
     c = standard_config();
     bring_up(c);
     wait_crossings(WINDOW_CROSSINGS + 1);
@@ -1569,11 +1624,16 @@ module spb_tb;
 
     // a crossing whose best is worse than the previous crossing's
     s = xing_seq + 2;
+    first = sb.observed[5].size();
     void'(st.send_muon(st.make_muon(5, s, 2, st.cell_x(20, 240), 0, 4'hF), 30));
     void'(st.send_muon(st.make_muon(5, s + 1, 2, st.cell_x(60, 240), 0, 4'b0111), 30));
     drain();
-    if (sb.observed[5].size() < 2 || !sb.observed[5][$-1].data[60] || sb.observed[5][$].data[60])
+    // the 3-hit track's lowest valid laterality is a wrong one, so its segment names another crossing
+    if (seen_for(5, first, s, four, index) != 1 || four != 1 || sb.observed[5].size() - first != 2 ||
+        sb.observed[5][$].data[60] == sb.observed[5][$-1].data[60]) begin
       sb.fail("a 3-hit best after a 4-hit best was not sent");
+      report_seen(5, first, "worse best");
+    end
 
     // every 3-hit layer set
     s = xing_seq + 2;
@@ -1628,16 +1688,22 @@ module spb_tb;
     end
     cluster_time = st.crossing_ahead(s) * 32 + 7;
     st.send_cluster(0, make_cluster(cluster_time, 500, 0), st.moment_of(s, 7) + 20);
-    for (int k = 0; k < TILES; k++) count = sb.observed[k].size();
+    for (int k = 0; k < TILES; k++) starts[k] = sb.observed[k].size();
     drain();
+
+    // every segment waits for batch s + 16, however its hits fell
     for (int k = 0; k < TILES; k++) begin
-      observed_t o;
-      o = last_seen(k);
-      outputs[o.seq] = 1;
-      if (!o.data[61] || o.data[16:0] != cluster_time || o.data[62])
+      bit matched_one;
+      matched_one = 0;
+      for (int i = starts[k]; i < sb.observed[k].size(); i++)
+        if (sb.observed[k][i].data[61] && sb.observed[k][i].data[16:0] == cluster_time && !sb.observed[k][i].data[62])
+          matched_one = 1;
+      if (!matched_one) begin
         sb.fail($sformatf("muon through all superlayers: tile %0d not matched to the cluster", k));
+        report_seen(k, starts[k], "all superlayers");
+      end
+      check_release(k, starts[k], "all superlayers");
     end
-    if (outputs.num() < 2) sb.fail("muon through all superlayers: all segments left in one crossing");
     checkpoint("muon through all superlayers");
   endtask
 
@@ -2060,8 +2126,7 @@ module spb_tb;
     check_configuration("shadow written back");
 
     // unmapped addresses
-    unmapped = '{12'h028, 12'h03C, 12'h060, 12'h07C, 12'h0A8, 12'h0FC, 12'h1A0, 12'h1FC, 12'h218, 12'h21C,
-                 12'h2F8, 12'h2FC, 12'h31C, 12'h320, 12'h400, 12'h7FC, 12'hFFC};
+    unmapped = '{12'h028, 12'h03C, 12'h060, 12'h07C, 12'h0A8, 12'h0FC, 12'h1A0, 12'h1FC, 12'h21C, 12'h2FC, 12'h31C, 12'h320, 12'h400, 12'h7FC, 12'hFFC};
     foreach (unmapped[i]) begin
       check_register(unmapped[i], "unmapped read");
       write_register(unmapped[i], 32'hFFFF_FFFF);
@@ -2169,6 +2234,264 @@ module spb_tb;
     checkpoint("random");
   endtask
 
+  // the best segment of each fitted crossing
+
+  function automatic int fitted_of(logic [63:0] data);
+    return data[16:5];
+  endfunction
+
+  // superprimitives of tile k seen since index first, by fitted crossing
+  function automatic void tally(int k, int first, ref int four[int], ref int three[int]);
+    four.delete();
+    three.delete();
+    for (int i = first; i < sb.observed[k].size(); i++) begin
+      int f;
+      f = fitted_of(sb.observed[k][i].data);
+      if (sb.observed[k][i].data[60]) four[f] = four.exists(f) ? four[f] + 1 : 1;
+      else three[f] = three.exists(f) ? three[f] + 1 : 1;
+    end
+  endfunction
+
+  function automatic void report_seen(int k, int first, string label);
+    for (int i = first; i < sb.observed[k].size(); i++)
+      $display("  %s: tile %0d seen at crossing %0d: fitted %0d, %s", label, k, sb.observed[k][i].seq,
+               fitted_of(sb.observed[k][i].data), describe_superprimitive(sb.observed[k][i].data));
+  endfunction
+
+  // a segment leaves once batch F + 16 has been read and drained, and the bench allows four crossings
+  // for the drain and the output
+  function automatic void check_release(int k, int first, string label);
+    bit late;
+    late = 0;
+    for (int i = first; i < sb.observed[k].size(); i++) begin
+      int age;
+      age = crossing_difference(st.crossing_ahead(sb.observed[k][i].seq), fitted_of(sb.observed[k][i].data));
+      if (age < WINDOW_CROSSINGS - 1 + sb.lag || age > WINDOW_CROSSINGS + 3 + sb.lag) begin
+        sb.fail($sformatf("%s: tile %0d sent the segment of crossing %0d %0d crossings after it (cycle %0d)",
+                          label, k, fitted_of(sb.observed[k][i].data), age, sb.observed[k][i].cycle));
+        late = 1;
+      end
+    end
+    if (late) report_seen(k, first, label);
+  endfunction
+
+  // segments of tile k since index first whose fitted crossing is that of seq
+  function automatic int seen_for(int k, int first, longint seq, output int four, output int index);
+    int count;
+    count = 0;
+    four = 0;
+    index = -1;
+    for (int i = first; i < sb.observed[k].size(); i++)
+      if (fitted_of(sb.observed[k][i].data) == st.crossing_ahead(seq)) begin
+        count++;
+        four += sb.observed[k][i].data[60];
+        if (index < 0) index = i;
+      end
+    return count;
+  endfunction
+
+  // muon A crosses at crossing 100 with drift times of 3, 12, 5 and 10 crossings, muon B at 104 with
+  // drift times of 8, so B's hits share batch 112 with A's layer 1 hit; A sits in cell 36 (class 0)
+  // and B in cell 41 (class 1), within eight cells
+  task automatic review_pair_case();
+    int first[TILES];
+    int four[int];
+    int three[int];
+    longint seq_a;
+    if (xing_num > 96) begin
+      sb.fail("test schedule: the review pair's crossing 100 has passed");
+      return;
+    end
+    while (xing_num != 96) @(posedge core_clk);
+    seq_a = xing_seq + 4;
+    for (int k = 0; k < TILES; k++) begin
+      first[k] = sb.observed[k].size();
+      void'(st.send_muon(st.make_muon(k, seq_a, 16, 35552, 16, 4'hF), 30));
+      void'(st.send_muon(st.make_muon(k, seq_a + 4, 16, 40590, 0, 4'hF), 30));
+    end
+    wait_seq(seq_a + 4 + 8 + WINDOW_CROSSINGS + sb.lag + 2, 0);
+    drain();
+    for (int k = 0; k < TILES; k++) begin
+      bit good;
+      tally(k, first[k], four, three);
+      // the 3-hit lateralities of A's first three hits give one wrong-laterality segment elsewhere
+      good = four.exists(100) && four[100] == 1 && four.exists(104) && four[104] == 1 &&
+             four.num() == 2 && !three.exists(100) && !three.exists(104);
+      if (!good) begin
+        sb.fail($sformatf("review pair: tile %0d does not give one 4-hit segment for crossing 100 and one for 104", k));
+        report_seen(k, first[k], "review pair");
+      end
+      check_release(k, first[k], "review pair");
+    end
+  endtask
+
+  // a muon whose four hits all fall into batch seq + 8 (drift 246 on every layer)
+  function automatic muon_t upright_muon(int tile, longint seq, int cell_number, int phase);
+    return st.make_muon(tile, seq, phase, st.cell_x(cell_number, 246, 492), 0, 4'hF);
+  endfunction
+
+  // tile 0: two muons of class 1 in batch s + 8; tile 1: classes 1 and 2
+  task automatic class_case();
+    int first[TILES];
+    longint s;
+    int count[2];
+    int four;
+    int index;
+    s = xing_seq + 2;
+    for (int k = 0; k < 2; k++) begin
+      first[k] = sb.observed[k].size();
+      void'(st.send_muon(upright_muon(k, s, 8, 20), 30));
+      void'(st.send_muon(upright_muon(k, s + 1, (k == 0) ? 13 : 17, 0), 30));
+    end
+    drain();
+    for (int k = 0; k < 2; k++) begin
+      count[k] = seen_for(k, first[k], s, four, index) + seen_for(k, first[k], s + 1, four, index);
+      check_release(k, first[k], "cell classes");
+    end
+    if (count[0] != 1) begin
+      sb.fail($sformatf("two muons of one class in one batch gave %0d segments", count[0]));
+      report_seen(0, first[0], "one class");
+    end
+    if (count[1] != 2) begin
+      sb.fail($sformatf("two muons of two classes in one batch gave %0d segments", count[1]));
+      report_seen(1, first[1], "two classes");
+    end
+  endtask
+
+  // tile 2: a 3-hit result in batch s + 6 and the 4-hit result in s + 15; tile 3: two 3-hit results
+  // of crossing s with equal keys, in batches s + 6 (class 2) and s + 11 (class 3)
+  task automatic replace_case();
+    int first[TILES];
+    longint s;
+    longint batch;
+    int four;
+    int index;
+    segment_t earlier;
+    s = xing_seq + 2;
+    for (int k = 2; k < 4; k++) first[k] = sb.observed[k].size();
+    void'(st.send_muon(st.make_muon(2, s, 16, 18786, 66, 4'hF), 30));
+    void'(st.send_muon(st.make_muon(3, s, 16, 18786, 66, 4'b1101), 30));
+    void'(st.send_muon(st.make_muon(3, s, 16, 28663, 0, 4'b1110), 30));
+    earlier = st.predict_isolated(st.make_muon(3, s, 16, 18786, 66, 4'b1101), 492, batch);
+    drain();
+    if (seen_for(2, first[2], s, four, index) != 1 || four != 1) begin
+      sb.fail("a 3-hit result and a later 4-hit one did not give one 4-hit segment");
+      report_seen(2, first[2], "later 4-hit");
+    end
+    if (seen_for(3, first[3], s, four, index) != 1 || four != 0 ||
+        $signed(sb.observed[3][index].data[32:17]) != earlier.position) begin
+      sb.fail($sformatf("equal keys of two batches did not keep the earlier result (position %0d)",
+                        earlier.position));
+      report_seen(3, first[3], "equal keys");
+    end
+    for (int k = 2; k < 4; k++) check_release(k, first[k], "replacement");
+  endtask
+
+  // nine fitted crossings live in every tile: the ninth is turned away
+  task automatic table_full_case();
+    int first[TILES];
+    int unsigned start_value[TILES];
+    int unsigned after;
+    int resp;
+    longint s;
+    int four;
+    int index;
+    for (int k = 0; k < TILES; k++) begin
+      first[k] = sb.observed[k].size();
+      axi_read(ADDR_TILE_COUNTERS + 32 * k + 24, start_value[k], resp);
+    end
+    s = xing_seq + 2;
+    for (int i = 0; i < 9; i++)
+      for (int k = 0; k < TILES; k++) void'(st.send_muon(upright_muon(k, s + i, 6 + 13 * i, 20), 30));
+    drain();
+    for (int k = 0; k < TILES; k++) begin
+      int count;
+      count = 0;
+      for (int i = 0; i < 8; i++) count += seen_for(k, first[k], s + i, four, index);
+      axi_read(ADDR_TILE_COUNTERS + 32 * k + 24, after, resp);
+      if (count != 8 || seen_for(k, first[k], s + 8, four, index) != 0 ||
+          sb.observed[k].size() - first[k] != 8) begin
+        sb.fail($sformatf("table full: tile %0d sent %0d segments of the first eight crossings", k, count));
+        report_seen(k, first[k], "table full");
+      end
+      if (resp != RESP_OKAY || modulo(longint'(after) - start_value[k], 65536) != 1)
+        sb.fail($sformatf("table full: SLOT_FULL[%0d] went from %0d to %0d", k, start_value[k], after));
+      check_release(k, first[k], "table full");
+    end
+  endtask
+
+  // the 3-hit result of crossing s takes the old set, the 4-hit one in s + 15 the new one
+  task automatic commit_case();
+    int first[TILES];
+    longint s;
+    longint batch;
+    int four;
+    int index;
+    segment_t expected;
+    s = xing_seq + 3;
+    for (int k = 0; k < TILES; k++) begin
+      first[k] = sb.observed[k].size();
+      void'(st.send_muon(st.make_muon(k, s, 16, 18786, 66, 4'hF), 30));
+      write_register(ADDR_WIRE_OFFSET + 4 * k, config_read(sb.shadow, ADDR_WIRE_OFFSET + 4 * k) + 1000);
+    end
+    wait_seq(s + sb.lag, 2);
+    commit();
+    drain();
+    for (int k = 0; k < TILES; k++) begin
+      expected = st.predict_isolated(st.make_muon(k, s, 16, 18786, 66, 4'hF), 492, batch);
+      if (seen_for(k, first[k], s, four, index) != 1 || four != 1 ||
+          sb.observed[k][index].data[32:17] !== 16'(expected.position)) begin
+        sb.fail($sformatf("commit between batches: tile %0d has no 4-hit segment at position %0d", k,
+                          expected.position));
+        report_seen(k, first[k], "commit");
+      end
+    end
+  endtask
+
+  // entries live in the table at an unexpected bc0 are cleared, and the table works afterwards
+  task automatic realign_case();
+    int first[TILES];
+    longint s;
+    s = xing_seq + 2;
+    for (int k = 0; k < TILES; k++) void'(st.send_muon(upright_muon(k, s, 50 + k, 20), 30));
+    wait_seq(s + 8 + sb.lag + 2, 0);
+    for (int k = 0; k < TILES; k++) first[k] = sb.observed[k].size();
+    send_bc0(1, 7);
+    wait_ready();
+    wait_crossings(WINDOW_CROSSINGS + sb.lag + 2);
+    for (int k = 0; k < TILES; k++)
+      if (sb.observed[k].size() != first[k]) begin
+        sb.fail($sformatf("realignment: tile %0d sent a segment of a cleared entry", k));
+        report_seen(k, first[k], "realignment");
+      end
+    s = xing_seq + 2;
+    for (int k = 0; k < TILES; k++) void'(st.send_muon(upright_muon(k, s, 70 - k, 3), 30));
+    drain();
+    for (int k = 0; k < TILES; k++)
+      if (sb.observed[k].size() != first[k] + 1) begin
+        sb.fail($sformatf("realignment: tile %0d sent %0d segments for one muon", k, sb.observed[k].size() - first[k]));
+        report_seen(k, first[k], "after realignment");
+      end
+  endtask
+
+  task automatic test_fitted();
+    config_t c;
+    c = standard_config();
+    c.bc0_crossing = 62;
+    bring_up(c);
+    review_pair_case();
+    checkpoint("review pair", 0);
+    class_case();
+    replace_case();
+    checkpoint("classes and replacement", 0);
+    table_full_case();
+    checkpoint("table full");
+    commit_case();
+    checkpoint("commit between batches", 0);
+    realign_case();
+    checkpoint("fitted");
+  endtask
+
   initial begin
     core_rst_n = 0;
     axi_rst_n = 0;
@@ -2239,6 +2562,7 @@ module spb_tb;
       "rpc": test_rpc();
       "axi": test_axi();
       "random": test_random();
+      "fitted": test_fitted();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     if (checkpoints == 0) sb.fail("the test reached no checkpoint");

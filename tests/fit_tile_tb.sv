@@ -11,6 +11,10 @@ module fit_tile_tb;
   // a take lands within the 15 cycles of a busy bank plus the input and take registers
   localparam int LAND = 20;
 
+  // a full budget, the lanes, four candidates and eight releases take about 75 cycles after the
+  // marker; a stopped clock shows as a report that waits for the next batch
+  localparam int REPORT_LIMIT = 100;
+
   logic        core_clk;
   logic        core_rst_n;
   logic        hit_valid;
@@ -28,8 +32,9 @@ module fit_tile_tb;
   logic [15:0] stat_drop4;
   logic [15:0] stat_drop3;
   logic [4:0]  stat_overflow;
-  logic        stat_queue_drop;
-  logic        stat_segment;
+  logic [3:0]  stat_queue_drop;
+  logic [3:0]  stat_segment;
+  logic [7:0]  stat_slot_full;
   logic [1:0]  scan_out;
 
   fit_tile dut (
@@ -52,6 +57,7 @@ module fit_tile_tb;
     .stat_overflow,
     .stat_queue_drop,
     .stat_segment,
+    .stat_slot_full,
     .scan_en  (1'b0),
     .scan_in  (2'b00),
     .scan_out
@@ -89,35 +95,72 @@ module fit_tile_tb;
     longint        seq;
     int            crossing;
     longint        marker_edge;
+    bit            ordered;
     int unsigned   words[$];
     batch_result   result;
   endclass
 
-  class decision;
-    batch_record b;
-    longint      report_edge;
-    bit          found;
-    bit          queued;
-    int          candidates[$];
+  // one reading of the sets that the batches so far were fitted with: the table it leaves and
+  // the segments it has released but the port has not yet delivered
+  class reading;
+    crossing_table crossings;
+    int            floor_set;
+    int            matched;
+    segment_t      pending[$];
+    bit            droppable[$];
+    longint        not_before[$];
+    string         trouble;
+
+    function new();
+      crossings = new();
+      floor_set = 0;
+      matched = 0;
+      trouble = "";
+    endfunction
+
+    function reading copy();
+      reading other;
+      other = new();
+      other.crossings = crossings.copy();
+      other.floor_set = floor_set;
+      other.matched = matched;
+      other.pending = pending;
+      other.droppable = droppable;
+      other.not_before = not_before;
+      return other;
+    endfunction
+
+    function string signature();
+      string text;
+      text = $sformatf("%0d/%0d/%s", floor_set, matched, crossings.signature());
+      foreach (pending[i]) text = {text, $sformatf("|%0h%0d", pack_segment(pending[i]), droppable[i])};
+      return text;
+    endfunction
   endclass
 
   tile_set_t     sets[$];
   longint        take_edges[$];
   batch_record   unreported[$];
-  decision       undecided[$];
-  decision       awaiting[$];
+  reading        readings[$];
   logic [61:0]   delivered[$];
+  longint        delivered_edge[$];
+  longint        delivered_base;
 
   int     errors;
   int     reports;
   int     segments;
-  int     set_checks;
-  int     open_decisions;
+  int     open_reports;
+  int     most_readings;
   int     queue_drops;
+  int     turned_away;
   longint edge_count;
   longint reset_edge;
   longint ready_high_since;
-  int     floor_set;
+  longint last_report_edge;
+  longint hypotheses_total[longint];
+  int     fitted_count[int];
+  bit     show_segments;
+  longint slowest_report;
 
   function automatic void fail(string text);
     errors++;
@@ -125,41 +168,128 @@ module fit_tile_tb;
   endfunction
 
   function automatic string describe(logic [61:0] w);
-    return $sformatf("t0=%0d pos=%0d slope=%0d chi2=%0d four=%0d", w[16:0], $signed(w[32:17]),
-                     $signed(w[44:33]), w[60:45], w[61]);
+    return $sformatf("fitted=%0d t0=%0d pos=%0d slope=%0d chi2=%0d four=%0d", w[16:5], w[16:0],
+                     $signed(w[32:17]), $signed(w[44:33]), w[60:45], w[61]);
   endfunction
 
-  function automatic segment_t best_of(batch_record b, int index);
-    return b.result.best(sets[index]);
+  function automatic void restart_readings();
+    reading w;
+    w = new();
+    readings.delete();
+    readings.push_back(w);
+  endfunction
+
+  // a batch's candidates enter the table, then every entry 16 or more crossings back leaves it
+  function automatic reading advance(reading from, batch_record b, int set_index, output int turned,
+                                   output int released);
+    reading   w;
+    segment_t list[$];
+    segment_t out[$];
+    w = from.copy();
+    w.floor_set = set_index;
+    b.result.candidates(sets[set_index], list);
+    turned = 0;
+    foreach (list[i]) if (!w.crossings.insert(list[i], b.seq)) turned++;
+    w.crossings.release_after(b.crossing, out);
+    released = out.size();
+    // a report that says every release was dropped leaves nothing to deliver
+    if (stat_segment != 0)
+      foreach (out[i]) begin
+        w.pending.push_back(out[i]);
+        w.droppable.push_back(stat_queue_drop != 0);
+        w.not_before.push_back(last_report_edge);
+      end
+    return w;
+  endfunction
+
+  // the delivered segments that a reading has not yet accounted for, in order
+  function automatic void match_reading(reading w);
+    while (w.trouble == "" && w.matched < delivered_base + delivered.size() && w.pending.size() > 0) begin
+      logic [61:0] got;
+      longint      at;
+      got = delivered[w.matched - delivered_base];
+      at = delivered_edge[w.matched - delivered_base];
+      if (pack_segment(w.pending[0]) === got && at > w.not_before[0]) begin
+        w.matched++;
+        void'(w.pending.pop_front());
+        void'(w.droppable.pop_front());
+        void'(w.not_before.pop_front());
+      end else if (w.droppable[0]) begin
+        void'(w.pending.pop_front());
+        void'(w.droppable.pop_front());
+        void'(w.not_before.pop_front());
+      end else if (pack_segment(w.pending[0]) === got)
+        w.trouble = $sformatf("segment %s delivered at edge %0d, before the batch that releases it had drained",
+                              describe(got), at);
+      else
+        w.trouble = $sformatf("segment %s, expected %s", describe(got), describe(pack_segment(w.pending[0])));
+    end
+  endfunction
+
+  // readings that disagree with the port drop out; when none is left, the first one's complaint is
+  // reported and it goes on from the delivered segment
+  function automatic void match_segments(longint overdue_edge);
+    reading kept[$];
+    reading first;
+    first = readings[0];
+    foreach (readings[i]) begin
+      match_reading(readings[i]);
+      if (readings[i].trouble == "" && readings[i].matched < delivered_base + delivered.size() &&
+          delivered_edge[readings[i].matched - delivered_base] < overdue_edge)
+        readings[i].trouble = $sformatf("segment %s delivered at edge %0d, which no release gave",
+                                        describe(delivered[readings[i].matched - delivered_base]),
+                                        delivered_edge[readings[i].matched - delivered_base]);
+      if (readings[i].trouble == "") kept.push_back(readings[i]);
+    end
+    if (kept.size() == 0) begin
+      fail(first.trouble);
+      first.trouble = "";
+      first.pending.delete();
+      first.droppable.delete();
+      first.not_before.delete();
+      first.matched = delivered_base + delivered.size();
+      kept.push_back(first);
+    end
+    readings = kept;
+    begin
+      longint least;
+      least = readings[0].matched;
+      foreach (readings[i]) if (readings[i].matched < least) least = readings[i].matched;
+      while (delivered_base < least) begin
+        void'(delivered.pop_front());
+        void'(delivered_edge.pop_front());
+        delivered_base++;
+      end
+    end
   endfunction
 
   // the set in force for a crossing is the newest one taken before its first row, which follows
   // its end marker; takes after its report are too late
   function automatic void judge_report(longint report_edge);
-    decision     d;
     batch_record b;
+    reading      next[$];
+    string       seen[string];
+    string       complaint;
     int          low;
     int          high;
     b = unreported.pop_front();
-    d = new();
-    d.b = b;
-    d.report_edge = report_edge;
-    d.found = stat_segment || stat_queue_drop;
-    d.queued = stat_segment;
     reports++;
+    if (report_edge - b.marker_edge > slowest_report) slowest_report = report_edge - b.marker_edge;
+    hypotheses_total[b.seq] = stat_hypotheses;
 
     if (stat_hypotheses !== 8'(b.result.evaluated) || stat_drop4 !== 16'(b.result.drop4) ||
         stat_drop3 !== 16'(b.result.drop3) || stat_overflow !== 5'(b.result.overflow))
       fail($sformatf("crossing %0d (batch %0d, %0d hits): statistics %0d/%0d/%0d/%0d, expected %0d/%0d/%0d/%0d",
                      b.crossing, b.seq, b.words.size(), stat_hypotheses, stat_drop4, stat_drop3,
                      stat_overflow, b.result.evaluated, b.result.drop4, b.result.drop3, b.result.overflow));
-    if (stat_segment && stat_queue_drop)
-      fail($sformatf("crossing %0d: segment both queued and dropped", b.crossing));
-    if (stat_queue_drop) begin
-      queue_drops++;
+    if ($isunknown({stat_segment, stat_queue_drop, stat_slot_full}))
+      fail($sformatf("crossing %0d: unknown report bits", b.crossing));
+    if (stat_queue_drop != 0) begin
+      queue_drops += stat_queue_drop;
       if (ready_high_since + 100 < report_edge)
         fail($sformatf("crossing %0d: segment dropped at a queue that was drained every cycle", b.crossing));
     end
+    turned_away += stat_slot_full;
 
     low = -1;
     high = -1;
@@ -167,44 +297,50 @@ module fit_tile_tb;
       if (take_edges[i] + LAND <= b.marker_edge) low = i;
       if (take_edges[i] < report_edge) high = i;
     end
-    if (low < floor_set) low = floor_set;
     if (low < 0) low = 0;
-    for (int i = low; i <= high; i++)
-      if (best_of(b, i).valid == d.found) d.candidates.push_back(i);
-    if (d.candidates.size() == 0)
-      fail($sformatf("crossing %0d: %s, which no set from %0d to %0d gives", b.crossing,
-                     d.found ? "a segment" : "no segment", low, high));
-    undecided.push_back(d);
-    if (d.queued) awaiting.push_back(d);
-  endfunction
 
-  function automatic void match_segments();
-    while (awaiting.size() > 0 && delivered.size() > 0) begin
-      decision     d;
-      logic [61:0] w;
-      int          kept[$];
-      d = awaiting.pop_front();
-      w = delivered.pop_front();
-      segments++;
-      foreach (d.candidates[i])
-        if (pack_segment(best_of(d.b, d.candidates[i])) === w) kept.push_back(d.candidates[i]);
-      if (kept.size() == 0 && d.candidates.size() > 0)
-        fail($sformatf("crossing %0d: segment %s, expected %s (set %0d)", d.b.crossing, describe(w),
-                       describe(pack_segment(best_of(d.b, d.candidates[0]))), d.candidates[0]));
-      if (d.candidates.size() > 1) open_decisions++;
-      d.candidates = kept;
-      d.queued = 0;
+    complaint = "";
+    foreach (readings[w])
+      for (int i = (low > readings[w].floor_set) ? low : readings[w].floor_set; i <= high; i++) begin
+        reading n;
+        int     turned;
+        int     released;
+        string  key;
+        n = advance(readings[w], b, i, turned, released);
+        if (stat_slot_full !== 8'(turned)) begin
+          if (complaint == "")
+            complaint = $sformatf("slot_full %0d, expected %0d (set %0d)", stat_slot_full, turned, i);
+          continue;
+        end
+        // each release is counted once, as delivered or as dropped at a full queue
+        if (int'(stat_segment) + int'(stat_queue_drop) != released) begin
+          if (complaint == "")
+            complaint = $sformatf("segment %0d and queue drop %0d, expected %0d releases (set %0d)", stat_segment,
+                                  stat_queue_drop, released, i);
+          continue;
+        end
+        key = n.signature();
+        if (seen.exists(key)) continue;
+        seen[key] = "";
+        next.push_back(n);
+      end
+    if (next.size() == 0) begin
+      int turned;
+      int released;
+      if (complaint == "") complaint = $sformatf("no set from %0d to %0d", low, high);
+      fail($sformatf("crossing %0d (batch %0d): %s", b.crossing, b.seq, complaint));
+      next.push_back(advance(readings[0], b, (low > readings[0].floor_set) ? low : readings[0].floor_set, turned,
+                             released));
     end
-  endfunction
-
-  // sets move forward in crossing order
-  function automatic void settle();
-    while (undecided.size() > 0 && !undecided[0].queued) begin
-      decision d;
-      d = undecided.pop_front();
-      set_checks++;
-      if (d.candidates.size() > 0 && d.candidates[0] > floor_set) floor_set = d.candidates[0];
+    readings = next;
+    if (readings.size() > 1) open_reports++;
+    if (readings.size() > most_readings) most_readings = readings.size();
+    if (readings.size() > 1024) begin
+      fail($sformatf("crossing %0d: %0d readings of the sets left open", b.crossing, readings.size()));
+      readings = '{readings[0]};
     end
+    match_segments(last_report_edge - 2);
+    last_report_edge = report_edge;
   endfunction
 
   // outputs, sampled before each rising edge
@@ -216,13 +352,23 @@ module fit_tile_tb;
     end else if (edge_count >= reset_edge + 2) begin
       if ($isunknown(stat_valid) || $isunknown(seg_valid))
         fail("unknown stat_valid or seg_valid after reset");
-      if (seg_valid && seg_ready) delivered.push_back(seg_data);
+      if (seg_valid && seg_ready) begin
+        delivered.push_back(seg_data);
+        delivered_edge.push_back(edge_count);
+        segments++;
+        if (show_segments) $display("%s: segment %s at edge %0d", test_name, describe(seg_data), edge_count);
+        if (!$isunknown(seg_data[16:5])) begin
+          if (!fitted_count.exists(int'(seg_data[16:5]))) fitted_count[int'(seg_data[16:5])] = 0;
+          fitted_count[int'(seg_data[16:5])]++;
+        end
+      end
       if (stat_valid === 1'b1) begin
         if (unreported.size() == 0) fail("a report with no batch outstanding");
         else judge_report(edge_count);
       end
-      match_segments();
-      settle();
+      if (unreported.size() > 0 && edge_count == unreported[0].marker_edge + REPORT_LIMIT)
+        fail($sformatf("crossing %0d not reported %0d cycles after its marker", unreported[0].crossing,
+                       REPORT_LIMIT));
     end
     if (seg_ready !== 1'b1) ready_high_since = edge_count + 1;
     edge_count = edge_count + 1;
@@ -299,19 +445,19 @@ module fit_tile_tb;
       end
   endfunction
 
-  function automatic bit room(int batch, int layer);
+  function automatic bit room(int batch, int layer, int limit = WINDOW_LIMIT);
     for (int w = batch - WINDOW_SPAN + 1; w <= batch; w++) begin
       int total;
       total = 0;
       for (int u = w; u < w + WINDOW_SPAN; u++)
         if (u >= 0 && u < occupancy.size()) total += occupancy[u][layer];
-      if (total + 1 > WINDOW_LIMIT) return 0;
+      if (total + 1 > limit) return 0;
     end
     return 1;
   endfunction
 
   // a straight track through the given layers, its hits in the batches of their drift times
-  function automatic void add_track(int batch, longint x0, int slope, int phase, int layers);
+  function automatic void add_track(int batch, longint x0, int slope, int phase, int layers, int anchor = -1);
     for (int i = 0; i < LAYERS; i++) begin
       longint x;
       longint wire_position;
@@ -328,7 +474,8 @@ module fit_tile_tb;
       if (drift >= GEOMETRY_TMAX) drift = GEOMETRY_TMAX - 1;
       total = phase + drift;
       target = batch + total / 32;
-      if (target >= planned.size() || planned[target].words.size() >= capacity[target] || !room(target, i))
+      if (target >= planned.size() || planned[target].words.size() >= capacity[target] ||
+          !room(target, i, (anchor < 0 || i == anchor) ? WINDOW_LIMIT : WINDOW_LIMIT - 3))
         continue;
       occupancy[target][i]++;
       planned[target].words.push_back(make_hit(planned[target].crossing * 32 + total % 32, i, cell_number,
@@ -349,8 +496,9 @@ module fit_tile_tb;
 
   // layer 0 right of its wire and layers 1 to 3 left: the track is hypothesis 1 of its combination,
   // whose anchor is the layer 3 hit of the given batch; the layer 2 hit comes two or three batches
-  // earlier, so the anchor's batch gets the combination and its three 3-hit subsets alone
-  function automatic void add_second_hypothesis_track(int batch, int region);
+  // earlier, so the anchor's batch gets the combination and its three 3-hit subsets alone; without
+  // layer 1 or 2 the track stays hypothesis 1 of a 3-hit combination
+  function automatic void add_second_hypothesis_track(int batch, int region, int layers = 4'b1111);
     int right;
     int left;
     int slope;
@@ -361,7 +509,7 @@ module fit_tile_tb;
     slope = (GEOMETRY_TMAX - left - right) / 2;
     phase = $urandom_range(0, 31);
     first = batch - (phase + 3 * GEOMETRY_TMAX - right - 6 * slope) / 32;
-    if (first >= 0) add_track(first, region_x(region) + right + 3 * slope, slope, phase, 4'b1111);
+    if (first >= 0) add_track(first, region_x(region) + right + 3 * slope, slope, phase, layers);
   endfunction
 
   function automatic int random_layers();
@@ -398,7 +546,7 @@ module fit_tile_tb;
     tile_model model;
     model = new(BUDGET);
     foreach (planned[k]) begin
-      planned[k].words.shuffle();
+      if (!planned[k].ordered) planned[k].words.shuffle();
       planned[k].marker_edge = markers[k];
       foreach (planned[k].words[i]) begin
         hit_kind[markers[k] - planned[k].words.size() + i] = 1;
@@ -433,11 +581,18 @@ module fit_tile_tb;
         if (unreported[i].marker_edge + 200 < edge_count)
           fail($sformatf("crossing %0d (marker at edge %0d) was never reported", unreported[i].crossing,
                          unreported[i].marker_edge));
-      if (delivered.size() > 0) fail($sformatf("%0d segments without a report", delivered.size()));
+      match_segments(edge_count);
+      if (ready_high_since + 40 < edge_count && last_report_edge + 20 < edge_count)
+        foreach (readings[0].pending[i])
+          if (!readings[0].droppable[i]) begin
+            fail($sformatf("segment %s released and never delivered", describe(pack_segment(readings[0].pending[i]))));
+            break;
+          end
       unreported.delete();
-      undecided.delete();
-      awaiting.delete();
       delivered.delete();
+      delivered_edge.delete();
+      delivered_base = 0;
+      restart_readings();
     end
     repeat (cycles) @(negedge core_clk);
   endtask
@@ -453,7 +608,7 @@ module fit_tile_tb;
     origin = edge_count;
     sets.delete();
     take_edges.delete();
-    floor_set = 0;
+    restart_readings();
     foreach (planned_takes[i]) begin
       sets.push_back(planned_sets[i]);
       take_edges.push_back(origin + planned_takes[i]);
@@ -494,7 +649,7 @@ module fit_tile_tb;
   // reports are in flight
   task automatic takes_test();
     int pass_strobes[5] = '{12, 13, 26, 27, 32};
-    for (int e = 0; e < 25; e++) begin
+    for (int e = 0; e < 40; e++) begin
       int     batches;
       int     phase[2];
       longint markers[$];
@@ -518,14 +673,15 @@ module fit_tile_tb;
       if (e % 4 == 3)
         for (longint t = strobe_edges[16]; t < strobe_edges[30]; t++) stall[t] = 1;
       place_batches(markers);
-      run_plan(markers[batches - 1] + 60, markers[batches - 4] + e);
+      run_plan(markers[batches - 1] + 160, markers[batches - 4] + e);
     end
   endtask
 
   // pairs of crossings whose boundary falls inside a row of lanes: one of 40 hypotheses with its
   // marker late in its crossing, then one with its marker early, each from a lone track in a region
-  // of its own; a take falls while the first is issued, and sets alternate between a strict and a
-  // loose chi-square cut
+  // of its own, the second one with three layers in every other episode and the first one too in
+  // every fourth, so that the second batch starts in the row's last lane; a take falls while the
+  // first is issued, and sets alternate between a strict and a loose chi-square cut
   task automatic rows_test();
     for (int e = 0; e < 35; e++) begin
       int     batches;
@@ -547,16 +703,217 @@ module fit_tile_tb;
       end
       plan_pass(random_set(), 7, 1);
       for (int k = 8; k + 8 < batches; k += 4) begin
-        add_second_hypothesis_track(k, region);
-        add_second_hypothesis_track(k + 1, (region + 1) % 14);
+        add_second_hypothesis_track(k, region, (e % 4 == 3) ? 4'b1011 : 4'b1111);
+        add_second_hypothesis_track(k + 1, (region + 1) % 14, (e % 2 == 1) ? 4'b1111 & ~(1 << (1 + k / 4 % 2)) : 4'b1111);
         region = (region + 2) % 14;
         plan_pass(make_set($urandom_range(0, 1) ? $urandom_range(430, 480) : $urandom_range(505, 540),
                            (k % 8 == 0) ? 65535 : $urandom_range(0, 20), random_offset()),
                   strobe_edges[k + 1] + 2, 1);
       end
       place_batches(markers);
-      run_plan(markers[batches - 1] + 60, markers[batches - 4] + e % 25);
+      run_plan(markers[batches - 1] + 160, markers[batches - 4] + e % 25);
     end
+  endtask
+
+  // full load: a three-layer muon in every crossing near cell 40, whose anchor layer lies close
+  // to its wire so that every batch has an anchor of its own, while the window keeps room for it
+  task automatic workload_test();
+    int     batches;
+    int     first;
+    int     span;
+    longint markers[$];
+    longint sum;
+    real    figure;
+    batches = 72;
+    first = 24;
+    span = 30;
+    new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+    for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+    for (int k = 0; k < batches; k++) begin
+      markers.push_back(strobe_edges[k + 1] + 14);
+      capacity[k] = 14;
+    end
+    plan_pass(make_set(GEOMETRY_TMAX, 65535, random_offset()), 7, 1);
+    for (int k = 0; k < batches - 2; k++) begin
+      int     missing;
+      int     anchor;
+      int     slope;
+      longint x;
+      missing = $urandom_range(0, 3);
+      anchor = (missing + 1 + $urandom_range(0, 2)) % 4;
+      for (int i = 0; i < 4 && (anchor == missing || !room(k, anchor)); i++) anchor = (anchor + 1) % 4;
+      slope = $urandom_range(0, 80) - 40;
+      x = longint'(2 * (40 + $urandom_range(0, 2) - 1) + anchor % 2) * GEOMETRY_TMAX + $urandom_range(0, 30) -
+          15 - longint'(slope) * (2 * anchor - 3);
+      add_track(k, x, slope, $urandom_range(0, 10), 4'b1111 & ~(1 << missing), anchor);
+    end
+    place_batches(markers);
+    for (int k = first; k < first + span; k++)
+      if (planned[k].result.total4 + planned[k].result.total3 < BUDGET)
+        fail($sformatf("workload: batch %0d offers %0d hypotheses, under the budget", k,
+                       planned[k].result.total4 + planned[k].result.total3));
+    hypotheses_total.delete();
+    run_plan(markers[batches - 1] + 160, -1);
+    sum = 0;
+    for (int k = first; k < first + span; k++) begin
+      if (!hypotheses_total.exists(k)) fail($sformatf("workload: batch %0d was not reported", k));
+      else sum += hypotheses_total[k];
+    end
+    figure = real'(sum) / span;
+    $display("workload: %0.2f hypotheses a crossing over batches %0d to %0d, %0d candidates turned away by a full table",
+             figure, first, first + span - 1, turned_away);
+    if (figure < BUDGET) fail($sformatf("the tile evaluated %0.2f hypotheses a crossing under full load", figure));
+    if (figure == real'(int'(figure))) $display("FIGURE hypotheses_per_crossing %0d", int'(figure));
+    else $display("FIGURE hypotheses_per_crossing %0.2f", figure);
+  endtask
+
+  // the design review's case: muon A crosses at crossing F with drift times of 3, 12, 5 and 10
+  // crossings, muon B at F + 4 with all four at 8, so that B's hits share batch F + 12 with A's
+  // last hit, which arrives first; B lies six cells from A, in the next cell class and outside
+  // A's combination window, and once more across the orbit's end. A's 3-hit subset of batch F + 10
+  // keeps its lowest valid laterality, which is a wrong one and points to F + 1, so the model
+  // expects a third segment there, a limit of the design
+  task automatic fitted_test();
+    int starts[2] = '{100, 3560};
+    foreach (starts[e]) begin
+      int     batches;
+      int     a_crossing;
+      int     b_crossing;
+      longint markers[$];
+      batches = 40;
+      a_crossing = starts[e];
+      b_crossing = modulo(longint'(a_crossing) + 4, CROSSINGS_PER_ORBIT);
+      new_plan(batches, modulo(longint'(a_crossing) - 8, CROSSINGS_PER_ORBIT));
+      for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+      for (int k = 0; k < batches; k++) begin
+        markers.push_back(strobe_edges[k + 1] + 12);
+        capacity[k] = 12;
+      end
+      plan_pass(make_set(GEOMETRY_TMAX, 65535, 0), 7, 1);
+      add_track(8, longint'(24 * GEOMETRY_TMAX + 134), 16, 16, 4'b1111);
+      add_track(12, longint'(36 * GEOMETRY_TMAX + 246), 0, 20, 4'b1111);
+      planned[20].ordered = 1;
+      place_batches(markers);
+      fitted_count.delete();
+      show_segments = 1;
+      run_plan(markers[batches - 1] + 160, -1);
+      show_segments = 0;
+      foreach (fitted_count[f]) $display("fitted: crossing %0d got %0d segments", f, fitted_count[f]);
+      for (int i = 0; i < 2; i++) begin
+        int f;
+        f = i ? b_crossing : a_crossing;
+        if (!fitted_count.exists(f) || fitted_count[f] != 1)
+          fail($sformatf("fitted crossing %0d: %0d segments, expected one", f,
+                         fitted_count.exists(f) ? fitted_count[f] : 0));
+      end
+    end
+  endtask
+
+  // a muon in every crossing and a second one in a quarter of them, in cell regions of different
+  // classes; in some episodes the marker numbers step back by 564 three times, so that the entries
+  // left ahead of the new numbers are never due and the table fills, and in others they jump by
+  // 1,000, so that every entry is due at once, while the segment port is held off; every other
+  // episode pauses its markers for 150 cycles halfway
+  task automatic table_test();
+    for (int e = 0; e < 12; e++) begin
+      int     batches;
+      longint markers[$];
+      batches = 48;
+      new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+      for (int k = 0; k < batches; k++) begin
+        int jump;
+        jump = 0;
+        if (e % 3 == 1) jump = 3000 * ((k >= 12) + (k >= 20) + (k >= 28));
+        if (e % 3 == 2 && k >= 30) jump = 1000;
+        planned[k].crossing = modulo(longint'(planned[k].crossing) + jump, CROSSINGS_PER_ORBIT);
+      end
+      for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+      for (int k = 0; k < batches; k++) begin
+        markers.push_back(strobe_edges[k + 1] + 14 + ((e % 2 == 0 && k >= 24) ? 150 : 0));
+        capacity[k] = 14;
+      end
+      plan_pass(make_set(GEOMETRY_TMAX, (e % 4 == 3) ? $urandom_range(0, 20) : 65535, random_offset()), 7, 1);
+      if (e % 4 == 2) plan_pass(random_set(), strobe_edges[20] + 2, 1);
+      for (int k = 0; k + 16 < batches; k++) begin
+        int first_region;
+        first_region = $urandom_range(0, 13);
+        for (int m = 0; m < (($urandom_range(0, 3) == 0) ? 2 : 1); m++)
+          add_track(k, region_x((first_region + 5 * m) % 14) + $urandom_range(0, 2 * GEOMETRY_TMAX) - GEOMETRY_TMAX,
+                    $urandom_range(0, 200) - 100, $urandom_range(0, 31), random_layers());
+      end
+      if (e % 2 == 1)
+        for (longint t = strobe_edges[20]; t < strobe_edges[40]; t++) stall[t] = 1;
+      place_batches(markers);
+      run_plan(markers[batches - 1] + 160, -1);
+    end
+  endtask
+
+  // loose hits, up to five a batch crowded into twelve cells or up to three spread over 28, with
+  // markers anywhere from early to late in their crossings and two takes an episode: enumerations
+  // that step every layer's index, 3-hit passes, budgets cut in mid-combination and rows that hold
+  // the ends of two batches
+  task automatic dense_test();
+    for (int e = 0; e < 16; e++) begin
+      int     batches;
+      int     base;
+      longint markers[$];
+      batches = 40;
+      base = $urandom_range(0, 100);
+      new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+      for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+      for (int k = 0; k < batches; k++) begin
+        int phase;
+        phase = $urandom_range(4, 24);
+        markers.push_back(strobe_edges[k + 1] + phase);
+        capacity[k] = phase;
+      end
+      plan_pass(random_set(), 7, 1);
+      plan_pass(random_set(), strobe_edges[$urandom_range(8, 16)] + 2, 1);
+      plan_pass(random_set(), strobe_edges[$urandom_range(20, 30)] + 2, 1);
+      for (int k = 0; k + 4 < batches; k++)
+        for (int n = $urandom_range(1, (e % 2 == 0) ? 5 : 3); n > 0; n--) begin
+          int layer;
+          layer = $urandom_range(0, 3);
+          if (planned[k].words.size() >= capacity[k] || !room(k, layer)) continue;
+          occupancy[k][layer]++;
+          planned[k].words.push_back(make_hit(planned[k].crossing * 32 + $urandom_range(0, 31), layer,
+                                              base + $urandom_range(0, (e % 2 == 0) ? 11 : 27), $urandom_range(0, 63)));
+        end
+      place_batches(markers);
+      run_plan(markers[batches - 1] + 160, (e % 3 == 2) ? markers[batches - 6] + e : -1);
+    end
+  endtask
+
+  // a vertical track whose four hits share one batch, the layer 3 hit last; in one of layers 0
+  // to 2 a hit within the anchor's reach comes earlier and a number of hits out of its reach come
+  // between the track's own and the anchor, so that the former steps that layer's index from
+  // position 14 - F to 15 - F of its partner mask, for each of the three layers and every F that
+  // the batch's 16 hits allow
+  task automatic steps_test();
+    for (int layer = 0; layer < 3; layer++)
+      for (int far = 0; far <= 12; far++) begin
+        int     batches;
+        int     home;
+        longint markers[$];
+        batches = 36;
+        home = $urandom_range(8, 100);
+        new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+        for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+        for (int k = 0; k < batches; k++) begin
+          markers.push_back(strobe_edges[k + 1] + 24);
+          capacity[k] = 24;
+        end
+        plan_pass(make_set(GEOMETRY_TMAX, 65535, random_offset()), 7, 1);
+        planned[3].words.push_back(make_hit(planned[3].crossing * 32 + $urandom_range(0, 31), layer, home - 3,
+                                            $urandom_range(0, 63)));
+        add_track(8, longint'(2 * home) * GEOMETRY_TMAX + 246, 0, $urandom_range(10, 31), 4'b1111);
+        for (int n = 0; n < far; n++)
+          planned[16].words.insert(layer + 1, make_hit(planned[16].crossing * 32 + $urandom_range(0, 31), layer,
+                                                       home + 12 + n % 4, $urandom_range(0, 63)));
+        planned[16].ordered = 1;
+        place_batches(markers);
+        run_plan(markers[batches - 1] + 160, -1);
+      end
   endtask
 
   initial begin
@@ -573,12 +930,17 @@ module fit_tile_tb;
     case (test_name)
       "takes": takes_test();
       "rows": rows_test();
+      "workload": workload_test();
+      "fitted": fitted_test();
+      "table": table_test();
+      "dense": dense_test();
+      "steps": steps_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%s: %0d reports, %0d segments, %0d set decisions (%0d open between two sets), %0d queue drops",
-             test_name, reports, segments, set_checks, open_decisions, queue_drops);
-    if (reports < 100 || segments < 20) fail("too few reports or segments to judge the tile");
+    $display("%s: %0d reports, %0d segments, %0d reports open between sets (at most %0d readings), %0d queue drops, %0d turned away, slowest report %0d cycles after its marker",
+             test_name, reports, segments, open_reports, most_readings, queue_drops, turned_away, slowest_report);
+    if (reports < 60 || segments < 2) fail("too few reports or segments to judge the tile");
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL %0d errors", errors);

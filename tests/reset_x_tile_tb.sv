@@ -23,8 +23,8 @@ module reset_x_tile_tb;
   logic [15:0] stat_drop4;
   logic [15:0] stat_drop3;
   logic [4:0]  stat_overflow;
-  logic        stat_queue_drop;
-  logic        stat_segment;
+  logic [3:0]  stat_queue_drop;
+  logic [3:0]  stat_segment;
   logic [1:0]  scan_out;
 
   fit_tile dut (
