@@ -164,10 +164,10 @@ $(S)/synth/done: $(S)/synth/inputs.sum
 top-synth: $(S)/synth/done
 
 TOP_LAYOUT := FLOW_TILE_VIEWS=$(T)/views
-$(eval $(call stage,spb,floorplan,$(S)/synth/synth.v,$(S)/synth/done $(T)/views/done,$(TILE_VIEWS) flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl flow/spb/regions.tcl,$(TOP_LAYOUT)))
+$(eval $(call stage,spb,floorplan,$(S)/synth/synth.v,$(S)/synth/done $(T)/views/done,$(TILE_VIEWS) flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl,$(TOP_LAYOUT)))
 
 $(eval $(call stage,spb,scan_swap,$(S)/floorplan/floorplan.odb,$(S)/floorplan/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
-$(eval $(call stage,spb,global_place,$(S)/scan_swap/scan_swap.odb,$(S)/scan_swap/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
+$(eval $(call stage,spb,global_place,$(S)/scan_swap/scan_swap.odb,$(S)/scan_swap/done $(T)/views/done,$(TILE_VIEWS) flow/spb/regions.tcl,$(TOP_LAYOUT)))
 $(eval $(call stage,spb,scan_stitch,$(S)/global_place/global_place.odb,$(S)/global_place/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
 $(eval $(call stage,spb,resize,$(S)/scan_stitch/scan_stitch.odb,$(S)/scan_stitch/done $(T)/views/done,$(TILE_VIEWS) flow/spb/port_buffers.tcl,$(TOP_LAYOUT)))
 $(eval $(call stage,spb,report_timing,$(S)/resize/resize.odb,$(S)/resize/done $(T)/views/done,$(TILE_VIEWS),$(TOP_LAYOUT)))
@@ -330,6 +330,12 @@ check-reset-x:
 check-reset-x-fails:
 	python3 scripts/test_reset_x.py '$(FOUR_STATE_SIM)' $(M)/reset_x/test
 
+# the top's assertion that no configuration copy loads where the active set changes, seen to
+# fire on a unit whose copy gate lacks the guard
+.PHONY: check-copy-guard-fails
+check-copy-guard-fails:
+	python3 scripts/copy_guard.py $(SIM) --out $(M)/copy_guard
+
 FLAT_ARGS = --mode func constraints/spb/func.sdc --mode shift constraints/spb/shift.sdc --corner SS "$(SS_LIBS) $(SRAM_LIB)" --corner FF "$(FF_LIBS) $(SRAM_LIB)"
 check-flat: $(S)/final/done $(T)/final/done
 	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
@@ -341,6 +347,14 @@ HOLD_SPLIT_ARGS = --layout '$(LAYOUT_TOOL)' $(KIT_LEFS) --lef $(SRAM_LEF) --lef 
 .PHONY: check-hold-split check-hold-split-fails
 check-hold-split: $(S)/final/done
 	python3 scripts/hold_split.py $(HOLD_SPLIT_ARGS) --odb $(S)/final/final.odb --spef $(S)/final/final.spef --out $(M)/hold_split
+
+# nets across the band's vertical centre line by class, against the band's horizontal tracks
+.PHONY: band-cut
+band-cut: $(S)/global_place/done $(S)/global_route/done
+	mkdir -p $(M)
+	BAND_CUT_DB=$(S)/global_place/global_place.odb BAND_CUT_OUT=$(M)/band_cut_placed.txt $(call layout_script,scripts/band_cut.tcl,$(M)/band_cut_placed.log)
+	BAND_CUT_DB=$(S)/global_route/global_route.odb BAND_CUT_OUT=$(M)/band_cut_routed.txt $(call layout_script,scripts/band_cut.tcl,$(M)/band_cut_routed.log)
+	cat $(M)/band_cut_placed.txt $(M)/band_cut_routed.txt
 
 # a database without hold buffers must end in 'cannot run' (exit 2), never in a pass
 check-hold-split-fails: $(S)/resize/done
@@ -369,4 +383,4 @@ mutants:
 # continuous integration: the tile through placement with its checks and equivalence,
 # both levels' constraints, the floorplan check and its self-test, and the bench.
 ci: check-floorplan check-floorplan-fails check-flow-fails $(T)/equiv_stitched/done check-equiv-fails early bench \
-	check-reset-x check-reset-x-fails check-vt-fails check-flat-fails mutants
+	check-reset-x check-reset-x-fails check-copy-guard-fails check-vt-fails check-flat-fails mutants

@@ -6,9 +6,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # the router accepts a route that detailed routing may still close; here none may overflow,
-# and its report is written only where some gcell does
+# and its report is written only where some gcell does. Without -allow_congestion an overflow
+# ends the command before the stage is saved, so the overflow is judged here instead
 file delete $out/congestion.rpt
-global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose -allow_congestion
 if {[file exists $out/congestion.rpt] && [file size $out/congestion.rpt]} {
     write_guides $out/global_route.guide
     save_stage

@@ -9,58 +9,87 @@ foreach inst [$block getInsts] {
     incr cell_count
 }
 set core_area [expr {$cell_area / $utilization}]
+puts [format "floorplan: %d cells, %.1f um2, core %.1f um2 at %.0f%%" $cell_count $cell_area $core_area [expr {100 * $utilization}]]
 
-# the top is a 2:1 core of four tile columns with channels c between them, over two
-# tile rows and the SRAM band, with an edge e all round. For a channel c the tile core
-# is x high and x + k wide, with k = (2 band + 2e - 3c) / 4, and the top's free area
-# follows. The channel is the one whose free area the top's cells fill at the target;
-# the top's fill comes out lower where even the narrowest channel leaves more.
+# the top's own cells as set, so that the tile's outline follows from committed files alone;
+# where this build holds a synthesis of the top, its figure is printed beside it
+set top_netlist [file join [file dirname [file dirname $out]] spb synth synth.v]
+if {[file exists $top_netlist]} {
+    set synthesized 0.0
+    set stream [open $top_netlist]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*([A-Za-z0-9_]+)\s+\S+\s*\($} $line -> name]} {
+            set master [[ord::get_db] findMaster $name]
+            if {$master ne "NULL" && ![$master isBlock]} {
+                set synthesized [expr {$synthesized + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            }
+        }
+    }
+    close $stream
+    puts [format "floorplan: the top's cells %.1f um2 as set; its synthesis in this build has %.1f um2" $top_cell_area $synthesized]
+} else {
+    puts [format "floorplan: the top's cells %.1f um2 as set" $top_cell_area]
+}
+
+# The top is 4 tile columns and 3 channels c wide (W = 4 w + 3 c) and W / 2 tall, with
+# strips e along its south and north edges. Its free area is the core W (W / 2 - 2 e) less
+# eight tiles, the SRAMs with their halos, and the channel lengths beyond the SRAMs. The
+# tile that fills that area with the top's cells at the top's target is found by bisection
+# on its width; its height follows from its own core area.
 lassign $sram_size sram_width sram_height
 set sram_area [expr {$sram_count * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
+set site_width [expr {54.0 / $dbu}]
+set row_height [expr {270.0 / $dbu}]
+set channel [expr {floor($channel_limit / $site_width + 1e-9) * $site_width}]
+set top_free_target [expr {$top_cell_area / $top_utilization}]
 
-proc tile_for_channel {channel} {
-    upvar core_area core_area band_height band core_margin margin sram_area sram_area top_edge edge
-    set k [expr {(2 * $band + 2 * $edge - 3 * $channel) / 4}]
-    set x [expr {(-$k + sqrt($k * $k + 4 * $core_area)) / 2}]
-    set die_width [expr {$x + $k + 2 * $margin}]
-    set die_height [expr {$x + 2 * $margin}]
-    set top_height [expr {2 * $die_height + $band + 2 * $edge}]
-    set free [expr {2 * $top_height * $top_height - 8 * $die_width * $die_height - $sram_area}]
-    return [list $die_width $die_height $free]
+proc top_for_tile {tile_width} {
+    global core_area core_margin channel top_edge sram_area sram_height sram_halo
+    set tile_height [expr {$core_area / ($tile_width - 2 * $core_margin) + 2 * $core_margin}]
+    set width [expr {4 * $tile_width + 3 * $channel}]
+    set height [expr {$width / 2}]
+    set plain [expr {2 * $channel * (3 * $tile_height - 5 * ($sram_height + 2 * $sram_halo))}]
+    set free [expr {$width * ($height - 2 * $top_edge) - 8 * $tile_width * $tile_height - $sram_area - $plain}]
+    set band [expr {$height - 2 * $top_edge - 2 * $tile_height}]
+    return [list $tile_height $width $height $free $band]
 }
 
-set low $channel_min
-set high $channel_limit
-for {set i 0} {$i < 40} {incr i} {
-    set channel [expr {($low + $high) / 2}]
-    if {[lindex [tile_for_channel $channel] 2] * $top_utilization > $top_cell_area} {
-        set high $channel
+set low [expr {sqrt($core_area) / 2}]
+set high [expr {2 * sqrt($core_area)}]
+for {set i 0} {$i < 60} {incr i} {
+    set tile_width [expr {($low + $high) / 2}]
+    if {[lindex [top_for_tile $tile_width] 3] > $top_free_target} {
+        set high $tile_width
     } else {
-        set low $channel
+        set low $tile_width
     }
 }
-lassign [tile_for_channel $channel] die_width die_height top_free
+lassign [top_for_tile $tile_width] tile_height top_width top_height top_free band
+puts [format "floorplan: top cells %.1f um2 at %.0f%% need %.1f um2 free; channels %.3f um, edge strips %.2f um, SRAMs with halos %.1f um2" \
+    $top_cell_area [expr {100 * $top_utilization}] $top_free_target $channel $top_edge $sram_area]
+puts [format "floorplan: a tile of %.3f x %.3f um makes the top %.2f x %.2f um (%.0f um2) with a band of %.2f um" \
+    $tile_width $tile_height $top_width $top_height [expr {$top_width * $top_height}] $band]
+if {$band < $band_min} {
+    error [format "floorplan: a band of %.2f um is below %.2f um" $band $band_min]
+}
+
+set aspect [expr {($tile_width - 2 * $core_margin) / ($tile_height - 2 * $core_margin)}]
 if {$tile_aspect ne ""} {
-    set die_height [expr {sqrt($core_area / $tile_aspect) + 2 * $core_margin}]
+    puts [format "floorplan: core width over height %.3f derived, %s as set" $aspect $tile_aspect]
+    set aspect $tile_aspect
+} else {
+    puts [format "floorplan: core width over height %.3f" $aspect]
 }
 
 # snap to rows and sites, keeping the core area. The margin above the core is
 # stretched so that the die height is 32 nm beyond a multiple of the M6 pitch: the
 # grid pins then stay on the top's M6 tracks in an MX copy too.
-set row_height 270
-set site_width 54
 set margin [expr {round($core_margin * $dbu)}]
-set rows [expr {round(($die_height - 2 * $core_margin) * $dbu / $row_height)}]
-set sites [expr {round($core_area * $dbu * $dbu / ($rows * $row_height) / $site_width)}]
-set width [expr {$sites * $site_width + 2 * $margin}]
-set top_margin [expr {$margin + (32 - ($rows * $row_height + 2 * $margin)) % 64}]
-set height [expr {$rows * $row_height + $margin + $top_margin}]
-set top_height [expr {$band_height + 2 * $top_edge + 2 * $height / double($dbu)}]
-set channel [expr {(2 * $top_height - 2 * $top_edge - 4 * $width / double($dbu)) / 3}]
-set top_free [expr {2 * $top_height * $top_height - 8 * $width * $height / double($dbu) / $dbu - $sram_area}]
-if {$channel < 0 || $channel > $channel_limit} {
-    error "tile channels of [format %.1f $channel] um leave the top off 2:1"
-}
+set rows [expr {round(sqrt($core_area / $aspect) * $dbu / 270)}]
+set sites [expr {round($core_area * $dbu * $dbu / ($rows * 270) / 54)}]
+set width [expr {$sites * 54 + 2 * $margin}]
+set top_margin [expr {$margin + (32 - ($rows * 270 + 2 * $margin)) % 64}]
+set height [expr {$rows * 270 + $margin + $top_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]] \
@@ -69,12 +98,6 @@ initialize_floorplan -site asap7sc7p5t \
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "floorplan: %d cells, %.1f um2, core %.1f um2 at %.0f%%, die %.3f x %.3f um" \
-    $cell_count $cell_area $core_area [expr {100 * $utilization}] [expr {$width / double($dbu)}] \
-    [expr {$height / double($dbu)}]]
-if {$tile_aspect eq ""} {
-    puts [format "floorplan: channels %.1f um, top %.1f x %.1f um, top cells at %.0f%% of %.0f um2 free" \
-        $channel [expr {2 * $top_height}] $top_height [expr {100 * $top_cell_area / $top_free}] $top_free]
-} else {
-    puts "floorplan: width over height $tile_aspect, as the top's floorplan asks"
-}
+set die_area [expr {double($width) * $height / $dbu / $dbu}]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2, width over height %.3f), core %d rows of %d sites" \
+    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $die_area [expr {double($width) / $height}] $rows $sites]

@@ -6,24 +6,22 @@ set extra_libs {SS {} TT {} FF {}}
 # floorplan: outline, pins, taps and grid, in this order
 set floorplan_scripts {flow/fit_tile/floorplan.tcl flow/pins.tcl flow/taps.tcl flow/fit_tile/grid.tcl}
 
-# outline: the core holds the cells at 58%, and its shape lets eight tiles,
-# the SRAM band and the top's own cells close the top at 2:1; the top's cell area
-# is that of its first synthesis (43,671 cells, not the 16,000 planned)
+# outline: the core holds the cells at 58%, and its shape closes the top at 2:1 with
+# 12 um channels and the top's cells at 52% of its free area. The top's cell area
+# comes from its synthesis in the same build; this one, of its last synthesis, stands in
+# before there is one
 set utilization 0.58
 set core_margin 1.08
-set top_cell_area 7175.0
+set top_cell_area 7576.7
 set top_utilization 0.52
-set band_height 21.0
-set top_edge 5.40
+set top_edge 1.08
 set sram_count 10
-set sram_size {42.0 8.36}
+set sram_size {8.36 42.0}
 set sram_halo 1.0
-set channel_min 4.0
 set channel_limit 12.0
-# the top's floorplan stands the SRAMs upright in 12 um channels and asks for the
-# tile's width over height; where it gives one, that shape wins over the band model.
-# at 35% of the top's free area it asks for a 117.12 x 105.48 um tile
-set tile_aspect 1.113
+set band_min 5.4
+# core width over height; empty takes the derived one
+set tile_aspect ""
 
 # pins: all on the north edge, hit and config pins west of the clock, segment and
 # statistics pins east of it, and the chains entering and leaving at the ends
@@ -57,6 +55,7 @@ set macro_row_halo 1.0
 
 # global placement
 set place_density 0.68
+set place_scripts {}
 
 # scan
 set scan_chains 2

@@ -69,9 +69,7 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-# every net between the band's west and east halves crosses it on M2, M4 or M6: at 35% the
-# band was 39.3 um tall, about 1,330 tracks, and 1,291 nets crossed x = 302 um
-set utilization 0.315
+set utilization 0.52
 set aspect 2.0
 set aspect_tolerance 0.05
 set sram_halo 1.0
@@ -88,34 +86,41 @@ set inset [expr {4 * $row_height}]
 set tile_area [expr {$tile_width * $tile_height}]
 set sram_area [expr {10 * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
 set fixed_area [expr {8 * $tile_area + $sram_area}]
-set free_area [expr {$cell_area / $utilization}]
-puts "floorplan: standard cells [format %.1f $cell_area] um2 at [expr {$utilization * 100}]% need [format %.1f $free_area] um2 of free area"
+set free_target [expr {$cell_area / $utilization}]
+puts "floorplan: standard cells [format %.1f $cell_area] um2 at [expr {$utilization * 100}]% need [format %.1f $free_target] um2 of free area"
 puts "floorplan: tile [format %.3f $tile_width] x [format %.3f $tile_height] um ([format %.1f $tile_area] um2), SRAMs upright [format %.3f $sram_width] x [format %.3f $sram_height] um with a halo of $sram_halo um ([format %.1f $sram_area] um2 for ten)"
 
-# With the SRAMs in the channels the die is 4 tiles and 3 channels wide, and its core is the die
-# less the edge strips: W (W / 2 - 2 inset) = free + fixed + plain, where plain is the channel
-# length beyond the SRAMs, kept free of rows for wires. The tile area stays, and its shape follows.
+# The die is 4 tiles and 3 channels wide, W = 4 w + 3 c, and its core is the die less the edge
+# strips. The free area is W (H - 2 inset) less the tiles, the SRAMs and plain, the channel
+# length beyond the SRAMs, which is kept free of rows for wires. The band is what the free
+# target leaves: H = 2 inset + (free + fixed + plain) / W.
 set plain_channels 1
 proc plain_area {tile_height} {
     global plain_channels channel sram_height sram_halo
     return [expr {$plain_channels * 2 * $channel * (3 * $tile_height - 5 * ($sram_height + 2 * $sram_halo))}]
 }
-set width_target [expr {2 * $inset + sqrt(4 * $inset * $inset + 2 * ($free_area + $fixed_area))}]
-for {set i 0} {$i < 30} {incr i} {
-    set tile_width_target [expr {($width_target - 3 * $channel) / 4}]
-    set tile_height_target [expr {$tile_area / $tile_width_target}]
-    set core_total [expr {$free_area + $fixed_area + [plain_area $tile_height_target]}]
-    set width_target [expr {2 * $inset + sqrt(4 * $inset * $inset + 2 * $core_total)}]
-}
-set tile_width_target [expr {($width_target - 3 * $channel) / 4}]
-set tile_height_target [expr {$tile_area / $tile_width_target}]
-set band_target [expr {$width_target / $aspect - 2 * $inset - 2 * $tile_height_target}]
-puts "floorplan: core W x (W / $aspect - 2 x $inset) = [format %.1f $core_total] um2 (with [format %.1f [plain_area $tile_height_target]] um2 of plain channel) gives W = [format %.2f $width_target] um, H = [format %.2f [expr {$width_target / $aspect}]] um"
-puts "floorplan: channels of [format %.3f $channel] um leave tiles of [format %.2f $tile_width_target] um, so [format %.2f $tile_width_target] x [format %.2f $tile_height_target] um (width over height [format %.3f [expr {$tile_width_target / $tile_height_target}]]) and a band of [format %.2f $band_target] um"
-
-# the die takes the tile as it is, and the band from the target, so a tile of another shape moves the aspect
 set width [expr {4 * $tile_width + 3 * $channel}]
-set height [snap [expr {2 * ($inset + $tile_height) + $band_target}] [expr {2 * $row_height}]]
+set height_target [expr {2 * $inset + ($free_target + $fixed_area + [plain_area $tile_height]) / $width}]
+set band_target [expr {$height_target - 2 * ($inset + $tile_height)}]
+puts "floorplan: W = 4 x [format %.3f $tile_width] + 3 x [format %.3f $channel] = [format %.3f $width] um; H = 2 x $inset + ([format %.1f $free_target] + [format %.1f $fixed_area] + [format %.1f [plain_area $tile_height]]) / W = [format %.2f $height_target] um, band [format %.2f $band_target] um"
+
+# the tile of this area that would make the die exactly 2:1 at the target
+set low [expr {sqrt($tile_area) / 2}]
+set high [expr {2 * sqrt($tile_area)}]
+for {set i 0} {$i < 60} {incr i} {
+    set trial_width [expr {($low + $high) / 2}]
+    set trial_height [expr {$tile_area / $trial_width}]
+    set trial_die [expr {4 * $trial_width + 3 * $channel}]
+    set trial_free [expr {$trial_die * ($trial_die / $aspect - 2 * $inset) - $fixed_area - [plain_area $trial_height]}]
+    if {$trial_free > $free_target} {
+        set high $trial_width
+    } else {
+        set low $trial_width
+    }
+}
+puts "floorplan: at $aspect:1 the tile would be [format %.2f $trial_width] x [format %.2f $trial_height] um (width over height [format %.3f [expr {$trial_width / $trial_height}]]), the die [format %.2f $trial_die] x [format %.2f [expr {$trial_die / $aspect}]] um and the band [format %.2f [expr {$trial_die / $aspect - 2 * ($inset + $trial_height)}]] um"
+
+set height [expr {round($height_target / (2 * $row_height)) * 2 * $row_height}]
 set band [expr {$height - 2 * ($inset + $tile_height)}]
 if {$band < $band_min} {
     error "floorplan: a band of [format %.2f $band] um is below $band_min um"
@@ -123,11 +128,8 @@ if {$band < $band_min} {
 set core_area [expr {$width * ($height - 2 * $inset)}]
 set free_area [expr {$core_area - $fixed_area - [plain_area $tile_height]}]
 set shape [expr {$width / $height}]
-puts "floorplan: die [format %.3f $width] x [format %.3f $height] um (aspect [format %.3f $shape]), channels [format %.3f $channel] um, band [format %.3f $band] um"
+puts "floorplan: die [format %.3f $width] x [format %.3f $height] um ([format %.0f [expr {$width * $height}]] um2, aspect [format %.3f $shape]), channels [format %.3f $channel] um, band [format %.3f $band] um"
 puts "floorplan: free area [format %.1f $free_area] um2, utilization [format %.1f [expr {100 * $cell_area / $free_area}]]%"
-if {abs($shape / $aspect - 1) > 0.002} {
-    puts "floorplan: the tile must be [format %.2f $tile_width_target] x [format %.2f $tile_height_target] um for a $aspect:1 die; this one leaves [format %.3f $shape]:1"
-}
 if {abs($shape / $aspect - 1) > $aspect_tolerance} {
     error "floorplan: aspect [format %.3f $shape] is more than [expr {100 * $aspect_tolerance}]% off $aspect"
 }

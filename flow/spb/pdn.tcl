@@ -155,3 +155,17 @@ foreach gap $gaps {
         create_obstruction -layer M7 -except_pg -region [list $left $upper_bottom $right $height]
     }
 }
+
+# edge strips: no top wiring below M7 between the die edge and a tile row, so the pin wires
+# over the tiles come down on M7 into the band rather than running along the edge
+set strip [expr {double([[[$block findInst u_tile0] getBBox] yMin]) / $dbu}]
+for {set k 0} {$k < 4} {incr k} {
+    set box [[$block findInst u_tile$k] getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+        create_obstruction -layer $name -except_pg -region [list $left 0 $right $strip]
+        create_obstruction -layer $name -except_pg -region [list $left [expr {$height - $strip}] $right $height]
+    }
+}
+puts "pdn: edge strips of [format %.3f $strip] um closed to signals on M1 to M6 over the tile columns"

@@ -1,57 +1,227 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
+set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
 set band_bottom [[[$block findInst u_tile0] getBBox] yMax]
 set band_top [[[$block findInst u_tile4] getBBox] yMin]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+# the rows along each band edge hold the pin registers
+set edge [expr {$edge_rows * $row}]
 
-proc members {prefixes} {
+proc members {patterns {except {}}} {
     set found {}
     foreach inst [$::block getInsts] {
         set inst_name [string map {\\ {}} [$inst getName]]
-        foreach prefix $prefixes {
-            if {[string first $prefix $inst_name] == 0} {
+        if {$except ne "" && [regexp $except $inst_name]} continue
+        foreach pattern $patterns {
+            if {[regexp $pattern $inst_name]} {
                 lappend found $inst
                 break
             }
         }
     }
-    if {![llength $found]} {
-        error "regions: nothing matches $prefixes"
-    }
     return $found
 }
 
-# the registers whose names start with one of the prefixes stand in a box around (x, y),
-# between two heights, wide enough to hold them at the region density. The placer closes a
-# region to all other cells, their logic too, so each box is kept to what its registers need.
-proc keep_near {name x bottom top prefixes} {
-    set insts [members $prefixes]
+proc area_of {insts} {
     set area 0.0
     foreach inst $insts {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set width [expr {round($area / $::region_density / ($top - $bottom))}]
-    set box [list [expr {$x - $width / 2}] $bottom [expr {$x + $width / 2}] $top]
-    set region [odb::dbRegion_create $::block $name]
-    odb::dbBox_create $region {*}$box
-    $region setRegionType INCLUSIVE
-    foreach inst $insts {
-        $region addInst $inst
-    }
-    lassign $box x0 y0 x1 y1
-    puts [format "regions: %s holds %d cells in (%.1f, %.1f) (%.1f, %.1f)" $name [llength $insts] \
-        [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
+    return $area
 }
 
-# each tile's counters in the band half beside it, under its pins
-for {set k 0} {$k < 8} {incr k} {
-    set box [[$block findInst u_tile$k] getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$k < 4} {
-        keep_near tile_counters_$k $middle $band_bottom $band_middle [list "u_counters.g_tile\[$k\]."]
-    } else {
-        keep_near tile_counters_$k $middle $band_middle $band_top [list "u_counters.g_tile\[$k\]."]
+proc microns {box} {
+    return [lmap value $box {format %.1f [expr {$value / double($::dbu)}]}]
+}
+
+# each region is closed to all other cells, their logic too, so each box is kept to what
+# its members need at the given density; a cell stays in the first region that takes it
+proc keep_in {name box insts} {
+    set region [odb::dbRegion_create $::block $name]
+    if {$region eq "NULL"} {
+        error "regions: $name exists already"
+    }
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set held 0
+    foreach inst $insts {
+        if {[$inst getRegion] eq "NULL"} {
+            $region addInst $inst
+            incr held
+        }
+    }
+    puts "regions: $name holds $held cells in [microns $box]"
+}
+
+# a unit's registers bring the plain logic of their input cones, up to other registers, blocks
+# and ports: fenced alone, the registers pulled their logic apart across the band
+proc with_logic {registers} {
+    set found $registers
+    set seen [dict create]
+    foreach inst $registers {
+        dict set seen [$inst getId] 1
+    }
+    set front $registers
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set source [$driver getInst]
+                    set master [$source getMaster]
+                    if {[dict exists $seen [$source getId]] || [$master isBlock] || [$source getRegion] ne "NULL"
+                        || [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]} continue
+                    dict set seen [$source getId] 1
+                    lappend found $source
+                    lappend next $source
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc width_for {insts density height} {
+    return [expr {round([area_of $insts] / $density / $height)}]
+}
+
+# pin registers: those that a port reaches through buffers alone stand at the band edge
+# over the span of their pins
+proc pin_registers {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    foreach other [$inst getITerms] {
+                        if {$other ne $iterm && [[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+if {$region_density > 0} {
+    set groups [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^(s_axi_|sp_|dt_|rpc_)} $name prefix]} continue
+        set box [$bterm getBBox]
+        set side [expr {[$box yMin] == [$die yMin] ? "south" : "north"}]
+        set group "${prefix}$side"
+        if {$prefix eq "dt_" || $prefix eq "rpc_"} {
+            # one group for each stretch of pins under a tile
+            set group "${prefix}[expr {([$box xMin] + [$box xMax]) / 2 / ($::centre / 2)}]_$side"
+        }
+        dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [pin_registers $bterm]]
+    }
+    # boxes along each edge, west to east, each moved east past the one before
+    set strips {}
+    dict for {group pins} $groups {
+        set xs [lmap pin $pins {lindex $pin 0}]
+        set insts [lsort -unique [concat {*}[lmap pin $pins {lindex $pin 1}]]]
+        if {![llength $insts]} {
+            puts "regions: no pin register for $group"
+            continue
+        }
+        set left [tcl::mathfunc::min {*}$xs]
+        set right [tcl::mathfunc::max {*}$xs]
+        set width [width_for $insts $region_density $edge]
+        if {$right - $left < $width} {
+            set left [expr {($left + $right - $width) / 2}]
+            set right [expr {$left + $width}]
+        }
+        lappend strips [list $group $left $right $insts]
+    }
+    set last {south 0 north 0}
+    foreach strip [lsort -real -index 1 $strips] {
+        lassign $strip group left right insts
+        set side [expr {[string match *south $group] ? "south" : "north"}]
+        if {$left < [dict get $last $side]} {
+            set right [expr {$right + [dict get $last $side] - $left}]
+            set left [dict get $last $side]
+        }
+        dict set last $side $right
+        if {$side eq "south"} {
+            set box [list $left $band_bottom $right [expr {$band_bottom + $edge}]]
+        } else {
+            set box [list $left [expr {$band_top - $edge}] $right $band_top]
+        }
+        keep_in pins_$group $box $insts
+    }
+}
+
+# shared units at the band's centre: the matcher but for its collectors, the RPC feeders and
+# readers, the cluster history and the halves' transport registers. With no centre density
+# they go unfenced: fenced, their logic crowded the band's middle (see the settings)
+set centre_box [list $centre $band_bottom $centre $band_top]
+if {$centre_density > 0} {
+    set shared_registers [members {{^u_matcher\.} {^u_rpc_(feeder|reader)[0-9]*\.} {^u_[a-z_]*history[0-9]*\.} {^u_[a-z_]*transport[0-9]*\.}} {^u_matcher\.g_collector\[}]
+    if {![llength $shared_registers]} {
+        error "regions: no matcher, RPC feeder or reader found"
+    }
+    set shared [with_logic $shared_registers]
+    set height [expr {$band_top - $band_bottom - 2 * $edge}]
+    set half [expr {[width_for $shared $centre_density $height] / 2}]
+    set centre_box [list [expr {$centre - $half}] [expr {$band_bottom + $edge}] [expr {$centre + $half}] [expr {$band_top - $edge}]]
+    keep_in shared_units $centre_box $shared
+}
+
+# each tile's counters and collector in the band half beside it, moved clear of the centre
+if {$region_density > 0} {
+    for {set k 0} {$k < 8} {incr k} {
+        set patterns [list "^u_tile_counters$k\\." "^u_counters\\.g_tile\\\[$k\\\]\\." "^u_matcher\\.g_collector\\\[$k\\\]\\."]
+        set registers [members $patterns]
+        if {![llength $registers]} {
+            error "regions: no counters or collector of tile $k"
+        }
+        set insts [with_logic $registers]
+        if {$k < 4} {
+            set bottom [expr {$band_bottom + $edge}]
+            set top $band_middle
+        } else {
+            set bottom $band_middle
+            set top [expr {$band_top - $edge}]
+        }
+        set box [[$block findInst u_tile$k] getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        set width [width_for $insts $region_density [expr {$top - $bottom}]]
+        set left [expr {$middle - $width / 2}]
+        if {$left < [lindex $centre_box 2] && $left + $width > [lindex $centre_box 0]} {
+            set left [expr {$middle < $centre ? [lindex $centre_box 0] - $width : [lindex $centre_box 2]}]
+        }
+        keep_in tile_units_$k [list $left $bottom [expr {$left + $width}] $top] $insts
+    }
+}
+
+# the channels' mouths, where the SRAMs' pin wires turn into the band, take fewer cells; these
+# blockages steer global placement only and are removed after it
+if {$mouth_density > 0} {
+    for {set k 0} {$k < 3} {incr k} {
+        set left [expr {[[[$block findInst u_tile$k] getBBox] xMax] - round($mouth_reach * $dbu)}]
+        set right [expr {[[[$block findInst u_tile[expr {$k + 1}]] getBBox] xMin] + round($mouth_reach * $dbu)}]
+        set blockage [odb::dbBlockage_create $block $left $band_bottom $right $band_top]
+        $blockage setMaxDensity [expr {100.0 * $mouth_density}]
+        puts "regions: mouth of channel $k at most [expr {round(100 * $mouth_density)}]% full in [microns [list $left $band_bottom $right $band_top]]"
     }
 }

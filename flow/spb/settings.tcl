@@ -7,10 +7,8 @@ set extra_libs [dict create \
     TT [list $::env(FLOW_SRAM_LIB) $tile_views/fit_tile_TT.lib] \
     FF [list $::env(FLOW_SRAM_LIB) $tile_views/fit_tile_FF.lib]]
 
-# floorplan: outline, tiles, SRAMs and taps, then the grid, then the pins clear of its straps,
-# then the regions that hold the shared units in the middle and each tile's counters beside it
-set floorplan_scripts {flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl flow/spb/regions.tcl}
-set region_density 0.3
+# floorplan: outline, tiles, SRAMs and taps, then the grid, then the pins clear of its straps
+set floorplan_scripts {flow/spb/floorplan.tcl flow/spb/pdn.tcl flow/spb/pins.tcl}
 
 # routing: M7 only over the tiles
 set signal_layers M2-M7
@@ -20,8 +18,17 @@ set clock_layers M4-M7
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# global placement
+# global placement. The regions script can fence the shared units at the band's centre, each
+# tile's counters and collector beside it, and the pin registers along the band's edges, but at
+# 52% every fence tried made global route worse, so the densities are 0 (no fence). The channels'
+# mouths are held to 60% during global placement instead
 set place_density 0.55
+set place_scripts {flow/spb/regions.tcl}
+set region_density 0
+set centre_density 0
+set edge_rows 6
+set mouth_density 0.6
+set mouth_reach 6.0
 
 # scan: chain k through tile k's two chains and its share of the core_clk flops,
 # chain 8 through the axi_clk flops
@@ -31,6 +38,8 @@ set scan_domains {core_clk {0 1 2 3 4 5 6 7} axi_clk {8}}
 set scan_blocks {0 u_tile0 1 u_tile1 2 u_tile2 3 u_tile3 4 u_tile4 5 u_tile5 6 u_tile6 7 u_tile7}
 set scan_block_pins {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 set scan_sync_first {*u_sync.first*}
+# chains are walked along the clock leaves once the tree stands, so that few links join two leaves
+set scan_leaf_order 1
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # resizing and timing repair
