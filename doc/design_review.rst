@@ -307,8 +307,8 @@ The specification's answer to S2 and its new partition of the top were
 reviewed from the requirements and the changed specification alone, by working
 cases through them. The first draft kept four slots a lane by fitted crossing
 and drained twelve results a batch into the crossing table. The rows give what
-that draft did wrong and how the specification now reads. None of the fixes is
-yet in the RTL, so no row is covered by a test yet.
+that draft did wrong and how the specification now reads, and the test or run
+that covers each fix in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,8 @@ yet in the RTL, so no row is covered by a test yet.
        wins. The table then keeps one entry a fitted crossing. A 3-hit
        combination whose wrong laterality has the lowest number still gives
        its own segment, which is stated as a limit.
-     - open: bench case of the two muons, not yet written
+     - tile bench +test=fitted (the two muons, once more across the orbit's
+       end; it failed on the RTL before the change) and top bench +test=fitted
    * - C2
      - A batch whose hypotheses are all 3-hit, followed by an empty batch,
        brings two end markers one cycle apart to the lanes, while the drain
@@ -342,7 +343,8 @@ yet in the RTL, so no row is covered by a test yet.
      - The lanes' slots are merged by class at the capture, so a batch has
        four candidates at most, and the former issues a marker no sooner
        than five cycles after the previous one.
-     - open: RTL not yet changed
+     - tile bench +test=rows (batches ending inside a row of lanes) and
+       +test=dense (markers from early to late in their crossings)
    * - C3
      - A batch that the former loses sends no marker, so the entry of its
        crossing less 16 is never released, and after eight losses the table
@@ -351,7 +353,9 @@ yet in the RTL, so no row is covered by a test yet.
      - After each batch every entry 16 to 1,781 crossings old is released,
        oldest first, so the next batch releases the lost batch's crossing
        too. A realignment and a core reset clear the table.
-     - open: RTL not yet changed
+     - tile bench +test=table (marker numbers that jump by 1,000 make every
+       entry due at once, and each release is counted as delivered or
+       dropped)
    * - C4
      - Two consecutive results into the table can name the same crossing, so
        its update is a one-cycle loop of its own, wider than the lane's, and
@@ -359,7 +363,8 @@ yet in the RTL, so no row is covered by a test yet.
      - moderate
      - Both loops are specified, and both are to be measured on the routed
        tile.
-     - open: the loop measurement reads the lane's loop only
+     - make check-loop, which reads the lanes' class slots and the table's
+       entries on the routed tile at SS and FF
    * - C5
      - A 36-crossing history indexed by the low bits of the sequence number
        does not exist, and in a 36-slot ring a segment of age 35 finds crossing
@@ -367,7 +372,8 @@ yet in the RTL, so no row is covered by a test yet.
      - moderate
      - The history keeps a write pointer of its own modulo 36, and an age
        over 34 is a miss.
-     - open: RTL not yet changed
+     - top bench +test=stall: each segment's match or history miss is compared
+       with the model's 36-deep history after a 40-crossing stall
    * - C6
      - The latency table placed the output register at the north edge,
        inside the 1.08 um strip that carries no top wiring below M7.

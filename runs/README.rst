@@ -264,3 +264,14 @@ last column.
      -
      -
      - top_fp52_1.rst
+   * - tile-signoff-3
+     - fit_tile
+     - whole sign-off of the tile with the best segment per fitted crossing; rtl, goals and record failed, rtl mended
+     - +27.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 54,839 (synthesis), 62,816 placed
+     - 14,899.0 (die)
+     - tile_signoff_3.rst

@@ -381,7 +381,7 @@ def check_utilization(layout, sizes, rules, settings, faults, figures):
             x0, y0, x1, y1 = component_box(layout, sizes, name)
             sram_halo_boxes[key] = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
         blocked += sram_halo_boxes.values()
-        # the channel ends beyond the SRAMs carry no rows
+        # the channels beside the tiles carry no rows, from the core's edge through the SRAM stack
         tiles = tile_boxes(layout, sizes)
         for gap, row, keys, _ in SRAM_PLAN:
             base = 0 if row == "lower" else 4
@@ -390,10 +390,10 @@ def check_utilization(layout, sizes, rules, settings, faults, figures):
                 continue
             stack = [sram_halo_boxes[key] for key in keys if key in sram_halo_boxes]
             if row == "lower":
-                end = min((box[1] for box in stack), default=left[3])
+                end = max((box[3] for box in stack), default=core[1])
                 blocked.append((left[2], core[1], right[0], end))
             else:
-                end = max((box[3] for box in stack), default=left[1])
+                end = min((box[1] for box in stack), default=core[3])
                 blocked.append((left[2], end, right[0], core[3]))
         free_area = core_area - union_area(blocked, core) / units / units
         figures["free_area_um2"] = round(free_area, 1)

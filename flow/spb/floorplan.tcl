@@ -91,13 +91,15 @@ puts "floorplan: standard cells [format %.1f $cell_area] um2 at [expr {$utilizat
 puts "floorplan: tile [format %.3f $tile_width] x [format %.3f $tile_height] um ([format %.1f $tile_area] um2), SRAMs upright [format %.3f $sram_width] x [format %.3f $sram_height] um with a halo of $sram_halo um ([format %.1f $sram_area] um2 for ten)"
 
 # The die is 4 tiles and 3 channels wide, W = 4 w + 3 c, and its core is the die less the edge
-# strips. The free area is W (H - 2 inset) less the tiles, the SRAMs and plain, the channel
-# length beyond the SRAMs, which is kept free of rows for wires. The band is what the free
-# target leaves: H = 2 inset + (free + fixed + plain) / W.
+# strips. The free area is W (H - 2 inset) less the tiles, the SRAMs and plain: the channels
+# beside the tiles, less the SRAMs with their halos, carry no rows and are kept for wires, since
+# each SRAM's 74 pin wires run down its pin gap to the band (cells placed in that gap had left
+# global route 47 tracks short there). The band is what the free target leaves:
+# H = 2 inset + (free + fixed + plain) / W.
 set plain_channels 1
 proc plain_area {tile_height} {
-    global plain_channels channel sram_height sram_halo
-    return [expr {$plain_channels * 2 * $channel * (3 * $tile_height - 5 * ($sram_height + 2 * $sram_halo))}]
+    global plain_channels channel sram_area
+    return [expr {$plain_channels * (2 * 3 * $channel * $tile_height - $sram_area)}]
 }
 set width [expr {4 * $tile_width + 3 * $channel}]
 set height_target [expr {2 * $inset + ($free_target + $fixed_area + [plain_area $tile_height]) / $width}]
@@ -318,9 +320,9 @@ if {$plain_channels} {
         }
         set margin [expr {round($sram_halo * $dbu)}]
         if {$row eq "lower"} {
-            lappend keepouts [list $left 0 $right [expr {[tcl::mathfunc::min {*}$ends] - $margin}]]
+            lappend keepouts [list $left 0 $right [expr {[tcl::mathfunc::max {*}$ends] + $margin}]]
         } else {
-            lappend keepouts [list $left [expr {[tcl::mathfunc::max {*}$ends] + $margin}] $right [[$block getDieArea] yMax]]
+            lappend keepouts [list $left [expr {[tcl::mathfunc::min {*}$ends] - $margin}] $right [[$block getDieArea] yMax]]
         }
     }
 }

@@ -40,7 +40,6 @@ proc free_tracks {side layer_name from to} {
         lassign [$grid getGridPatternY 0] origin count step
         set edge [expr {$side eq "west" ? [$die xMin] : [$die xMax]}]
     }
-    set clearance [expr {[$layer getSpacing] + [$layer getWidth]}]
     set reach [expr {round($::tile_height * $::dbu)}]
     set blocked {}
     foreach name {VDD VSS} {
@@ -53,6 +52,12 @@ proc free_tracks {side layer_name from to} {
                 if {[$box isVia] || [$box getTechLayer] ne $layer} {
                     continue
                 }
+                # a wide strap needs the layer's wide spacing (0.072 um beside a 0.544 um M7 strap,
+                # against 0.032), and global route found no free track for pins up to 0.16 um from a
+                # strap's edge (four of 514 at 0.096 to 0.159 um, none farther): one pitch more
+                set narrow [expr {min([$box getDX], [$box getDY])}]
+                set long [expr {max([$box getDX], [$box getDY])}]
+                set clearance [expr {[$layer getSpacing $narrow $long] + [$layer getWidth] + [$layer getPitch]}]
                 if {$side in {south north}} {
                     if {[$box yMin] > $edge + $reach || [$box yMax] < $edge - $reach} {
                         continue

@@ -64,8 +64,10 @@ set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_balance_margin 10
 set buffer_tree_fanout 64
 
-# global routing: room kept free on the crowded lower layers
-set route_adjustments {M2 0.05 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# global routing: no room held back. At 52% a 5% hold-back on M2 left the band 29 tracks short,
+# one track on each of 29 gcell edges, in two columns under tile 2 where the east half's segment,
+# counter and configuration wires cross
+set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
 # detailed routing and fill
 set route_threads 8
