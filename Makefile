@@ -3,6 +3,7 @@ include tools/tools.mk
 
 BUILD := build/flow
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_FILES := $(call design_files,designs/fit_tile.json)
 TOP_FILES := $(call design_files,design.json)
@@ -249,7 +250,8 @@ check-handoff-fails: handoff
 
 # the project's own checks of the built layouts
 own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
-	check-vt check-loop check-scan-shift check-reset-x check-flat check-power check-power-sources check-power-sources-fails
+	check-vt check-loop check-scan-shift check-reset-x check-flat check-power check-power-sources check-power-sources-fails \
+	check-hold-split check-copy-guard-fails
 
 # the top's sign-off configuration carries the feed points that its floorplan lays;
 # scripts/power_sources.py --update writes them in after a floorplan change
@@ -260,10 +262,11 @@ check-power-sources-fails: $(S)/floorplan/done
 	python3 scripts/test_power_sources.py signoff/spb.toml $(S)/floorplan/power_sources.toml
 
 # every level rebuilt to GDS, then sign-off of the tile and of the top, one after the other
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; own checks all run (-k)
 signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds check-power-sources
-	signoff run signoff/fit_tile.toml
-	signoff run signoff/spb.toml
-	$(MAKE) own-checks
+	signoff run signoff/fit_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/spb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) -k own-checks
 
 top-floorplan: $(S)/floorplan/done
 top-placed: $(S)/scan_stitch/done

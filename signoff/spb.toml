@@ -62,209 +62,209 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 # generated: scripts/power_sources.py --update copies them from the floorplan's
 # power_sources.toml, and make check-power-sources holds them equal
 sources.VDD = [
-    ["M9", 4.600, 3.250], ["M9", 4.600, 8.250], ["M9", 4.600, 13.250], ["M9", 10.000, 3.250],
-    ["M9", 10.000, 8.250], ["M9", 10.000, 13.250], ["M9", 15.400, 3.250], ["M9", 15.400, 8.250],
-    ["M9", 15.400, 13.250], ["M9", 85.600, 3.250], ["M9", 85.600, 8.250], ["M9", 85.600, 13.250],
-    ["M9", 91.000, 3.250], ["M9", 91.000, 8.250], ["M9", 91.000, 13.250], ["M9", 96.400, 3.250],
-    ["M9", 96.400, 8.250], ["M9", 96.400, 13.250], ["M9", 166.600, 3.250], ["M9", 166.600, 8.250],
-    ["M9", 166.600, 13.250], ["M9", 172.000, 3.250], ["M9", 172.000, 8.250], ["M9", 172.000, 13.250],
-    ["M9", 177.400, 3.250], ["M9", 177.400, 8.250], ["M9", 177.400, 13.250], ["M9", 247.600, 3.250],
-    ["M9", 247.600, 8.250], ["M9", 247.600, 13.250], ["M9", 253.000, 3.250], ["M9", 253.000, 8.250],
-    ["M9", 253.000, 13.250], ["M9", 258.400, 3.250], ["M9", 258.400, 8.250], ["M9", 258.400, 13.250],
-    ["M9", 328.600, 3.250], ["M9", 328.600, 8.250], ["M9", 328.600, 13.250], ["M9", 334.000, 3.250],
-    ["M9", 334.000, 8.250], ["M9", 334.000, 13.250], ["M9", 339.400, 3.250], ["M9", 339.400, 8.250],
-    ["M9", 339.400, 13.250], ["M9", 404.200, 3.250], ["M9", 404.200, 8.250], ["M9", 404.200, 13.250],
-    ["M9", 409.600, 3.250], ["M9", 409.600, 8.250], ["M9", 409.600, 13.250], ["M9", 415.000, 3.250],
-    ["M9", 415.000, 8.250], ["M9", 415.000, 13.250], ["M9", 485.200, 3.250], ["M9", 485.200, 8.250],
-    ["M9", 485.200, 13.250], ["M9", 490.600, 3.250], ["M9", 490.600, 8.250], ["M9", 490.600, 13.250],
-    ["M9", 496.000, 3.250], ["M9", 496.000, 8.250], ["M9", 496.000, 13.250], ["M9", 47.800, 43.250],
-    ["M9", 47.800, 48.250], ["M9", 47.800, 53.250], ["M9", 53.200, 43.250], ["M9", 53.200, 48.250],
-    ["M9", 53.200, 53.250], ["M9", 58.600, 43.250], ["M9", 58.600, 48.250], ["M9", 58.600, 53.250],
-    ["M9", 128.800, 43.250], ["M9", 128.800, 48.250], ["M9", 128.800, 53.250], ["M9", 134.200, 43.250],
-    ["M9", 134.200, 48.250], ["M9", 134.200, 53.250], ["M9", 139.600, 43.250], ["M9", 139.600, 48.250],
-    ["M9", 139.600, 53.250], ["M9", 204.400, 43.250], ["M9", 204.400, 48.250], ["M9", 204.400, 53.250],
-    ["M9", 209.800, 43.250], ["M9", 209.800, 48.250], ["M9", 209.800, 53.250], ["M9", 215.200, 43.250],
-    ["M9", 215.200, 48.250], ["M9", 215.200, 53.250], ["M9", 285.400, 43.250], ["M9", 285.400, 48.250],
-    ["M9", 285.400, 53.250], ["M9", 290.800, 43.250], ["M9", 290.800, 48.250], ["M9", 290.800, 53.250],
-    ["M9", 296.200, 43.250], ["M9", 296.200, 48.250], ["M9", 296.200, 53.250], ["M9", 366.400, 43.250],
-    ["M9", 366.400, 48.250], ["M9", 366.400, 53.250], ["M9", 371.800, 43.250], ["M9", 371.800, 48.250],
-    ["M9", 371.800, 53.250], ["M9", 377.200, 43.250], ["M9", 377.200, 48.250], ["M9", 377.200, 53.250],
-    ["M9", 447.400, 43.250], ["M9", 447.400, 48.250], ["M9", 447.400, 53.250], ["M9", 452.800, 43.250],
-    ["M9", 452.800, 48.250], ["M9", 452.800, 53.250], ["M9", 458.200, 43.250], ["M9", 458.200, 48.250],
-    ["M9", 458.200, 53.250], ["M9", 4.600, 83.250], ["M9", 4.600, 88.250], ["M9", 4.600, 93.250],
-    ["M9", 10.000, 83.250], ["M9", 10.000, 88.250], ["M9", 10.000, 93.250], ["M9", 15.400, 83.250],
-    ["M9", 15.400, 88.250], ["M9", 15.400, 93.250], ["M9", 85.600, 83.250], ["M9", 85.600, 88.250],
-    ["M9", 85.600, 93.250], ["M9", 91.000, 83.250], ["M9", 91.000, 88.250], ["M9", 91.000, 93.250],
-    ["M9", 96.400, 83.250], ["M9", 96.400, 88.250], ["M9", 96.400, 93.250], ["M9", 166.600, 83.250],
-    ["M9", 166.600, 88.250], ["M9", 166.600, 93.250], ["M9", 172.000, 83.250], ["M9", 172.000, 88.250],
-    ["M9", 172.000, 93.250], ["M9", 177.400, 83.250], ["M9", 177.400, 88.250], ["M9", 177.400, 93.250],
-    ["M9", 247.600, 83.250], ["M9", 247.600, 88.250], ["M9", 247.600, 93.250], ["M9", 253.000, 83.250],
-    ["M9", 253.000, 88.250], ["M9", 253.000, 93.250], ["M9", 258.400, 83.250], ["M9", 258.400, 88.250],
-    ["M9", 258.400, 93.250], ["M9", 328.600, 83.250], ["M9", 328.600, 88.250], ["M9", 328.600, 93.250],
-    ["M9", 334.000, 83.250], ["M9", 334.000, 88.250], ["M9", 334.000, 93.250], ["M9", 339.400, 83.250],
-    ["M9", 339.400, 88.250], ["M9", 339.400, 93.250], ["M9", 404.200, 83.250], ["M9", 404.200, 88.250],
-    ["M9", 404.200, 93.250], ["M9", 409.600, 83.250], ["M9", 409.600, 88.250], ["M9", 409.600, 93.250],
-    ["M9", 415.000, 83.250], ["M9", 415.000, 88.250], ["M9", 415.000, 93.250], ["M9", 485.200, 83.250],
-    ["M9", 485.200, 88.250], ["M9", 485.200, 93.250], ["M9", 490.600, 83.250], ["M9", 490.600, 88.250],
-    ["M9", 490.600, 93.250], ["M9", 496.000, 83.250], ["M9", 496.000, 88.250], ["M9", 496.000, 93.250],
-    ["M9", 47.800, 123.250], ["M9", 47.800, 128.250], ["M9", 47.800, 133.250], ["M9", 53.200, 123.250],
-    ["M9", 53.200, 128.250], ["M9", 53.200, 133.250], ["M9", 58.600, 123.250], ["M9", 58.600, 128.250],
-    ["M9", 58.600, 133.250], ["M9", 128.800, 123.250], ["M9", 128.800, 128.250], ["M9", 128.800, 133.250],
-    ["M9", 134.200, 123.250], ["M9", 134.200, 128.250], ["M9", 134.200, 133.250], ["M9", 139.600, 123.250],
-    ["M9", 139.600, 128.250], ["M9", 139.600, 133.250], ["M9", 204.400, 123.250], ["M9", 204.400, 128.250],
-    ["M9", 204.400, 133.250], ["M9", 209.800, 123.250], ["M9", 209.800, 128.250], ["M9", 209.800, 133.250],
-    ["M9", 215.200, 123.250], ["M9", 215.200, 128.250], ["M9", 215.200, 133.250], ["M9", 285.400, 123.250],
-    ["M9", 285.400, 128.250], ["M9", 285.400, 133.250], ["M9", 290.800, 123.250], ["M9", 290.800, 128.250],
-    ["M9", 290.800, 133.250], ["M9", 296.200, 123.250], ["M9", 296.200, 128.250], ["M9", 296.200, 133.250],
-    ["M9", 366.400, 123.250], ["M9", 366.400, 128.250], ["M9", 366.400, 133.250], ["M9", 371.800, 123.250],
-    ["M9", 371.800, 128.250], ["M9", 371.800, 133.250], ["M9", 377.200, 123.250], ["M9", 377.200, 128.250],
-    ["M9", 377.200, 133.250], ["M9", 447.400, 123.250], ["M9", 447.400, 128.250], ["M9", 447.400, 133.250],
-    ["M9", 452.800, 123.250], ["M9", 452.800, 128.250], ["M9", 452.800, 133.250], ["M9", 458.200, 123.250],
-    ["M9", 458.200, 128.250], ["M9", 458.200, 133.250], ["M9", 4.600, 163.250], ["M9", 4.600, 168.250],
-    ["M9", 4.600, 173.250], ["M9", 10.000, 163.250], ["M9", 10.000, 168.250], ["M9", 10.000, 173.250],
-    ["M9", 15.400, 163.250], ["M9", 15.400, 168.250], ["M9", 15.400, 173.250], ["M9", 85.600, 163.250],
-    ["M9", 85.600, 168.250], ["M9", 85.600, 173.250], ["M9", 91.000, 163.250], ["M9", 91.000, 168.250],
-    ["M9", 91.000, 173.250], ["M9", 96.400, 163.250], ["M9", 96.400, 168.250], ["M9", 96.400, 173.250],
-    ["M9", 166.600, 163.250], ["M9", 166.600, 168.250], ["M9", 166.600, 173.250], ["M9", 172.000, 163.250],
-    ["M9", 172.000, 168.250], ["M9", 172.000, 173.250], ["M9", 177.400, 163.250], ["M9", 177.400, 168.250],
-    ["M9", 177.400, 173.250], ["M9", 247.600, 163.250], ["M9", 247.600, 168.250], ["M9", 247.600, 173.250],
-    ["M9", 253.000, 163.250], ["M9", 253.000, 168.250], ["M9", 253.000, 173.250], ["M9", 258.400, 163.250],
-    ["M9", 258.400, 168.250], ["M9", 258.400, 173.250], ["M9", 328.600, 163.250], ["M9", 328.600, 168.250],
-    ["M9", 328.600, 173.250], ["M9", 334.000, 163.250], ["M9", 334.000, 168.250], ["M9", 334.000, 173.250],
-    ["M9", 339.400, 163.250], ["M9", 339.400, 168.250], ["M9", 339.400, 173.250], ["M9", 404.200, 163.250],
-    ["M9", 404.200, 168.250], ["M9", 404.200, 173.250], ["M9", 409.600, 163.250], ["M9", 409.600, 168.250],
-    ["M9", 409.600, 173.250], ["M9", 415.000, 163.250], ["M9", 415.000, 168.250], ["M9", 415.000, 173.250],
-    ["M9", 485.200, 163.250], ["M9", 485.200, 168.250], ["M9", 485.200, 173.250], ["M9", 490.600, 163.250],
-    ["M9", 490.600, 168.250], ["M9", 490.600, 173.250], ["M9", 496.000, 163.250], ["M9", 496.000, 168.250],
-    ["M9", 496.000, 173.250], ["M9", 47.800, 203.250], ["M9", 47.800, 208.250], ["M9", 47.800, 213.250],
-    ["M9", 53.200, 203.250], ["M9", 53.200, 208.250], ["M9", 53.200, 213.250], ["M9", 58.600, 203.250],
-    ["M9", 58.600, 208.250], ["M9", 58.600, 213.250], ["M9", 128.800, 203.250], ["M9", 128.800, 208.250],
-    ["M9", 128.800, 213.250], ["M9", 134.200, 203.250], ["M9", 134.200, 208.250], ["M9", 134.200, 213.250],
-    ["M9", 139.600, 203.250], ["M9", 139.600, 208.250], ["M9", 139.600, 213.250], ["M9", 204.400, 203.250],
-    ["M9", 204.400, 208.250], ["M9", 204.400, 213.250], ["M9", 209.800, 203.250], ["M9", 209.800, 208.250],
-    ["M9", 209.800, 213.250], ["M9", 215.200, 203.250], ["M9", 215.200, 208.250], ["M9", 215.200, 213.250],
-    ["M9", 285.400, 203.250], ["M9", 285.400, 208.250], ["M9", 285.400, 213.250], ["M9", 290.800, 203.250],
-    ["M9", 290.800, 208.250], ["M9", 290.800, 213.250], ["M9", 296.200, 203.250], ["M9", 296.200, 208.250],
-    ["M9", 296.200, 213.250], ["M9", 366.400, 203.250], ["M9", 366.400, 208.250], ["M9", 366.400, 213.250],
-    ["M9", 371.800, 203.250], ["M9", 371.800, 208.250], ["M9", 371.800, 213.250], ["M9", 377.200, 203.250],
-    ["M9", 377.200, 208.250], ["M9", 377.200, 213.250], ["M9", 447.400, 203.250], ["M9", 447.400, 208.250],
-    ["M9", 447.400, 213.250], ["M9", 452.800, 203.250], ["M9", 452.800, 208.250], ["M9", 452.800, 213.250],
-    ["M9", 458.200, 203.250], ["M9", 458.200, 208.250], ["M9", 458.200, 213.250], ["M9", 4.600, 243.250],
-    ["M9", 4.600, 248.250], ["M9", 4.600, 253.250], ["M9", 10.000, 243.250], ["M9", 10.000, 248.250],
-    ["M9", 10.000, 253.250], ["M9", 15.400, 243.250], ["M9", 15.400, 248.250], ["M9", 15.400, 253.250],
-    ["M9", 85.600, 243.250], ["M9", 85.600, 248.250], ["M9", 85.600, 253.250], ["M9", 91.000, 243.250],
-    ["M9", 91.000, 248.250], ["M9", 91.000, 253.250], ["M9", 96.400, 243.250], ["M9", 96.400, 248.250],
-    ["M9", 96.400, 253.250], ["M9", 166.600, 243.250], ["M9", 166.600, 248.250], ["M9", 166.600, 253.250],
-    ["M9", 172.000, 243.250], ["M9", 172.000, 248.250], ["M9", 172.000, 253.250], ["M9", 177.400, 243.250],
-    ["M9", 177.400, 248.250], ["M9", 177.400, 253.250], ["M9", 247.600, 243.250], ["M9", 247.600, 248.250],
-    ["M9", 247.600, 253.250], ["M9", 253.000, 243.250], ["M9", 253.000, 248.250], ["M9", 253.000, 253.250],
-    ["M9", 258.400, 243.250], ["M9", 258.400, 248.250], ["M9", 258.400, 253.250], ["M9", 328.600, 243.250],
-    ["M9", 328.600, 248.250], ["M9", 328.600, 253.250], ["M9", 334.000, 243.250], ["M9", 334.000, 248.250],
-    ["M9", 334.000, 253.250], ["M9", 339.400, 243.250], ["M9", 339.400, 248.250], ["M9", 339.400, 253.250],
-    ["M9", 404.200, 243.250], ["M9", 404.200, 248.250], ["M9", 404.200, 253.250], ["M9", 409.600, 243.250],
-    ["M9", 409.600, 248.250], ["M9", 409.600, 253.250], ["M9", 415.000, 243.250], ["M9", 415.000, 248.250],
-    ["M9", 415.000, 253.250], ["M9", 485.200, 243.250], ["M9", 485.200, 248.250], ["M9", 485.200, 253.250],
-    ["M9", 490.600, 243.250], ["M9", 490.600, 248.250], ["M9", 490.600, 253.250], ["M9", 496.000, 243.250],
-    ["M9", 496.000, 248.250], ["M9", 496.000, 253.250],
+    ["M9", 20.800, 9.460], ["M9", 20.800, 14.460], ["M9", 20.800, 19.460], ["M9", 26.200, 9.460],
+    ["M9", 26.200, 14.460], ["M9", 26.200, 19.460], ["M9", 31.600, 9.460], ["M9", 31.600, 14.460],
+    ["M9", 31.600, 19.460], ["M9", 101.800, 9.460], ["M9", 101.800, 14.460], ["M9", 101.800, 19.460],
+    ["M9", 107.200, 9.460], ["M9", 107.200, 14.460], ["M9", 107.200, 19.460], ["M9", 112.600, 9.460],
+    ["M9", 112.600, 14.460], ["M9", 112.600, 19.460], ["M9", 182.800, 9.460], ["M9", 182.800, 14.460],
+    ["M9", 182.800, 19.460], ["M9", 188.200, 9.460], ["M9", 188.200, 14.460], ["M9", 188.200, 19.460],
+    ["M9", 193.600, 9.460], ["M9", 193.600, 14.460], ["M9", 193.600, 19.460], ["M9", 263.800, 9.460],
+    ["M9", 263.800, 14.460], ["M9", 263.800, 19.460], ["M9", 269.200, 9.460], ["M9", 269.200, 14.460],
+    ["M9", 269.200, 19.460], ["M9", 274.600, 9.460], ["M9", 274.600, 14.460], ["M9", 274.600, 19.460],
+    ["M9", 339.400, 9.460], ["M9", 339.400, 14.460], ["M9", 339.400, 19.460], ["M9", 344.800, 9.460],
+    ["M9", 344.800, 14.460], ["M9", 344.800, 19.460], ["M9", 350.200, 9.460], ["M9", 350.200, 14.460],
+    ["M9", 350.200, 19.460], ["M9", 420.400, 9.460], ["M9", 420.400, 14.460], ["M9", 420.400, 19.460],
+    ["M9", 425.800, 9.460], ["M9", 425.800, 14.460], ["M9", 425.800, 19.460], ["M9", 431.200, 9.460],
+    ["M9", 431.200, 14.460], ["M9", 431.200, 19.460], ["M9", 501.400, 9.460], ["M9", 501.400, 14.460],
+    ["M9", 501.400, 19.460], ["M9", 506.800, 9.460], ["M9", 506.800, 14.460], ["M9", 506.800, 19.460],
+    ["M9", 512.200, 9.460], ["M9", 512.200, 14.460], ["M9", 512.200, 19.460], ["M9", 64.000, 49.460],
+    ["M9", 64.000, 54.460], ["M9", 64.000, 59.460], ["M9", 69.400, 49.460], ["M9", 69.400, 54.460],
+    ["M9", 69.400, 59.460], ["M9", 74.800, 49.460], ["M9", 74.800, 54.460], ["M9", 74.800, 59.460],
+    ["M9", 139.600, 49.460], ["M9", 139.600, 54.460], ["M9", 139.600, 59.460], ["M9", 145.000, 49.460],
+    ["M9", 145.000, 54.460], ["M9", 145.000, 59.460], ["M9", 150.400, 49.460], ["M9", 150.400, 54.460],
+    ["M9", 150.400, 59.460], ["M9", 220.600, 49.460], ["M9", 220.600, 54.460], ["M9", 220.600, 59.460],
+    ["M9", 226.000, 49.460], ["M9", 226.000, 54.460], ["M9", 226.000, 59.460], ["M9", 231.400, 49.460],
+    ["M9", 231.400, 54.460], ["M9", 231.400, 59.460], ["M9", 301.600, 49.460], ["M9", 301.600, 54.460],
+    ["M9", 301.600, 59.460], ["M9", 307.000, 49.460], ["M9", 307.000, 54.460], ["M9", 307.000, 59.460],
+    ["M9", 312.400, 49.460], ["M9", 312.400, 54.460], ["M9", 312.400, 59.460], ["M9", 382.600, 49.460],
+    ["M9", 382.600, 54.460], ["M9", 382.600, 59.460], ["M9", 388.000, 49.460], ["M9", 388.000, 54.460],
+    ["M9", 388.000, 59.460], ["M9", 393.400, 49.460], ["M9", 393.400, 54.460], ["M9", 393.400, 59.460],
+    ["M9", 463.600, 49.460], ["M9", 463.600, 54.460], ["M9", 463.600, 59.460], ["M9", 469.000, 49.460],
+    ["M9", 469.000, 54.460], ["M9", 469.000, 59.460], ["M9", 474.400, 49.460], ["M9", 474.400, 54.460],
+    ["M9", 474.400, 59.460], ["M9", 20.800, 89.460], ["M9", 20.800, 94.460], ["M9", 20.800, 99.460],
+    ["M9", 26.200, 89.460], ["M9", 26.200, 94.460], ["M9", 26.200, 99.460], ["M9", 31.600, 89.460],
+    ["M9", 31.600, 94.460], ["M9", 31.600, 99.460], ["M9", 101.800, 89.460], ["M9", 101.800, 94.460],
+    ["M9", 101.800, 99.460], ["M9", 107.200, 89.460], ["M9", 107.200, 94.460], ["M9", 107.200, 99.460],
+    ["M9", 112.600, 89.460], ["M9", 112.600, 94.460], ["M9", 112.600, 99.460], ["M9", 182.800, 89.460],
+    ["M9", 182.800, 94.460], ["M9", 182.800, 99.460], ["M9", 188.200, 89.460], ["M9", 188.200, 94.460],
+    ["M9", 188.200, 99.460], ["M9", 193.600, 89.460], ["M9", 193.600, 94.460], ["M9", 193.600, 99.460],
+    ["M9", 263.800, 89.460], ["M9", 263.800, 94.460], ["M9", 263.800, 99.460], ["M9", 269.200, 89.460],
+    ["M9", 269.200, 94.460], ["M9", 269.200, 99.460], ["M9", 274.600, 89.460], ["M9", 274.600, 94.460],
+    ["M9", 274.600, 99.460], ["M9", 339.400, 89.460], ["M9", 339.400, 94.460], ["M9", 339.400, 99.460],
+    ["M9", 344.800, 89.460], ["M9", 344.800, 94.460], ["M9", 344.800, 99.460], ["M9", 350.200, 89.460],
+    ["M9", 350.200, 94.460], ["M9", 350.200, 99.460], ["M9", 420.400, 89.460], ["M9", 420.400, 94.460],
+    ["M9", 420.400, 99.460], ["M9", 425.800, 89.460], ["M9", 425.800, 94.460], ["M9", 425.800, 99.460],
+    ["M9", 431.200, 89.460], ["M9", 431.200, 94.460], ["M9", 431.200, 99.460], ["M9", 501.400, 89.460],
+    ["M9", 501.400, 94.460], ["M9", 501.400, 99.460], ["M9", 506.800, 89.460], ["M9", 506.800, 94.460],
+    ["M9", 506.800, 99.460], ["M9", 512.200, 89.460], ["M9", 512.200, 94.460], ["M9", 512.200, 99.460],
+    ["M9", 64.000, 129.460], ["M9", 64.000, 134.460], ["M9", 64.000, 139.460], ["M9", 69.400, 129.460],
+    ["M9", 69.400, 134.460], ["M9", 69.400, 139.460], ["M9", 74.800, 129.460], ["M9", 74.800, 134.460],
+    ["M9", 74.800, 139.460], ["M9", 139.600, 129.460], ["M9", 139.600, 134.460], ["M9", 139.600, 139.460],
+    ["M9", 145.000, 129.460], ["M9", 145.000, 134.460], ["M9", 145.000, 139.460], ["M9", 150.400, 129.460],
+    ["M9", 150.400, 134.460], ["M9", 150.400, 139.460], ["M9", 220.600, 129.460], ["M9", 220.600, 134.460],
+    ["M9", 220.600, 139.460], ["M9", 226.000, 129.460], ["M9", 226.000, 134.460], ["M9", 226.000, 139.460],
+    ["M9", 231.400, 129.460], ["M9", 231.400, 134.460], ["M9", 231.400, 139.460], ["M9", 301.600, 129.460],
+    ["M9", 301.600, 134.460], ["M9", 301.600, 139.460], ["M9", 307.000, 129.460], ["M9", 307.000, 134.460],
+    ["M9", 307.000, 139.460], ["M9", 312.400, 129.460], ["M9", 312.400, 134.460], ["M9", 312.400, 139.460],
+    ["M9", 382.600, 129.460], ["M9", 382.600, 134.460], ["M9", 382.600, 139.460], ["M9", 388.000, 129.460],
+    ["M9", 388.000, 134.460], ["M9", 388.000, 139.460], ["M9", 393.400, 129.460], ["M9", 393.400, 134.460],
+    ["M9", 393.400, 139.460], ["M9", 463.600, 129.460], ["M9", 463.600, 134.460], ["M9", 463.600, 139.460],
+    ["M9", 469.000, 129.460], ["M9", 469.000, 134.460], ["M9", 469.000, 139.460], ["M9", 474.400, 129.460],
+    ["M9", 474.400, 134.460], ["M9", 474.400, 139.460], ["M9", 20.800, 169.460], ["M9", 20.800, 174.460],
+    ["M9", 20.800, 179.460], ["M9", 26.200, 169.460], ["M9", 26.200, 174.460], ["M9", 26.200, 179.460],
+    ["M9", 31.600, 169.460], ["M9", 31.600, 174.460], ["M9", 31.600, 179.460], ["M9", 101.800, 169.460],
+    ["M9", 101.800, 174.460], ["M9", 101.800, 179.460], ["M9", 107.200, 169.460], ["M9", 107.200, 174.460],
+    ["M9", 107.200, 179.460], ["M9", 112.600, 169.460], ["M9", 112.600, 174.460], ["M9", 112.600, 179.460],
+    ["M9", 182.800, 169.460], ["M9", 182.800, 174.460], ["M9", 182.800, 179.460], ["M9", 188.200, 169.460],
+    ["M9", 188.200, 174.460], ["M9", 188.200, 179.460], ["M9", 193.600, 169.460], ["M9", 193.600, 174.460],
+    ["M9", 193.600, 179.460], ["M9", 263.800, 169.460], ["M9", 263.800, 174.460], ["M9", 263.800, 179.460],
+    ["M9", 269.200, 169.460], ["M9", 269.200, 174.460], ["M9", 269.200, 179.460], ["M9", 274.600, 169.460],
+    ["M9", 274.600, 174.460], ["M9", 274.600, 179.460], ["M9", 339.400, 169.460], ["M9", 339.400, 174.460],
+    ["M9", 339.400, 179.460], ["M9", 344.800, 169.460], ["M9", 344.800, 174.460], ["M9", 344.800, 179.460],
+    ["M9", 350.200, 169.460], ["M9", 350.200, 174.460], ["M9", 350.200, 179.460], ["M9", 420.400, 169.460],
+    ["M9", 420.400, 174.460], ["M9", 420.400, 179.460], ["M9", 425.800, 169.460], ["M9", 425.800, 174.460],
+    ["M9", 425.800, 179.460], ["M9", 431.200, 169.460], ["M9", 431.200, 174.460], ["M9", 431.200, 179.460],
+    ["M9", 501.400, 169.460], ["M9", 501.400, 174.460], ["M9", 501.400, 179.460], ["M9", 506.800, 169.460],
+    ["M9", 506.800, 174.460], ["M9", 506.800, 179.460], ["M9", 512.200, 169.460], ["M9", 512.200, 174.460],
+    ["M9", 512.200, 179.460], ["M9", 64.000, 209.460], ["M9", 64.000, 214.460], ["M9", 64.000, 219.460],
+    ["M9", 69.400, 209.460], ["M9", 69.400, 214.460], ["M9", 69.400, 219.460], ["M9", 74.800, 209.460],
+    ["M9", 74.800, 214.460], ["M9", 74.800, 219.460], ["M9", 139.600, 209.460], ["M9", 139.600, 214.460],
+    ["M9", 139.600, 219.460], ["M9", 145.000, 209.460], ["M9", 145.000, 214.460], ["M9", 145.000, 219.460],
+    ["M9", 150.400, 209.460], ["M9", 150.400, 214.460], ["M9", 150.400, 219.460], ["M9", 220.600, 209.460],
+    ["M9", 220.600, 214.460], ["M9", 220.600, 219.460], ["M9", 226.000, 209.460], ["M9", 226.000, 214.460],
+    ["M9", 226.000, 219.460], ["M9", 231.400, 209.460], ["M9", 231.400, 214.460], ["M9", 231.400, 219.460],
+    ["M9", 301.600, 209.460], ["M9", 301.600, 214.460], ["M9", 301.600, 219.460], ["M9", 307.000, 209.460],
+    ["M9", 307.000, 214.460], ["M9", 307.000, 219.460], ["M9", 312.400, 209.460], ["M9", 312.400, 214.460],
+    ["M9", 312.400, 219.460], ["M9", 382.600, 209.460], ["M9", 382.600, 214.460], ["M9", 382.600, 219.460],
+    ["M9", 388.000, 209.460], ["M9", 388.000, 214.460], ["M9", 388.000, 219.460], ["M9", 393.400, 209.460],
+    ["M9", 393.400, 214.460], ["M9", 393.400, 219.460], ["M9", 463.600, 209.460], ["M9", 463.600, 214.460],
+    ["M9", 463.600, 219.460], ["M9", 469.000, 209.460], ["M9", 469.000, 214.460], ["M9", 469.000, 219.460],
+    ["M9", 474.400, 209.460], ["M9", 474.400, 214.460], ["M9", 474.400, 219.460], ["M9", 20.800, 249.460],
+    ["M9", 20.800, 254.460], ["M9", 20.800, 259.460], ["M9", 26.200, 249.460], ["M9", 26.200, 254.460],
+    ["M9", 26.200, 259.460], ["M9", 31.600, 249.460], ["M9", 31.600, 254.460], ["M9", 31.600, 259.460],
+    ["M9", 101.800, 249.460], ["M9", 101.800, 254.460], ["M9", 101.800, 259.460], ["M9", 107.200, 249.460],
+    ["M9", 107.200, 254.460], ["M9", 107.200, 259.460], ["M9", 112.600, 249.460], ["M9", 112.600, 254.460],
+    ["M9", 112.600, 259.460], ["M9", 182.800, 249.460], ["M9", 182.800, 254.460], ["M9", 182.800, 259.460],
+    ["M9", 188.200, 249.460], ["M9", 188.200, 254.460], ["M9", 188.200, 259.460], ["M9", 193.600, 249.460],
+    ["M9", 193.600, 254.460], ["M9", 193.600, 259.460], ["M9", 263.800, 249.460], ["M9", 263.800, 254.460],
+    ["M9", 263.800, 259.460], ["M9", 269.200, 249.460], ["M9", 269.200, 254.460], ["M9", 269.200, 259.460],
+    ["M9", 274.600, 249.460], ["M9", 274.600, 254.460], ["M9", 274.600, 259.460], ["M9", 339.400, 249.460],
+    ["M9", 339.400, 254.460], ["M9", 339.400, 259.460], ["M9", 344.800, 249.460], ["M9", 344.800, 254.460],
+    ["M9", 344.800, 259.460], ["M9", 350.200, 249.460], ["M9", 350.200, 254.460], ["M9", 350.200, 259.460],
+    ["M9", 420.400, 249.460], ["M9", 420.400, 254.460], ["M9", 420.400, 259.460], ["M9", 425.800, 249.460],
+    ["M9", 425.800, 254.460], ["M9", 425.800, 259.460], ["M9", 431.200, 249.460], ["M9", 431.200, 254.460],
+    ["M9", 431.200, 259.460], ["M9", 501.400, 249.460], ["M9", 501.400, 254.460], ["M9", 501.400, 259.460],
+    ["M9", 506.800, 249.460], ["M9", 506.800, 254.460], ["M9", 506.800, 259.460], ["M9", 512.200, 249.460],
+    ["M9", 512.200, 254.460], ["M9", 512.200, 259.460],
 ]
 sources.VSS = [
-    ["M9", 45.100, 3.250], ["M9", 45.100, 8.250], ["M9", 45.100, 13.250], ["M9", 50.500, 3.250],
-    ["M9", 50.500, 8.250], ["M9", 50.500, 13.250], ["M9", 55.900, 3.250], ["M9", 55.900, 8.250],
-    ["M9", 55.900, 13.250], ["M9", 126.100, 3.250], ["M9", 126.100, 8.250], ["M9", 126.100, 13.250],
-    ["M9", 131.500, 3.250], ["M9", 131.500, 8.250], ["M9", 131.500, 13.250], ["M9", 136.900, 3.250],
-    ["M9", 136.900, 8.250], ["M9", 136.900, 13.250], ["M9", 207.100, 3.250], ["M9", 207.100, 8.250],
-    ["M9", 207.100, 13.250], ["M9", 212.500, 3.250], ["M9", 212.500, 8.250], ["M9", 212.500, 13.250],
-    ["M9", 217.900, 3.250], ["M9", 217.900, 8.250], ["M9", 217.900, 13.250], ["M9", 288.100, 3.250],
-    ["M9", 288.100, 8.250], ["M9", 288.100, 13.250], ["M9", 293.500, 3.250], ["M9", 293.500, 8.250],
-    ["M9", 293.500, 13.250], ["M9", 298.900, 3.250], ["M9", 298.900, 8.250], ["M9", 298.900, 13.250],
-    ["M9", 369.100, 3.250], ["M9", 369.100, 8.250], ["M9", 369.100, 13.250], ["M9", 374.500, 3.250],
-    ["M9", 374.500, 8.250], ["M9", 374.500, 13.250], ["M9", 379.900, 3.250], ["M9", 379.900, 8.250],
-    ["M9", 379.900, 13.250], ["M9", 444.700, 3.250], ["M9", 444.700, 8.250], ["M9", 444.700, 13.250],
-    ["M9", 450.100, 3.250], ["M9", 450.100, 8.250], ["M9", 450.100, 13.250], ["M9", 455.500, 3.250],
-    ["M9", 455.500, 8.250], ["M9", 455.500, 13.250], ["M9", 7.300, 43.250], ["M9", 7.300, 48.250],
-    ["M9", 7.300, 53.250], ["M9", 12.700, 43.250], ["M9", 12.700, 48.250], ["M9", 12.700, 53.250],
-    ["M9", 18.100, 43.250], ["M9", 18.100, 48.250], ["M9", 18.100, 53.250], ["M9", 88.300, 43.250],
-    ["M9", 88.300, 48.250], ["M9", 88.300, 53.250], ["M9", 93.700, 43.250], ["M9", 93.700, 48.250],
-    ["M9", 93.700, 53.250], ["M9", 99.100, 43.250], ["M9", 99.100, 48.250], ["M9", 99.100, 53.250],
-    ["M9", 169.300, 43.250], ["M9", 169.300, 48.250], ["M9", 169.300, 53.250], ["M9", 174.700, 43.250],
-    ["M9", 174.700, 48.250], ["M9", 174.700, 53.250], ["M9", 244.900, 43.250], ["M9", 244.900, 48.250],
-    ["M9", 244.900, 53.250], ["M9", 250.300, 43.250], ["M9", 250.300, 48.250], ["M9", 250.300, 53.250],
-    ["M9", 255.700, 43.250], ["M9", 255.700, 48.250], ["M9", 255.700, 53.250], ["M9", 325.900, 43.250],
-    ["M9", 325.900, 48.250], ["M9", 325.900, 53.250], ["M9", 331.300, 43.250], ["M9", 331.300, 48.250],
-    ["M9", 331.300, 53.250], ["M9", 336.700, 43.250], ["M9", 336.700, 48.250], ["M9", 336.700, 53.250],
-    ["M9", 406.900, 43.250], ["M9", 406.900, 48.250], ["M9", 406.900, 53.250], ["M9", 412.300, 43.250],
-    ["M9", 412.300, 48.250], ["M9", 412.300, 53.250], ["M9", 417.700, 43.250], ["M9", 417.700, 48.250],
-    ["M9", 417.700, 53.250], ["M9", 487.900, 43.250], ["M9", 487.900, 48.250], ["M9", 487.900, 53.250],
-    ["M9", 493.300, 43.250], ["M9", 493.300, 48.250], ["M9", 493.300, 53.250], ["M9", 498.700, 43.250],
-    ["M9", 498.700, 48.250], ["M9", 498.700, 53.250], ["M9", 45.100, 83.250], ["M9", 45.100, 88.250],
-    ["M9", 45.100, 93.250], ["M9", 50.500, 83.250], ["M9", 50.500, 88.250], ["M9", 50.500, 93.250],
-    ["M9", 55.900, 83.250], ["M9", 55.900, 88.250], ["M9", 55.900, 93.250], ["M9", 126.100, 83.250],
-    ["M9", 126.100, 88.250], ["M9", 126.100, 93.250], ["M9", 131.500, 83.250], ["M9", 131.500, 88.250],
-    ["M9", 131.500, 93.250], ["M9", 136.900, 83.250], ["M9", 136.900, 88.250], ["M9", 136.900, 93.250],
-    ["M9", 207.100, 83.250], ["M9", 207.100, 88.250], ["M9", 207.100, 93.250], ["M9", 212.500, 83.250],
-    ["M9", 212.500, 88.250], ["M9", 212.500, 93.250], ["M9", 217.900, 83.250], ["M9", 217.900, 88.250],
-    ["M9", 217.900, 93.250], ["M9", 288.100, 83.250], ["M9", 288.100, 88.250], ["M9", 288.100, 93.250],
-    ["M9", 293.500, 83.250], ["M9", 293.500, 88.250], ["M9", 293.500, 93.250], ["M9", 298.900, 83.250],
-    ["M9", 298.900, 88.250], ["M9", 298.900, 93.250], ["M9", 369.100, 83.250], ["M9", 369.100, 88.250],
-    ["M9", 369.100, 93.250], ["M9", 374.500, 83.250], ["M9", 374.500, 88.250], ["M9", 374.500, 93.250],
-    ["M9", 379.900, 83.250], ["M9", 379.900, 88.250], ["M9", 379.900, 93.250], ["M9", 444.700, 83.250],
-    ["M9", 444.700, 88.250], ["M9", 444.700, 93.250], ["M9", 450.100, 83.250], ["M9", 450.100, 88.250],
-    ["M9", 450.100, 93.250], ["M9", 455.500, 83.250], ["M9", 455.500, 88.250], ["M9", 455.500, 93.250],
-    ["M9", 7.300, 123.250], ["M9", 7.300, 128.250], ["M9", 7.300, 133.250], ["M9", 12.700, 123.250],
-    ["M9", 12.700, 128.250], ["M9", 12.700, 133.250], ["M9", 18.100, 123.250], ["M9", 18.100, 128.250],
-    ["M9", 18.100, 133.250], ["M9", 88.300, 123.250], ["M9", 88.300, 128.250], ["M9", 88.300, 133.250],
-    ["M9", 93.700, 123.250], ["M9", 93.700, 128.250], ["M9", 93.700, 133.250], ["M9", 99.100, 123.250],
-    ["M9", 99.100, 128.250], ["M9", 99.100, 133.250], ["M9", 169.300, 123.250], ["M9", 169.300, 128.250],
-    ["M9", 169.300, 133.250], ["M9", 174.700, 123.250], ["M9", 174.700, 128.250], ["M9", 174.700, 133.250],
-    ["M9", 244.900, 123.250], ["M9", 244.900, 128.250], ["M9", 244.900, 133.250], ["M9", 250.300, 123.250],
-    ["M9", 250.300, 128.250], ["M9", 250.300, 133.250], ["M9", 255.700, 123.250], ["M9", 255.700, 128.250],
-    ["M9", 255.700, 133.250], ["M9", 325.900, 123.250], ["M9", 325.900, 128.250], ["M9", 325.900, 133.250],
-    ["M9", 331.300, 123.250], ["M9", 331.300, 128.250], ["M9", 331.300, 133.250], ["M9", 336.700, 123.250],
-    ["M9", 336.700, 128.250], ["M9", 336.700, 133.250], ["M9", 406.900, 123.250], ["M9", 406.900, 128.250],
-    ["M9", 406.900, 133.250], ["M9", 412.300, 123.250], ["M9", 412.300, 128.250], ["M9", 412.300, 133.250],
-    ["M9", 417.700, 123.250], ["M9", 417.700, 128.250], ["M9", 417.700, 133.250], ["M9", 487.900, 123.250],
-    ["M9", 487.900, 128.250], ["M9", 487.900, 133.250], ["M9", 493.300, 123.250], ["M9", 493.300, 128.250],
-    ["M9", 493.300, 133.250], ["M9", 498.700, 123.250], ["M9", 498.700, 128.250], ["M9", 498.700, 133.250],
-    ["M9", 45.100, 163.250], ["M9", 45.100, 168.250], ["M9", 45.100, 173.250], ["M9", 50.500, 163.250],
-    ["M9", 50.500, 168.250], ["M9", 50.500, 173.250], ["M9", 55.900, 163.250], ["M9", 55.900, 168.250],
-    ["M9", 55.900, 173.250], ["M9", 126.100, 163.250], ["M9", 126.100, 168.250], ["M9", 126.100, 173.250],
-    ["M9", 131.500, 163.250], ["M9", 131.500, 168.250], ["M9", 131.500, 173.250], ["M9", 136.900, 163.250],
-    ["M9", 136.900, 168.250], ["M9", 136.900, 173.250], ["M9", 207.100, 163.250], ["M9", 207.100, 168.250],
-    ["M9", 207.100, 173.250], ["M9", 212.500, 163.250], ["M9", 212.500, 168.250], ["M9", 212.500, 173.250],
-    ["M9", 217.900, 163.250], ["M9", 217.900, 168.250], ["M9", 217.900, 173.250], ["M9", 288.100, 163.250],
-    ["M9", 288.100, 168.250], ["M9", 288.100, 173.250], ["M9", 293.500, 163.250], ["M9", 293.500, 168.250],
-    ["M9", 293.500, 173.250], ["M9", 298.900, 163.250], ["M9", 298.900, 168.250], ["M9", 298.900, 173.250],
-    ["M9", 369.100, 163.250], ["M9", 369.100, 168.250], ["M9", 369.100, 173.250], ["M9", 374.500, 163.250],
-    ["M9", 374.500, 168.250], ["M9", 374.500, 173.250], ["M9", 379.900, 163.250], ["M9", 379.900, 168.250],
-    ["M9", 379.900, 173.250], ["M9", 444.700, 163.250], ["M9", 444.700, 168.250], ["M9", 444.700, 173.250],
-    ["M9", 450.100, 163.250], ["M9", 450.100, 168.250], ["M9", 450.100, 173.250], ["M9", 455.500, 163.250],
-    ["M9", 455.500, 168.250], ["M9", 455.500, 173.250], ["M9", 7.300, 203.250], ["M9", 7.300, 208.250],
-    ["M9", 7.300, 213.250], ["M9", 12.700, 203.250], ["M9", 12.700, 208.250], ["M9", 12.700, 213.250],
-    ["M9", 18.100, 203.250], ["M9", 18.100, 208.250], ["M9", 18.100, 213.250], ["M9", 88.300, 203.250],
-    ["M9", 88.300, 208.250], ["M9", 88.300, 213.250], ["M9", 93.700, 203.250], ["M9", 93.700, 208.250],
-    ["M9", 93.700, 213.250], ["M9", 99.100, 203.250], ["M9", 99.100, 208.250], ["M9", 99.100, 213.250],
-    ["M9", 169.300, 203.250], ["M9", 169.300, 208.250], ["M9", 169.300, 213.250], ["M9", 174.700, 203.250],
-    ["M9", 174.700, 208.250], ["M9", 174.700, 213.250], ["M9", 244.900, 203.250], ["M9", 244.900, 208.250],
-    ["M9", 244.900, 213.250], ["M9", 250.300, 203.250], ["M9", 250.300, 208.250], ["M9", 250.300, 213.250],
-    ["M9", 255.700, 203.250], ["M9", 255.700, 208.250], ["M9", 255.700, 213.250], ["M9", 325.900, 203.250],
-    ["M9", 325.900, 208.250], ["M9", 325.900, 213.250], ["M9", 331.300, 203.250], ["M9", 331.300, 208.250],
-    ["M9", 331.300, 213.250], ["M9", 336.700, 203.250], ["M9", 336.700, 208.250], ["M9", 336.700, 213.250],
-    ["M9", 406.900, 203.250], ["M9", 406.900, 208.250], ["M9", 406.900, 213.250], ["M9", 412.300, 203.250],
-    ["M9", 412.300, 208.250], ["M9", 412.300, 213.250], ["M9", 417.700, 203.250], ["M9", 417.700, 208.250],
-    ["M9", 417.700, 213.250], ["M9", 487.900, 203.250], ["M9", 487.900, 208.250], ["M9", 487.900, 213.250],
-    ["M9", 493.300, 203.250], ["M9", 493.300, 208.250], ["M9", 493.300, 213.250], ["M9", 498.700, 203.250],
-    ["M9", 498.700, 208.250], ["M9", 498.700, 213.250], ["M9", 45.100, 243.250], ["M9", 45.100, 248.250],
-    ["M9", 45.100, 253.250], ["M9", 50.500, 243.250], ["M9", 50.500, 248.250], ["M9", 50.500, 253.250],
-    ["M9", 55.900, 243.250], ["M9", 55.900, 248.250], ["M9", 55.900, 253.250], ["M9", 126.100, 243.250],
-    ["M9", 126.100, 248.250], ["M9", 126.100, 253.250], ["M9", 131.500, 243.250], ["M9", 131.500, 248.250],
-    ["M9", 131.500, 253.250], ["M9", 136.900, 243.250], ["M9", 136.900, 248.250], ["M9", 136.900, 253.250],
-    ["M9", 207.100, 243.250], ["M9", 207.100, 248.250], ["M9", 207.100, 253.250], ["M9", 212.500, 243.250],
-    ["M9", 212.500, 248.250], ["M9", 212.500, 253.250], ["M9", 217.900, 243.250], ["M9", 217.900, 248.250],
-    ["M9", 217.900, 253.250], ["M9", 288.100, 243.250], ["M9", 288.100, 248.250], ["M9", 288.100, 253.250],
-    ["M9", 293.500, 243.250], ["M9", 293.500, 248.250], ["M9", 293.500, 253.250], ["M9", 298.900, 243.250],
-    ["M9", 298.900, 248.250], ["M9", 298.900, 253.250], ["M9", 369.100, 243.250], ["M9", 369.100, 248.250],
-    ["M9", 369.100, 253.250], ["M9", 374.500, 243.250], ["M9", 374.500, 248.250], ["M9", 374.500, 253.250],
-    ["M9", 379.900, 243.250], ["M9", 379.900, 248.250], ["M9", 379.900, 253.250], ["M9", 444.700, 243.250],
-    ["M9", 444.700, 248.250], ["M9", 444.700, 253.250], ["M9", 450.100, 243.250], ["M9", 450.100, 248.250],
-    ["M9", 450.100, 253.250], ["M9", 455.500, 243.250], ["M9", 455.500, 248.250], ["M9", 455.500, 253.250],
+    ["M9", 61.300, 9.460], ["M9", 61.300, 14.460], ["M9", 61.300, 19.460], ["M9", 66.700, 9.460],
+    ["M9", 66.700, 14.460], ["M9", 66.700, 19.460], ["M9", 72.100, 9.460], ["M9", 72.100, 14.460],
+    ["M9", 72.100, 19.460], ["M9", 142.300, 9.460], ["M9", 142.300, 14.460], ["M9", 142.300, 19.460],
+    ["M9", 147.700, 9.460], ["M9", 147.700, 14.460], ["M9", 147.700, 19.460], ["M9", 153.100, 9.460],
+    ["M9", 153.100, 14.460], ["M9", 153.100, 19.460], ["M9", 223.300, 9.460], ["M9", 223.300, 14.460],
+    ["M9", 223.300, 19.460], ["M9", 228.700, 9.460], ["M9", 228.700, 14.460], ["M9", 228.700, 19.460],
+    ["M9", 234.100, 9.460], ["M9", 234.100, 14.460], ["M9", 234.100, 19.460], ["M9", 304.300, 9.460],
+    ["M9", 304.300, 14.460], ["M9", 304.300, 19.460], ["M9", 309.700, 9.460], ["M9", 309.700, 14.460],
+    ["M9", 309.700, 19.460], ["M9", 379.900, 9.460], ["M9", 379.900, 14.460], ["M9", 379.900, 19.460],
+    ["M9", 385.300, 9.460], ["M9", 385.300, 14.460], ["M9", 385.300, 19.460], ["M9", 390.700, 9.460],
+    ["M9", 390.700, 14.460], ["M9", 390.700, 19.460], ["M9", 460.900, 9.460], ["M9", 460.900, 14.460],
+    ["M9", 460.900, 19.460], ["M9", 466.300, 9.460], ["M9", 466.300, 14.460], ["M9", 466.300, 19.460],
+    ["M9", 471.700, 9.460], ["M9", 471.700, 14.460], ["M9", 471.700, 19.460], ["M9", 23.500, 49.460],
+    ["M9", 23.500, 54.460], ["M9", 23.500, 59.460], ["M9", 28.900, 49.460], ["M9", 28.900, 54.460],
+    ["M9", 28.900, 59.460], ["M9", 34.300, 49.460], ["M9", 34.300, 54.460], ["M9", 34.300, 59.460],
+    ["M9", 99.100, 49.460], ["M9", 99.100, 54.460], ["M9", 99.100, 59.460], ["M9", 104.500, 49.460],
+    ["M9", 104.500, 54.460], ["M9", 104.500, 59.460], ["M9", 109.900, 49.460], ["M9", 109.900, 54.460],
+    ["M9", 109.900, 59.460], ["M9", 180.100, 49.460], ["M9", 180.100, 54.460], ["M9", 180.100, 59.460],
+    ["M9", 185.500, 49.460], ["M9", 185.500, 54.460], ["M9", 185.500, 59.460], ["M9", 190.900, 49.460],
+    ["M9", 190.900, 54.460], ["M9", 190.900, 59.460], ["M9", 261.100, 49.460], ["M9", 261.100, 54.460],
+    ["M9", 261.100, 59.460], ["M9", 266.500, 49.460], ["M9", 266.500, 54.460], ["M9", 266.500, 59.460],
+    ["M9", 271.900, 49.460], ["M9", 271.900, 54.460], ["M9", 271.900, 59.460], ["M9", 342.100, 49.460],
+    ["M9", 342.100, 54.460], ["M9", 342.100, 59.460], ["M9", 347.500, 49.460], ["M9", 347.500, 54.460],
+    ["M9", 347.500, 59.460], ["M9", 352.900, 49.460], ["M9", 352.900, 54.460], ["M9", 352.900, 59.460],
+    ["M9", 423.100, 49.460], ["M9", 423.100, 54.460], ["M9", 423.100, 59.460], ["M9", 428.500, 49.460],
+    ["M9", 428.500, 54.460], ["M9", 428.500, 59.460], ["M9", 433.900, 49.460], ["M9", 433.900, 54.460],
+    ["M9", 433.900, 59.460], ["M9", 504.100, 49.460], ["M9", 504.100, 54.460], ["M9", 504.100, 59.460],
+    ["M9", 509.500, 49.460], ["M9", 509.500, 54.460], ["M9", 509.500, 59.460], ["M9", 514.900, 49.460],
+    ["M9", 514.900, 54.460], ["M9", 514.900, 59.460], ["M9", 61.300, 89.460], ["M9", 61.300, 94.460],
+    ["M9", 61.300, 99.460], ["M9", 66.700, 89.460], ["M9", 66.700, 94.460], ["M9", 66.700, 99.460],
+    ["M9", 72.100, 89.460], ["M9", 72.100, 94.460], ["M9", 72.100, 99.460], ["M9", 142.300, 89.460],
+    ["M9", 142.300, 94.460], ["M9", 142.300, 99.460], ["M9", 147.700, 89.460], ["M9", 147.700, 94.460],
+    ["M9", 147.700, 99.460], ["M9", 153.100, 89.460], ["M9", 153.100, 94.460], ["M9", 153.100, 99.460],
+    ["M9", 223.300, 89.460], ["M9", 223.300, 94.460], ["M9", 223.300, 99.460], ["M9", 228.700, 89.460],
+    ["M9", 228.700, 94.460], ["M9", 228.700, 99.460], ["M9", 234.100, 89.460], ["M9", 234.100, 94.460],
+    ["M9", 234.100, 99.460], ["M9", 304.300, 89.460], ["M9", 304.300, 94.460], ["M9", 304.300, 99.460],
+    ["M9", 309.700, 89.460], ["M9", 309.700, 94.460], ["M9", 309.700, 99.460], ["M9", 379.900, 89.460],
+    ["M9", 379.900, 94.460], ["M9", 379.900, 99.460], ["M9", 385.300, 89.460], ["M9", 385.300, 94.460],
+    ["M9", 385.300, 99.460], ["M9", 390.700, 89.460], ["M9", 390.700, 94.460], ["M9", 390.700, 99.460],
+    ["M9", 460.900, 89.460], ["M9", 460.900, 94.460], ["M9", 460.900, 99.460], ["M9", 466.300, 89.460],
+    ["M9", 466.300, 94.460], ["M9", 466.300, 99.460], ["M9", 471.700, 89.460], ["M9", 471.700, 94.460],
+    ["M9", 471.700, 99.460], ["M9", 23.500, 129.460], ["M9", 23.500, 134.460], ["M9", 23.500, 139.460],
+    ["M9", 28.900, 129.460], ["M9", 28.900, 134.460], ["M9", 28.900, 139.460], ["M9", 34.300, 129.460],
+    ["M9", 34.300, 134.460], ["M9", 34.300, 139.460], ["M9", 99.100, 129.460], ["M9", 99.100, 134.460],
+    ["M9", 99.100, 139.460], ["M9", 104.500, 129.460], ["M9", 104.500, 134.460], ["M9", 104.500, 139.460],
+    ["M9", 109.900, 129.460], ["M9", 109.900, 134.460], ["M9", 109.900, 139.460], ["M9", 180.100, 129.460],
+    ["M9", 180.100, 134.460], ["M9", 180.100, 139.460], ["M9", 185.500, 129.460], ["M9", 185.500, 134.460],
+    ["M9", 185.500, 139.460], ["M9", 190.900, 129.460], ["M9", 190.900, 134.460], ["M9", 190.900, 139.460],
+    ["M9", 261.100, 129.460], ["M9", 261.100, 134.460], ["M9", 261.100, 139.460], ["M9", 266.500, 129.460],
+    ["M9", 266.500, 134.460], ["M9", 266.500, 139.460], ["M9", 271.900, 129.460], ["M9", 271.900, 134.460],
+    ["M9", 271.900, 139.460], ["M9", 342.100, 129.460], ["M9", 342.100, 134.460], ["M9", 342.100, 139.460],
+    ["M9", 347.500, 129.460], ["M9", 347.500, 134.460], ["M9", 347.500, 139.460], ["M9", 352.900, 129.460],
+    ["M9", 352.900, 134.460], ["M9", 352.900, 139.460], ["M9", 423.100, 129.460], ["M9", 423.100, 134.460],
+    ["M9", 423.100, 139.460], ["M9", 428.500, 129.460], ["M9", 428.500, 134.460], ["M9", 428.500, 139.460],
+    ["M9", 433.900, 129.460], ["M9", 433.900, 134.460], ["M9", 433.900, 139.460], ["M9", 504.100, 129.460],
+    ["M9", 504.100, 134.460], ["M9", 504.100, 139.460], ["M9", 509.500, 129.460], ["M9", 509.500, 134.460],
+    ["M9", 509.500, 139.460], ["M9", 514.900, 129.460], ["M9", 514.900, 134.460], ["M9", 514.900, 139.460],
+    ["M9", 61.300, 169.460], ["M9", 61.300, 174.460], ["M9", 61.300, 179.460], ["M9", 66.700, 169.460],
+    ["M9", 66.700, 174.460], ["M9", 66.700, 179.460], ["M9", 72.100, 169.460], ["M9", 72.100, 174.460],
+    ["M9", 72.100, 179.460], ["M9", 142.300, 169.460], ["M9", 142.300, 174.460], ["M9", 142.300, 179.460],
+    ["M9", 147.700, 169.460], ["M9", 147.700, 174.460], ["M9", 147.700, 179.460], ["M9", 153.100, 169.460],
+    ["M9", 153.100, 174.460], ["M9", 153.100, 179.460], ["M9", 223.300, 169.460], ["M9", 223.300, 174.460],
+    ["M9", 223.300, 179.460], ["M9", 228.700, 169.460], ["M9", 228.700, 174.460], ["M9", 228.700, 179.460],
+    ["M9", 234.100, 169.460], ["M9", 234.100, 174.460], ["M9", 234.100, 179.460], ["M9", 304.300, 169.460],
+    ["M9", 304.300, 174.460], ["M9", 304.300, 179.460], ["M9", 309.700, 169.460], ["M9", 309.700, 174.460],
+    ["M9", 309.700, 179.460], ["M9", 379.900, 169.460], ["M9", 379.900, 174.460], ["M9", 379.900, 179.460],
+    ["M9", 385.300, 169.460], ["M9", 385.300, 174.460], ["M9", 385.300, 179.460], ["M9", 390.700, 169.460],
+    ["M9", 390.700, 174.460], ["M9", 390.700, 179.460], ["M9", 460.900, 169.460], ["M9", 460.900, 174.460],
+    ["M9", 460.900, 179.460], ["M9", 466.300, 169.460], ["M9", 466.300, 174.460], ["M9", 466.300, 179.460],
+    ["M9", 471.700, 169.460], ["M9", 471.700, 174.460], ["M9", 471.700, 179.460], ["M9", 23.500, 209.460],
+    ["M9", 23.500, 214.460], ["M9", 23.500, 219.460], ["M9", 28.900, 209.460], ["M9", 28.900, 214.460],
+    ["M9", 28.900, 219.460], ["M9", 34.300, 209.460], ["M9", 34.300, 214.460], ["M9", 34.300, 219.460],
+    ["M9", 99.100, 209.460], ["M9", 99.100, 214.460], ["M9", 99.100, 219.460], ["M9", 104.500, 209.460],
+    ["M9", 104.500, 214.460], ["M9", 104.500, 219.460], ["M9", 109.900, 209.460], ["M9", 109.900, 214.460],
+    ["M9", 109.900, 219.460], ["M9", 180.100, 209.460], ["M9", 180.100, 214.460], ["M9", 180.100, 219.460],
+    ["M9", 185.500, 209.460], ["M9", 185.500, 214.460], ["M9", 185.500, 219.460], ["M9", 190.900, 209.460],
+    ["M9", 190.900, 214.460], ["M9", 190.900, 219.460], ["M9", 261.100, 209.460], ["M9", 261.100, 214.460],
+    ["M9", 261.100, 219.460], ["M9", 266.500, 209.460], ["M9", 266.500, 214.460], ["M9", 266.500, 219.460],
+    ["M9", 271.900, 209.460], ["M9", 271.900, 214.460], ["M9", 271.900, 219.460], ["M9", 342.100, 209.460],
+    ["M9", 342.100, 214.460], ["M9", 342.100, 219.460], ["M9", 347.500, 209.460], ["M9", 347.500, 214.460],
+    ["M9", 347.500, 219.460], ["M9", 352.900, 209.460], ["M9", 352.900, 214.460], ["M9", 352.900, 219.460],
+    ["M9", 423.100, 209.460], ["M9", 423.100, 214.460], ["M9", 423.100, 219.460], ["M9", 428.500, 209.460],
+    ["M9", 428.500, 214.460], ["M9", 428.500, 219.460], ["M9", 433.900, 209.460], ["M9", 433.900, 214.460],
+    ["M9", 433.900, 219.460], ["M9", 504.100, 209.460], ["M9", 504.100, 214.460], ["M9", 504.100, 219.460],
+    ["M9", 509.500, 209.460], ["M9", 509.500, 214.460], ["M9", 509.500, 219.460], ["M9", 514.900, 209.460],
+    ["M9", 514.900, 214.460], ["M9", 514.900, 219.460], ["M9", 61.300, 249.460], ["M9", 61.300, 254.460],
+    ["M9", 61.300, 259.460], ["M9", 66.700, 249.460], ["M9", 66.700, 254.460], ["M9", 66.700, 259.460],
+    ["M9", 72.100, 249.460], ["M9", 72.100, 254.460], ["M9", 72.100, 259.460], ["M9", 142.300, 249.460],
+    ["M9", 142.300, 254.460], ["M9", 142.300, 259.460], ["M9", 147.700, 249.460], ["M9", 147.700, 254.460],
+    ["M9", 147.700, 259.460], ["M9", 153.100, 249.460], ["M9", 153.100, 254.460], ["M9", 153.100, 259.460],
+    ["M9", 223.300, 249.460], ["M9", 223.300, 254.460], ["M9", 223.300, 259.460], ["M9", 228.700, 249.460],
+    ["M9", 228.700, 254.460], ["M9", 228.700, 259.460], ["M9", 234.100, 249.460], ["M9", 234.100, 254.460],
+    ["M9", 234.100, 259.460], ["M9", 304.300, 249.460], ["M9", 304.300, 254.460], ["M9", 304.300, 259.460],
+    ["M9", 309.700, 249.460], ["M9", 309.700, 254.460], ["M9", 309.700, 259.460], ["M9", 379.900, 249.460],
+    ["M9", 379.900, 254.460], ["M9", 379.900, 259.460], ["M9", 385.300, 249.460], ["M9", 385.300, 254.460],
+    ["M9", 385.300, 259.460], ["M9", 390.700, 249.460], ["M9", 390.700, 254.460], ["M9", 390.700, 259.460],
+    ["M9", 460.900, 249.460], ["M9", 460.900, 254.460], ["M9", 460.900, 259.460], ["M9", 466.300, 249.460],
+    ["M9", 466.300, 254.460], ["M9", 466.300, 259.460], ["M9", 471.700, 249.460], ["M9", 471.700, 254.460],
+    ["M9", 471.700, 259.460],
 ]

@@ -171,14 +171,13 @@ if {$region_density > 0} {
     }
 }
 
-# shared units at the band's centre: the matcher but for its collectors, the RPC feeders and
-# readers, the cluster history and the halves' transport registers. With no centre density
-# they go unfenced: fenced, their logic crowded the band's middle (see the settings)
+# shared units at the band's centre, those whose names match a pattern of centre_units, the
+# matcher's collectors aside. With no centre density they go unfenced (see the settings)
 set centre_box [list $centre $band_bottom $centre $band_top]
 if {$centre_density > 0} {
-    set shared_registers [members {{^u_matcher\.} {^u_rpc_(feeder|reader)[0-9]*\.} {^u_[a-z_]*history[0-9]*\.} {^u_[a-z_]*transport[0-9]*\.}} {^u_matcher\.g_collector\[}]
+    set shared_registers [members $centre_units {^u_matcher\.g_collector\[}]
     if {![llength $shared_registers]} {
-        error "regions: no matcher, RPC feeder or reader found"
+        error "regions: nothing matches $centre_units"
     }
     set shared [with_logic $shared_registers]
     set height [expr {$band_top - $band_bottom - 2 * $edge}]
@@ -224,4 +223,14 @@ if {$mouth_density > 0} {
         $blockage setMaxDensity [expr {100.0 * $mouth_density}]
         puts "regions: mouth of channel $k at most [expr {round(100 * $mouth_density)}]% full in [microns [list $left $band_bottom $right $band_top]]"
     }
+}
+
+# cells whose names match pad_cells keep pad_sites free sites on each side in global placement
+if {[info exists pad_cells] && $pad_cells ne ""} {
+    set padded [get_cells -regexp $pad_cells]
+    if {![llength $padded]} {
+        error "regions: no cell matches $pad_cells"
+    }
+    set_placement_padding -instances $padded -left $pad_sites -right $pad_sites
+    puts "regions: [llength $padded] cells matching $pad_cells keep $pad_sites free sites on each side"
 }

@@ -19,9 +19,18 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # global placement. The regions script can fence the shared units at the band's centre, each
-# tile's counters and collector beside it, and the pin registers along the band's edges, but at
-# 52% every fence tried made global route worse, so the densities are 0 (no fence). The channels'
-# mouths are held to 60% during global placement instead
+# tile's counters and collector beside it, and the pin registers along the band's edges. At 52%
+# the fences of the counters and pin registers made global route worse (density 0, no fence),
+# and the channels' mouths are held to 60% during global placement instead. Unfenced, the
+# shared matcher drifted 60 to 130 um east of the centre (1,875 of its cells over x = 325 to
+# 400 um), so that both halves' transports crossed to it and detailed routing stopped with
+# 2,375 violations there, 2,088 of them on M2 and M4. Fenced at the centre, the shared units
+# (14,475 cells with their logic) overflowed global route at the fence's edge, and the matcher
+# alone (11,248) by 158 tracks, so no unit is fenced: the matcher's cells instead keep one free
+# site on each side in global placement, which spreads its dense compare and select logic
+set centre_units {{^u_matcher\.}}
+set pad_cells {u_matcher\..*}
+set pad_sites 1
 set place_density 0.55
 set place_scripts {flow/spb/regions.tcl}
 set region_density 0
