@@ -380,5 +380,7 @@ that covers each fix in the RTL.
      - minor
      - The register stands in the band below the pins, reached on M7 over the
        upper tiles; its wire counts in the output budget.
-     - open: layout not yet run
+     - run top-route-5: the top's rows lie in the band alone, so the output
+       register stands there, and the floorplan check of the routed top finds no
+       top wire below M7 in the edge strips
 

@@ -154,10 +154,12 @@ reset.
 Pin map
 -------
 
-The block is 504.036 um by 256.500 um. Every signal pin lies on the die edge.
-The positions below are pin centres along the edge, from the routed DEF of
-top-route-4 (``build/flow/spb/final/final.def``), as placed by the top's pin
-script (``flow/spb/pins.tcl``).
+The block of top-route-5 is 534.060 um by 268.920 um. Every signal pin lies on
+the die edge. The positions below are pin centres along the edge from the
+routed DEF of the earlier layout top-route-4 (504.036 um by 256.500 um), as
+placed by the top's pin script (``flow/spb/pins.tcl``); the script places them
+by the same rules on the wider die, but the table has not been regenerated
+from top-route-5.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -432,7 +434,7 @@ although the flow treats scan_en as a four-cycle path. In the mode
 constraints, the registers that port budgets count from were chosen at the
 slow corner.
 
-.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt``
+.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-signoff-3 and top-route-5
    :header-rows: 1
 
    * - arc
@@ -440,13 +442,13 @@ slow corner.
      - TT
      - FF
    * - fit_tile, core_clk to seg_valid
-     - 372.3 ps
-     - 265.3 ps
-     - 204.9 ps
+     - 409.8 ps
+     - 288.7 ps
+     - 218.4 ps
    * - spb_top, core_clk to sp_valid
-     - 670.0 ps
-     - 484.1 ps
-     - 379.2 ps
+     - 748.0 ps
+     - 555.5 ps
+     - 445.5 ps
 
 .. list-table:: Which view each consumer reads
    :header-rows: 1
@@ -483,14 +485,16 @@ and the run names changed:
   check-scan-shift``;
 - the clock-to-output table, from ``build/handoff/checks.txt`` after ``make
   handoff``;
-- the block's outline, here 504.036 um by 256.500 um.
+- the block's outline, here 534.060 um by 268.920 um (top-route-5).
 
 Open items
 ----------
 
 ``signoff/pending`` lists every open item with its figure. Those that touch
-integration are the die area (129,285.2 um2 against the goal of 121,300 um2),
-the top's fill of 31.5% against 52%, the 514 M7 pins outside the tiles'
-outlines, the idle power of the whole block, which has been measured for one
-tile only, and the number of hold buffers at the top. The hand-over figures
+integration are the die areas of both levels against their locked goals (the
+tile 14,899.0 um2 against 12,361, the top 143,619 um2 against 121,300, both
+grown with the best segment per fitted crossing), the idle power of the whole
+block, and the hold buffers at the top (8.5% of its cells). The clock tables
+above come from the sign-off runs of the earlier layouts and the pin table from
+top-route-4. The hand-over figures
 that are not yet measured are listed in the generated hand-over page.

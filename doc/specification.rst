@@ -919,16 +919,18 @@ then along it.
 
 The outline follows from the utilization targets. The tile core is its cell
 area over 0.58. The top's free area is the core less the tiles, the SRAMs and
-their halos, and the lengths of the channels beyond the SRAMs, which are left
-without rows, because cells placed there pulled the AXI and link registers away
-from their pins. The target is for the top's standard cells to fill 52% of the
+their halos, and the channels beside the tiles, which carry no rows: cells
+placed beyond the SRAMs pulled the AXI and link registers away from their
+pins, and cells placed in an SRAM's 2.6 um pin gap took the tracks of the 74
+pin wires that run down it to the band (run top-route-5). The target is for the top's standard cells to fill 52% of the
 free area. The floorplan scripts derive the band height and the tile's aspect
 ratio from the fill, so that the top closes at 2:1, and print the derivation.
 
 Every net between the band's west and east halves crosses the middle of the
 die on M2, M4 or M6, since the tiles block M1 to M6 and M7 runs upright. The
-top's target fill of 52% makes the band about 27 um tall, with the die at
-most 121,300 um2. A 27 um band has 750 tracks of M2, 562 of M4 and 421 of M6
+top's target fill of 52% makes the band about 27 um tall: 27.46 um with the
+tile of the best segment per fitted crossing, with the die 534.060 x 268.920 um
+(143,619 um2; the locked 121,300 um2 held for the tile before that change). A 27 um band has 750 tracks of M2, 562 of M4 and 421 of M6
 at the middle. At 52% the cells' pins and local wiring take most of M2, and
 the router gave 913 tracks of capacity there. Wires that run along the band
 between neighbouring units need about half of it, so the nets that cross the
@@ -954,7 +956,15 @@ only narrow, registered buses cross the middle:
   beside its tile would send its 64-bit result back across the band.
 - The RPC feeders, readers and the cluster history stand at the band's centre
   beside the shared matcher logic, next to the RPC SRAMs in the middle
-  channels.
+  channels. They are not fenced there: with their logic the shared units are
+  about 14,500 cells, and a fence of that size crowded the band's centre. The
+  matcher's cells keep one free site on each side instead, so that its
+  compare and select logic does not pack the low layers. In the routed top
+  (top-route-5) the placer kept the matcher lanes, the transports and the RPC
+  feeders near the centre (x = 228 to 301 um, the centre at 267 um) but moved
+  the cluster history (3,134 cells, median x = 41 um), its compare stage and
+  the RPC readers (x = 97 to 101 um) to the band's free west end; that layout
+  meets timing and routes, but it does not hold this placement of the history.
 - The north edge's AXI and link pins are on M7 over the upper tiles and their
   wires drop straight into the band, and the edge strips carry no top wiring
   below M7.

@@ -275,3 +275,14 @@ last column.
      - 54,839 (synthesis), 62,816 placed
      - 14,899.0 (die)
      - tile_signoff_3.rst
+   * - top-route-5
+     - spb
+     - 52% with the new partition: eight attempts to a routed top
+     - +16.0 (flow)
+     - 0
+     - +12.8 (FF, flow)
+     - 0
+     - 0
+     - 65,038 routed, 5,556 hold buffers
+     - 143,619 (die)
+     - top_route_5.rst

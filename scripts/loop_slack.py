@@ -11,7 +11,8 @@ import tempfile
 HERE = os.path.dirname(os.path.abspath(__file__))
 BEST_REGISTERS = (r"^(g_lane\[[0-9]+\]\.u_lane\.(g_class\[[0-9]+\]\.best|best_valid)"
                   r"|u_table\.(g_entry\[[0-9]+\]\.(segment|number|batch)|entry_valid))\[[0-9]+\]\$")
-LINE = re.compile(r"^loop (\S+) (max|min) (from|to) registers (\d+) slack_ps (\S+) endpoint (\S+) wires \{(.*)\}$")
+LINE = re.compile(r"^loop (\S+) (max|min) (from|to) registers (\d+) slack_ps (\S+) endpoint (\S+)"
+                  r" startpoint (\S+) depth (\d+) wires \{(.*)\}$")
 
 
 def absolute(paths):
@@ -79,8 +80,8 @@ def main():
             slack = float(match.group(5))
             key = (corner, "setup" if delay == "max" else "hold")
             if key not in worst or slack < worst[key][0]:
-                worst[key] = (slack, direction, match.group(6))
-        wires = lines[0].group(7) if lines and lines[0] else "?"
+                worst[key] = (slack, direction, match.group(6), match.group(7), int(match.group(8)))
+        wires = lines[0].group(9) if lines and lines[0] else "?"
         results[corner] = (int(found[("max", "from")].group(4)), wires)
 
     for corner, _ in args.corner:
@@ -90,8 +91,9 @@ def main():
         parts = []
         for check in ("setup", "hold"):
             if (corner, check) in worst:
-                slack, direction, endpoint = worst[(corner, check)]
-                parts.append(f"{check} {slack:+.1f} ps ({direction} the registers, at {endpoint})")
+                slack, direction, endpoint, startpoint, depth = worst[(corner, check)]
+                parts.append(f"{check} {slack:+.1f} ps ({direction} the registers, from {startpoint} to {endpoint},"
+                             f" {depth} cells between)")
         print(f"{corner}: {count} registers, {wires}: " + "; ".join(parts))
 
     if problems:

@@ -47,12 +47,22 @@ proc worst {delay direction registers} {
         return "none"
     }
     set end [lindex $ends 0]
-    return [format "%.1f %s" [expr {[$end slack] * 1e12}] [get_full_name [[$end vertex] pin]]]
+    # the path's cells between its start and its end, each counted once
+    set cells {}
+    foreach point [get_property $end points] {
+        set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {[lsearch -exact $cells $cell] < 0} {
+            lappend cells $cell
+        }
+    }
+    set start [get_full_name [get_property $end startpoint]]
+    return [format "%.1f %s %s %d" [expr {[$end slack] * 1e12}] [get_full_name [[$end vertex] pin]] $start \
+        [expr {max(0, [llength $cells] - 2)}]]
 }
 
 foreach delay {max min} {
     foreach direction {from to} {
-        lassign [worst $delay $direction $registers] slack endpoint
-        puts "loop $corner $delay $direction registers [llength $registers] slack_ps $slack endpoint $endpoint wires \{$wires\}"
+        lassign [worst $delay $direction $registers] slack endpoint startpoint depth
+        puts "loop $corner $delay $direction registers [llength $registers] slack_ps $slack endpoint $endpoint startpoint $startpoint depth $depth wires \{$wires\}"
     }
 }
