@@ -377,6 +377,27 @@ if {[info exists scan_leaf_order] && $scan_leaf_order} {
             set exit [centre_of [$tail getInst]]
         }
         set order [leaf_order $flops $exit]
+        # the chain's last flop stays last: the buffers between it and scan_out may be shared with
+        # functional loads (a repair's slew buffer was), and moving their input to another flop
+        # changed the logic, which the sign-off's equivalence check found
+        # (with the synchroniser's first stage before it, where the last flop is a second stage)
+        set ending [list $last]
+        if {[llength $flops] > 1} {
+            foreach pattern $::scan_sync_first {
+                if {[string match $pattern [[lindex $flops end-1] getName]]} {
+                    set ending [list [lindex $flops end-1] $last]
+                }
+            }
+        }
+        if {[lrange $order end-[expr {[llength $ending] - 1}] end] ne $ending} {
+            set rest {}
+            foreach inst $order {
+                if {[lsearch -exact $ending $inst] < 0} {
+                    lappend rest $inst
+                }
+            }
+            set order [concat $rest $ending]
+        }
         if {[lsort $order] ne [lsort $flops]} {
             error "scan chain $chain lost flops in its new order"
         }
