@@ -494,7 +494,7 @@ Open items
 integration are the die areas of both levels against their locked goals (the
 tile 14,899.0 um2 against 12,361, the top 143,619 um2 against 121,300, both
 grown with the best segment per fitted crossing), the idle power of the whole
-block, and the hold buffers at the top (8.5% of its cells). The clock tables
+block, and the hold buffers at the top (9.3% of its cells). The clock tables
 above come from the sign-off runs of the earlier layouts and the pin table from
 top-route-4. The hand-over figures
 that are not yet measured are listed in the generated hand-over page.

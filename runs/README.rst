@@ -277,12 +277,12 @@ last column.
      - tile_signoff_3.rst
    * - top-route-5
      - spb
-     - 52% with the new partition: eight attempts to a routed top
-     - +16.0 (flow)
+     - 52% with the new partition: nine attempts to a routed top, the last after the equivalence fault that signoff-3 found
+     - +19.2 (flow)
      - 0
-     - +12.8 (FF, flow)
+     - +13.3 (FF, flow)
      - 0
      - 0
-     - 65,038 routed, 5,556 hold buffers
+     - 65,298 routed, 6,068 hold buffers
      - 143,619 (die)
      - top_route_5.rst

@@ -66,10 +66,20 @@ Each flow run took 4 to 8 minutes on 8 threads to the stage named.
        global placement, which spreads its compare and select logic
    * - 8
      - GR clean (2.0% of the die above 100%), DR 0 violations, final
-     - 
+     - the clean sign-off run of this layout (signoff-3) then failed the
+       equivalence check: u_tile_counters4.segments[14], [15] and
+       chain_out[14]; eqcheck named the buffer load_slew7534, whose input
+       the clock-tree stage had moved from segments[14] to queue_drop[15]
+     - the leaf ordering of the scan chains keeps each chain's last flop
+       last (commit a15185e): the buffers between it and scan_out may also
+       feed functional logic
+   * - 9
+     - GR clean, DR 0 violations, final; the routed top proved equivalent to
+       its synthesised netlist by eqcheck (register by register, scan_en = 0)
+     -
      -
 
-.. list-table:: Figures of attempt 8 (the flow's own reports)
+.. list-table:: Figures of attempt 9 (the flow's own reports; attempt 8 in brackets where it differed)
    :header-rows: 1
 
    * - figure
@@ -82,19 +92,26 @@ Each flow run took 4 to 8 minutes on 8 threads to the stage named.
      - 51.6% in the floorplan's account, 51.07% in the floorplan check (target
        52% within 2%); cells at 51.9% of the rows
    * - setup, hold (flow's final report, SPEF)
-     - SS +16.0 ps, FF hold +12.8 ps, SS hold +31.7 ps
+     - SS +19.2 ps, FF hold +13.3 ps, SS hold +39.9 ps (SS +16.0, FF +12.8)
    * - cells
-     - 45,177 at synthesis; 65,038 routed
+     - 45,177 at synthesis; 65,298 routed (65,038)
    * - hold buffers
-     - 5,556 (8.5%): tile outputs 2,019, SRAM pins 925, other core_clk 885,
-       scan 771, input ports 732, crossings 154, axi_clk 43, output ports 22,
-       scan enable 5 (make check-hold-split)
+     - 6,068 (9.3%): tile outputs 2,642, SRAM pins 944, input ports 777,
+       scan 769, other core_clk 740, crossings 150, axi_clk 25, output ports
+       16, scan enable 5 (make check-hold-split); attempt 8 had 5,556 (8.5%)
+   * - nets across the band's centre line (make band-cut, at global route)
+     - 802 against 1,551 horizontal tracks: segment 87, statistics 127, RPC
+       165, configuration 144, matcher 21, AXI and link 188, other 70; the
+       first partition's trial had 885 (segment 192, statistics 179, RPC
+       159, matcher 71, configuration 45). The specification expected about
+       450; the statistics, configuration and AXI wires came out far above
+       its estimate
 
 The hold buffers were 17,239 of 78,339 cells (22%) on the last signed-off top
-(top-hold-1): the scan class fell from 9,201 to 771 with the chains walked
-along the clock leaves, and the crossings from 4,639 to 154 with the
+(top-hold-1): the scan class fell from 9,201 to 769 with the chains walked
+along the clock leaves, and the crossings from 4,639 to 150 with the
 core-domain copies of the configuration and their hold exception. The tile
-outputs' class grew from 800 to 2,019: the tiles' clock pins hang three
+outputs' class grew from 800 to 2,642: the tiles' clock pins hang three
 buffers deep and are reached about 180 ps before the top's registers at FF
 (the tile's own tree takes 168 ps), and the counters and collectors that
 capture the tiles' outputs now stand beside the tiles, behind clock gates.
