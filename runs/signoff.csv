@@ -2,7 +2,7 @@ name,figure,value
 fit_tile,bench_hypotheses_per_crossing,75
 fit_tile,cell_area_um2,10080.8
 fit_tile,core_area_um2,14371.7
-fit_tile,die_area_um2,14899.0
+fit_tile,die_area_um2,14899
 fit_tile,excepted_endpoints,0
 fit_tile,exceptions,2
 fit_tile,hold_slack_ns,0.007779
@@ -12,22 +12,22 @@ fit_tile,setup_slack_ns,0.02754
 fit_tile,synth_cells,54839
 fit_tile,timed_endpoints,53888
 fit_tile,wire_length_um,312898
-spb,bench_full_end_ns,2280
-spb,bench_full_start_ns,1530
+spb,bench_full_end_ns,2330
+spb,bench_full_start_ns,1580
 spb,bench_hypotheses_per_crossing,75
-spb,bench_idle_end_ns,7371
-spb,bench_idle_start_ns,4871
+spb,bench_idle_end_ns,7421
+spb,bench_idle_start_ns,4921
 spb,bench_segment_latency_cycles,8
-spb,cell_area_um2,11278.1
-spb,core_area_um2,112410
-spb,die_area_um2,129285
-spb,excepted_endpoints,8
-spb,exceptions,4
-spb,hold_slack_ns,0.011788
+spb,cell_area_um2,10539.6
+spb,core_area_um2,16726.8
+spb,die_area_um2,143619
+spb,excepted_endpoints,1068
+spb,exceptions,5
+spb,hold_slack_ns,0.012748
 spb,max_delays_ns,0.4
 spb,period_ns,1
-spb,power_mw,107.866
-spb,setup_slack_ns,0.021276
-spb,synth_cells,42855
-spb,timed_endpoints,60144
-spb,wire_length_um,660644
+spb,power_mw,62.6073
+spb,setup_slack_ns,0.027255
+spb,synth_cells,45159
+spb,timed_endpoints,64358
+spb,wire_length_um,604323

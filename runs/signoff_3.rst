@@ -134,8 +134,19 @@ Three runs of the top's sign-off command:
    PASS  lvs          7 of 7 items passed, 1867 s
    PASS  ir           2 of 2 items passed, 1970 s
    PASS  mutants      2 of 2 items passed, 2016 s
+   PASS  drc          3 of 3 items passed, 5042 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL spb (not signed off): 27 passed; failed: levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-   (the design-rule check was still running when this record was committed)
+It ran 84 minutes on 12 cores, 55 of them in the design-rule deck. Setup
++27.3 ps at SS, hold +12.7 ps at FF, 64,358 timed endpoints. Beside the
+locked die area (open), one check failed: levels, since no sign-off run in
+this build had judged the tile's GDS that the top reads (the tile's run was
+the clean checkout's, on a GDS streamed from an equal DEF); a tile run in
+the same build, then the top's, is the next step.
 
 
 Own checks
