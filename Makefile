@@ -24,7 +24,7 @@ define sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON_SCRIPTS = tools/tools.mk flow/open.tcl flow/checks.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
+COMMON_SCRIPTS = tools/tools.mk flow/open.tcl flow/checks.tcl flow/hold_buffers.tcl flow/$(1)/settings.tcl $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl
 SETTINGS_TEXT := $(TOOL_VERSIONS) $(DONT_USE) $(LAYOUT_THREADS)
 
 # synthesis
@@ -262,11 +262,14 @@ check-power-sources-fails: $(S)/floorplan/done
 	python3 scripts/test_power_sources.py signoff/spb.toml $(S)/floorplan/power_sources.toml
 
 # every level rebuilt to GDS, then sign-off of the tile and of the top, one after the other
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; own checks all run (-k)
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; the top's run and the own
+# checks (-k) go on when a run before them fails, and the target fails at the end
 signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds check-power-sources
-	signoff run signoff/fit_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-	signoff run signoff/spb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) -k own-checks
+	status=0; \
+	signoff run signoff/fit_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/spb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 top-floorplan: $(S)/floorplan/done
 top-placed: $(S)/scan_stitch/done

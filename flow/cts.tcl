@@ -468,6 +468,9 @@ if {[info exists scan_leaf_order] && $scan_leaf_order} {
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_buffer_recovery} {
+    recover_hold_buffers $hold_margin
+}
 
 detailed_placement
 optimize_mirroring

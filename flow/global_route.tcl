@@ -22,6 +22,9 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_buffer_recovery} {
+    recover_hold_buffers $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 if {[file exists $out/congestion_repaired.rpt] && [file size $out/congestion_repaired.rpt]} {

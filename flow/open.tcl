@@ -3,6 +3,7 @@ set stage $::env(FLOW_STAGE)
 set out $::env(FLOW_OUT)
 source flow/$level/settings.tcl
 source flow/checks.tcl
+source flow/hold_buffers.tcl
 
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef

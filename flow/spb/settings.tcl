@@ -68,6 +68,9 @@ set clock_max_skew 30
 set clock_max_slew 60
 set clock_detached {fakeram7_256x32 clk}
 set hold_margin 10
+# hold buffers that the repair put past the margin come out again, down to 2 ps over it
+set hold_buffer_recovery 1
+set hold_recovery_guard 2
 set clock_balance {axi_clk core_clk}
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_balance_margin 10
