@@ -286,3 +286,14 @@ last column.
      - 65,298 routed, 6,068 hold buffers
      - 143,619 (die)
      - top_route_5.rst
+   * - top-route-6
+     - spb
+     - routed top with the hold buffers that repair had padded past its margin taken out again
+     - +13.3 (flow)
+     - 0
+     - +13.1 (FF, flow)
+     - 0
+     - 0
+     - 62,281 routed, 2,751 hold buffers
+     - 143,619 (die)
+     - top_route_6.rst
