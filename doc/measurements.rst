@@ -218,10 +218,27 @@ The activity comes from a simulation of the routed netlists rather than from
 RTL activity mapped by register names, since a run of one window took about
 ten minutes and both windows run side by side. The simulation has no delays,
 so glitch power is missing from both windows. The routed top enters reset with
-unknown outputs, and its ready and valid outputs are still unknown three and
-four cycles after the reset falls, where the bench expects them low. A netlist
-run that fails on these reset-output checks alone, with the totals of the RTL
-run, is used with a warning. Any other failure stops the script.
+unknown outputs, and dt_ready and rpc_ready are still unknown (never 1) three
+and four cycles after the power-up reset falls, where the bench expects them
+low. This is pessimism of the four-state cell models, not a difference from
+the RTL. Each feeder's ready register sits behind its root clock gate, whose
+enable holds the term accept != dt_ready. While the distributed reset is
+still unknown the enable is unknown, and the gated clock rises from 0 to X.
+The register's data is already 0 from the synchronizer's output, but the cell
+model keeps X on an X clock edge, where the RTL's always_ff loads the 0. In
+the circuit the register loads 0 when the gate opens, and when it stays shut
+accept equals dt_ready, so both are 0. On the netlists of top-route-5, twelve
+short runs with the simulator's register initialisation (all zero, all one
+and ten random states) showed no mismatch, two whole workload runs (all zero,
+one random state) passed with the RTL's totals, and every core reset after
+bring-up passed from an unknown start. A
+netlist run that fails on these reset-output checks alone, with the totals of
+the RTL run, is used with a warning. The tolerance is wider than the cause: it
+accepts the message at any cycle and cannot tell X from 1, and the totals are
+its only guard. Started from unknown values, about 52,500 of 655,287 nets are
+unknown at some time in the idle window (3,104 with random initial values),
+which gives about 1.7% more value changes there. The effect on the idle share
+was not measured. Any other failure stops the script.
 
 The script exits with 2 when an input file, a window's figure, a netlist run or
 a section of a power report (a group line, a tile's row, the SRAM rows or the
