@@ -40,7 +40,9 @@
       "+test=dense",
       "+test=steps",
       "+test=takes",
-      "+test=rows"
+      "+test=rows",
+      "+test=window",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

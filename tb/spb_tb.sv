@@ -2093,6 +2093,38 @@ module spb_tb;
     sb.shadow = config_write(sb.shadow, ADDR_MATCH_GAIN, 88, 4'hF);
   endtask
 
+  // a read response held back while its register is written: the data must stay that of the read
+  task automatic held_read_case(int address);
+    int unsigned old_value;
+    int unsigned first_data;
+    int resp;
+    int guard;
+    old_value = config_read(sb.shadow, address);
+    @(posedge axi_clk);
+    s_axi_rready <= 0;
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1;
+    do @(posedge axi_clk); while (!(s_axi_arvalid && s_axi_arready));
+    s_axi_arvalid <= 0;
+    guard = 0;
+    while (!s_axi_rvalid && guard < 50) begin
+      @(posedge axi_clk);
+      guard++;
+    end
+    first_data = s_axi_rdata;
+    axi_write_now(address, ~old_value, 4'hF, resp);
+    sb.shadow = config_write(sb.shadow, address, ~old_value, 4'hF);
+    repeat (4) begin
+      @(posedge axi_clk);
+      if (!s_axi_rvalid || s_axi_rdata != first_data) sb.fail("a held read response was withdrawn or changed");
+    end
+    if (resp != RESP_OKAY || first_data != old_value)
+      sb.fail($sformatf("held read of 0x%03h returned %0h, expected %0h", address, first_data, old_value));
+    s_axi_rready <= 1;
+    @(posedge axi_clk);
+    while (s_axi_rvalid) @(posedge axi_clk);
+  endtask
+
   task automatic test_axi();
     config_t c;
     int unsigned data;
@@ -2146,6 +2178,8 @@ module spb_tb;
     end
     overlapping_accesses();
     check_register(ADDR_MATCH_GAIN, "after overlapping writes");
+    held_read_case(ADDR_TMAX);
+    check_register(ADDR_TMAX, "after a write under a held read");
     write_set(c);
     check_status("shadow restored", 4'b0110);
 

@@ -916,6 +916,124 @@ module fit_tile_tb;
       end
   endtask
 
+  function automatic void put_hit(int batch, int layer, int cell_number, int phase);
+    occupancy[batch][layer]++;
+    planned[batch].words.push_back(make_hit(planned[batch].crossing * 32 + phase, layer, cell_number,
+                                            $urandom_range(0, 63)));
+  endfunction
+
+  // a straight track whose newest hit falls into the given batch, its hits in layer order
+  function automatic void put_track(int newest, longint x0, int slope, int phase, int layers);
+    int cell_number[LAYERS];
+    int total[LAYERS];
+    int latest;
+    latest = 0;
+    for (int i = 0; i < LAYERS; i++) begin
+      longint x;
+      longint wire_position;
+      int     drift;
+      if (!layers[i]) continue;
+      x = x0 + longint'(slope) * (2 * i - 3);
+      cell_number[i] = nearest_cell(x, i, GEOMETRY_TMAX);
+      wire_position = longint'(2 * cell_number[i] + i % 2) * GEOMETRY_TMAX;
+      drift = int'((x > wire_position) ? x - wire_position : wire_position - x);
+      total[i] = phase + drift;
+      if (total[i] > latest) latest = total[i];
+    end
+    for (int i = 0; i < LAYERS; i++)
+      if (layers[i]) put_hit(newest - latest / 32 + total[i] / 32, i, cell_number[i], total[i] % 32);
+  endfunction
+
+  // a 3-hit track whose layer 1 hit lies at its wire and whose layer 3 hit, the anchor, lies at the
+  // edge of the cell 16 batches later; thirteen lone hits fill layer 1's ring ahead of the partner,
+  // and anchors with a 3-hit combination each arrive ahead of the track's in its batch, so that its
+  // partners are found after the batch's first combinations were read
+  task automatic window_test();
+    for (int e = 0; e < 12; e++) begin
+      int     batches;
+      int     newest;
+      int     home;
+      longint wire_position;
+      longint markers[$];
+      batches = 30;
+      newest = 20;
+      home = 12 + e % 4;
+      new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+      for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+      for (int k = 0; k < batches; k++) begin
+        markers.push_back(strobe_edges[k + 1] + 24);
+        capacity[k] = 24;
+      end
+      plan_pass(make_set(GEOMETRY_TMAX, 65535, random_offset()), 7, 1);
+      for (int n = 0; n < 13; n++) put_hit(n / 4, 1, 124 - n % 4 * 40, $urandom_range(0, 31));
+      put_hit(newest - 1, 0, home, $urandom_range(0, 31));
+      put_hit(newest - 1, 1, home, $urandom_range(0, 31));
+      for (int n = 0; n < 2 + e % 6; n++) put_hit(newest, 2, home, $urandom_range(0, 31));
+      wire_position = longint'(2 * (96 + e % 8) + 1) * GEOMETRY_TMAX;
+      put_track(newest, wire_position + 3 + 121, 121, 25 + e % 4, 4'b1110);
+      planned[newest].ordered = 1;
+      place_batches(markers);
+      if (planned[newest].result.total3 != 8 * (3 + e % 6))
+        fail($sformatf("window: batch %0d offers %0d 3-hit hypotheses", newest, planned[newest].result.total3));
+      run_plan(markers[batches - 1] + 160, -1);
+    end
+  endtask
+
+  // four 3-hit combinations of cell class 3 late in one crossing, and early in the next one a 3-hit
+  // track of class 3 that is hypothesis 1 of its combination; the first batch ends in lane 1, so
+  // that lane 0 takes hypothesis 1 in the cycle that its slots restart, while its class 3 slot
+  // still holds a result of the first batch
+  task automatic restart_test();
+    int runs;
+    int tried;
+    runs = 0;
+    tried = 0;
+    for (int e = 0; e < 40 && runs < 12; e++) begin
+      int     batches;
+      int     heavy;
+      bit     usable;
+      longint markers[$];
+      tile_set_t set;
+      batches = 32;
+      heavy = 20;
+      new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+      for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+      for (int k = 0; k < batches; k++) begin
+        int phase;
+        phase = (k == heavy) ? 24 : ((k == heavy + 1) ? 1 : 12);
+        markers.push_back(strobe_edges[k + 1] + phase);
+        capacity[k] = phase;
+      end
+      set = make_set(GEOMETRY_TMAX, 65535, random_offset());
+      plan_pass(set, 7, 1);
+      for (int i = 0; i < 3; i++) put_hit(heavy - 12, i, 58 + $urandom_range(0, 3), $urandom_range(0, 31));
+      put_track(heavy, longint'(2 * 60) * GEOMETRY_TMAX + $urandom_range(0, 400) - 200, $urandom_range(0, 100) - 50,
+                $urandom_range(0, 31), 4'b0111);
+      put_track(heavy + 1, longint'(2 * (88 + e % 6)) * GEOMETRY_TMAX + 40 + 3 * 150, 150, $urandom_range(0, 20),
+                4'b0111);
+      place_batches(markers);
+      tried++;
+      usable = planned[heavy].result.evaluated == 32 && planned[heavy + 1].result.evaluated == 8;
+      if (usable) begin
+        combination_t c;
+        bit lane_zero;
+        lane_zero = 0;
+        foreach (planned[heavy].result.combinations[i]) begin
+          c = planned[heavy].result.combinations[i];
+          for (int k = 0; k < c.hypotheses; k++)
+            if ((c.first_number + k) % 3 == 0 && fit_hypothesis(c, k, set, planned[heavy].crossing).valid) lane_zero = 1;
+        end
+        c = planned[heavy + 1].result.combinations[0];
+        usable = lane_zero && fit_hypothesis(c, 1, set, planned[heavy + 1].crossing).valid;
+      end
+      if (!usable) continue;
+      runs++;
+      run_plan(markers[batches - 1] + 160, -1);
+    end
+    $display("restart: %0d episodes of the intended shape in %0d tried", runs, tried);
+    if (runs < 12) fail($sformatf("restart: %0d episodes of the intended shape", runs));
+  endtask
+
   initial begin
     test_name = "takes";
     void'($value$plusargs("test=%s", test_name));
@@ -935,6 +1053,8 @@ module fit_tile_tb;
       "table": table_test();
       "dense": dense_test();
       "steps": steps_test();
+      "window": window_test();
+      "restart": restart_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
