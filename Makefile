@@ -321,9 +321,11 @@ check-loop-fails: $(T)/resize/done
 
 SCAN_ARGS = $(addprefix --lef ,$(PLACE_LEFS)) --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv $(SIM)
 TOP_SCAN = $(SCAN_ARGS) --level spb --lef $(T)/views/fit_tile.lef --model sim/fakeram7_256x32.sv --netlist $(S)/scan_stitch/scan_stitch.v --def $(S)/scan_stitch/scan_stitch.def --block fit_tile=$(T)/resize/resize.v,$(T)/resize/resize.def
-check-scan-shift: $(T)/scan_stitch/done $(T)/resize/done $(S)/scan_stitch/done
-	python3 scripts/scan_shift.py $(SCAN_ARGS) --level fit_tile --netlist $(T)/scan_stitch/scan_stitch.v --def $(T)/scan_stitch/scan_stitch.def --out $(M)/scan/fit_tile
-	python3 scripts/scan_shift.py $(TOP_SCAN) --out $(M)/scan/spb
+TOP_SCAN_ROUTED = $(SCAN_ARGS) --level spb --lef $(T)/views/fit_tile.lef --model sim/fakeram7_256x32.sv --netlist $(S)/final/final.v --def $(S)/final/final.def --block fit_tile=$(T)/final/final.v,$(T)/final/final.def
+# the routed netlists, whose chains the clock-tree stage has re-ordered at the top
+check-scan-shift: $(T)/final/done $(S)/final/done
+	python3 scripts/scan_shift.py $(SCAN_ARGS) --level fit_tile --netlist $(T)/final/final.v --def $(T)/final/final.def --out $(M)/scan/fit_tile
+	python3 scripts/scan_shift.py $(TOP_SCAN_ROUTED) --out $(M)/scan/spb
 
 check-scan-shift-fails: $(T)/scan_stitch/done $(T)/resize/done $(S)/scan_stitch/done
 	python3 scripts/test_scan_shift.py $(SCAN_ARGS) --level fit_tile --netlist $(T)/scan_stitch/scan_stitch.v --def $(T)/scan_stitch/scan_stitch.def --out $(M)/scan/test_fit_tile

@@ -32,7 +32,7 @@ see it fail.
      - no negative slack
      - ``scripts/test_flat_timing.py``
    * - ``scripts/scan_shift.py``
-     - a random pattern shifted through every chain of a stitched netlist
+     - a random pattern shifted through every chain of the routed netlists
      - every bit out as it went in
      - ``scripts/test_scan_shift.py``
    * - ``scripts/reset_x.py``
@@ -146,7 +146,10 @@ run-time copy renames them for LVT and SLVT. The clock gate's model is the
 project's own. The bench holds ``scan_en`` high, drives a random bit into each
 ``scan_in`` before every rising edge, and compares ``scan_out`` with the bit
 shifted in one chain length earlier, inverted where the parity is odd, for 256
-bits a chain. At the top, the tiles take part as their netlists.
+bits a chain. At the top, the tiles take part as their netlists. ``make
+check-scan-shift`` runs it on the routed netlists, since the top's clock-tree
+stage walks its chains again along the clock leaves. Its test damages the
+stitched netlists, which are built earlier.
 
 Reset from an unknown state
 ---------------------------
