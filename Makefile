@@ -242,9 +242,13 @@ handoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds $(S)/views/do
 	cd $(HANDOFF) && sha256sum MANIFEST checks.txt */* > SHA256SUMS
 	ls -l $(HANDOFF)/*
 
+# the hand-over figures, gathered from the outputs of check-loop, check-flat and check-power
+handover-table:
+	python3 scripts/handover.py table --loop $(M)/loop --flat $(M)/flat --power $(M)/power/result.txt --out doc/handover.rst
+
 # the views check must find a fast view that is the slow one, and the figures' gatherer each
 # missing figure
-.PHONY: check-handoff-fails
+.PHONY: check-handoff-fails handover-table
 check-handoff-fails: handoff
 	python3 scripts/handover.py self-test --views $(HANDOFF)/fit_tile --cell fit_tile --pin seg_valid
 
@@ -346,7 +350,7 @@ check-copy-guard-fails:
 
 FLAT_ARGS = --mode func constraints/spb/func.sdc --mode shift constraints/spb/shift.sdc --corner SS "$(SS_LIBS) $(SRAM_LIB)" --corner FF "$(FF_LIBS) $(SRAM_LIB)"
 check-flat: $(S)/final/done $(T)/final/done
-	python3 scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
+	python3 scripts/flat_timing.py $(FLAT_ARGS) --loop --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
 
 # hold buffers of the routed top by the class of endpoint that they serve, at SS and FF
 HOLD_SPLIT_ARGS = --layout '$(LAYOUT_TOOL)' $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(T)/views/fit_tile.lef \
@@ -372,8 +376,10 @@ check-flat-fails:
 	python3 scripts/test_flat_timing.py
 
 POWER_ARGS = --libs "$(TT_LIBS)" --sram-lib $(SRAM_LIB) --corner TT --sdc constraints/spb/func.sdc --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv --model sim/fakeram7_256x32.sv $(SIM) --top-netlist $(S)/final/final.v --top-spef $(S)/final/final.spef --netlist $(T)/final/final.v --spef $(T)/final/final.spef
+# the printed result is kept for the hand-over figures
 check-power: $(S)/final/done $(T)/final/done
-	python3 scripts/power_windows.py $(POWER_ARGS) --out $(M)/power
+	mkdir -p $(M)/power
+	python3 scripts/power_windows.py $(POWER_ARGS) --out $(M)/power > $(M)/power/result.txt; status=$$?; cat $(M)/power/result.txt; exit $$status
 
 check-power-fails: $(S)/final/done $(T)/final/done
 	python3 scripts/test_power_windows.py $(POWER_ARGS) --out $(M)/power_test

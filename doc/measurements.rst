@@ -131,7 +131,10 @@ The timer reads the top's netlist and the tile's netlist, links the top, and
 reads the top's SPEF and the tile's SPEF once for each tile instance (``read_spef
 -path``). The constraints are read as after the clock tree, with propagated
 clocks, one session for each mode and corner. The script reports the worst
-setup and hold slack of the paths to each clock. Without SPEF it refuses to run,
+setup and hold slack of the paths to each clock. In the func mode it also gives
+the worst setup and hold slack of the paths from and to the best-segment
+registers of all eight tile copies, with each path's start, end and depth, as
+the loop check does on the tile alone. Without SPEF it refuses to run,
 unless a trial on netlists before the clock tree is asked for. That trial keeps
 the clocks ideal and is no measurement of the routed design.
 

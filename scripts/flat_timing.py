@@ -7,8 +7,11 @@ import subprocess
 import sys
 import tempfile
 
+from loop_slack import BEST_REGISTERS
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 LINE = re.compile(r"^flat (\S+) (\S+) (\S+) (max|min) slack_ps (\S+) endpoint (\S+)$")
+LOOP = re.compile(r"^loop (\S+) (max|min) (from|to) registers (\d+) slack_ps (\S+) endpoint (\S+) startpoint (\S+) depth (\d+) wires \{.*\}$")
 
 
 def main():
@@ -23,6 +26,8 @@ def main():
     parser.add_argument("--block-spef", nargs=2, action="append", default=[], metavar=("CORNER", "SPEF"))
     parser.add_argument("--no-parasitics", action="store_true",
                         help="a trial on netlists before the clock tree: no SPEF, ideal clocks")
+    parser.add_argument("--loop", action="store_true",
+                        help="time the tiles' best-segment registers too, in the func mode")
     parser.add_argument("--sta", default="sta", help="the timer, which reads this folder's Tcl")
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
@@ -61,7 +66,8 @@ def main():
                        FLAT_SDC=os.path.relpath(sdc),
                        FLAT_TOP_SPEF="" if args.no_parasitics else os.path.abspath(top_spef[corner]),
                        FLAT_PROPAGATED="0" if args.no_parasitics else "1",
-                       FLAT_BLOCK_SPEF=" ".join(blocks))
+                       FLAT_BLOCK_SPEF=" ".join(blocks),
+                       FLAT_LOOP_REGISTERS=BEST_REGISTERS if args.loop and mode == "func" else "")
             log_path = os.path.join(folder, f"flat_{mode}_{corner}.log")
             log = open(log_path, "w")
             command = [args.sta, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
@@ -80,6 +86,19 @@ def main():
         if not results or not all(results):
             problems.append(f"{mode} {corner}: a result line could not be read (log {log_path})")
             continue
+        if args.loop and mode == "func":
+            loops = [LOOP.match(line) for line in lines if line.startswith("loop ")]
+            if len(loops) != 4 or not all(loops):
+                problems.append(f"{mode} {corner}: the loop's four lines could not be read (log {log_path})")
+            else:
+                for match in loops:
+                    _, delay, direction, count, slack, endpoint, startpoint, depth = match.groups()
+                    check = "setup" if delay == "max" else "hold"
+                    if slack == "none":
+                        problems.append(f"{mode} {corner}: no loop {check} path {direction} the registers")
+                        continue
+                    print(f"loop {corner} {check} {float(slack):+.1f} ps {direction} {count} registers, "
+                          f"from {startpoint} to {endpoint}, depth {depth}")
         for match in results:
             _, _, clock, delay, slack, endpoint = match.groups()
             check = "setup" if delay == "max" else "hold"

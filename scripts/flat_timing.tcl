@@ -45,4 +45,40 @@ foreach clock [get_clocks *] {
             [expr {[$end slack] * 1e12}] [get_full_name [[$end vertex] pin]]]
     }
 }
+
+# the best-segment loop inside every tile copy, with the paths' start and depth
+if {[info exists ::env(FLAT_LOOP_REGISTERS)] && $::env(FLAT_LOOP_REGISTERS) ne ""} {
+    set registers {}
+    foreach {instance spef} $::env(FLAT_BLOCK_SPEF) {
+        foreach cell [get_cells $instance/*] {
+            set name [string range [get_full_name $cell] [string length $instance/] end]
+            if {[regexp $::env(FLAT_LOOP_REGISTERS) $name]} {
+                lappend registers $cell
+            }
+        }
+    }
+    if {![llength $registers]} {
+        error "no tile register matches $::env(FLAT_LOOP_REGISTERS)"
+    }
+    foreach delay {max min} {
+        foreach direction {from to} {
+            set ends [find_timing_paths -$direction $registers -path_delay $delay -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                puts "loop $corner $delay $direction registers [llength $registers] slack_ps none endpoint none startpoint none depth 0 wires {flat}"
+                continue
+            }
+            set end [lindex $ends 0]
+            set cells {}
+            foreach point [get_property $end points] {
+                set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+                if {[lsearch -exact $cells $cell] < 0} {
+                    lappend cells $cell
+                }
+            }
+            puts [format "loop %s %s %s registers %d slack_ps %.1f endpoint %s startpoint %s depth %d wires {flat, spef}" \
+                $corner $delay $direction [llength $registers] [expr {[$end slack] * 1e12}] \
+                [get_full_name [[$end vertex] pin]] [get_full_name [get_property $end startpoint]] [expr {max(0, [llength $cells] - 2)}]]
+        }
+    }
+}
 puts "flat $mode $corner done"
