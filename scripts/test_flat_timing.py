@@ -23,6 +23,14 @@ def main():
     with open(spef, "w") as handle:
         handle.write("*SPEF \"IEEE 1481-1998\"\n")
     base = ["--mode", "func", sdc, "--corner", "SS", lib]
+    # a timer that gives the clocks' lines but not the loop's
+    loopless = os.path.join(folder, "loopless_sta")
+    with open(loopless, "w") as handle:
+        handle.write("#!/bin/sh\n"
+                     "echo 'flat func SS core_clk max slack_ps 10.0 endpoint a/D'\n"
+                     "echo 'flat func SS core_clk min slack_ps 5.0 endpoint a/D'\n"
+                     "echo 'flat func SS done'\n")
+    os.chmod(loopless, 0o755)
     cases = [
         ("a missing top netlist", ["--top-netlist", os.path.join(folder, "no_such.v"), "--block-netlist", present,
                                    "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
@@ -36,10 +44,13 @@ def main():
                                        "--corner", "SS", lib]),
         ("a timer that stops early", ["--top-netlist", present, "--block-netlist", present,
                                       "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
+        ("a timer without the loop's lines", ["--sta", loopless, "--loop", "--top-netlist", present, "--block-netlist",
+                                              present, "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
     ]
     passed = failed = 0
     for name, arguments in cases:
-        result = subprocess.run([sys.executable, os.path.join(HERE, "flat_timing.py"), "--sta", "false"] + arguments,
+        timer = [] if "--sta" in arguments else ["--sta", "false"]
+        result = subprocess.run([sys.executable, os.path.join(HERE, "flat_timing.py")] + timer + arguments,
                                 capture_output=True, text=True, timeout=60)
         lines = result.stdout.strip().splitlines()
         line = lines[-1] if lines else result.stderr.strip()
