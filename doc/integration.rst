@@ -8,11 +8,11 @@ netlist, its parasitics, its constraints and its GDS. The fit tile
 (``fit_tile``) is delivered with the same set of files, for reference and for
 flat timing of the whole block.
 
-Figures from the layouts name the run that gave them. They are those of the
-top of top-route-4, signed off in top-signoff-2, and of the tile of
-tile-route-2, signed off in tile-signoff-2. Both layouts are being reworked for
-the top's 52% partition, and the figures listed under Figures to refresh must
-be read again from the new runs.
+Figures from the layouts name the run that gave them. The layouts are the tile
+of tile-signoff-3, whose routed DEF later flow runs have rebuilt unchanged, and
+the top of top-route-6, which keeps the floorplan of top-route-5 and carries
+fewer hold buffers. Figures that only the sign-off command gives come from
+signoff-4, the clean run of exactly these two layouts.
 
 Clocks
 ------
@@ -26,12 +26,12 @@ Clocks
      - period, shift
      - source
    * - core_clk
-     - north edge, M5, x = 254.028 um
+     - north edge, M5, x = 269.100 um
      - 1.0 ns
      - 4.0 ns
      - board PLL
    * - axi_clk
-     - north edge, M5, x = 249.756 um
+     - north edge, M5, x = 264.684 um
      - 2.0 ns
      - 4.0 ns
      - board PLL, rising with every other rising edge of core_clk
@@ -42,14 +42,23 @@ The block's constraints add that 50 ps as inter-clock uncertainty, for setup
 and for hold, in both directions. axi_clk must keep running through a core
 reset. In scan shift both clocks run at 250 MHz with scan_en high.
 
-Each clock enters in the middle channel on M5 and runs as a trunk to the
-centre of the band between the tile rows. Every tile's core_clk pin is a sink
-of the top's core_clk tree. The tile's own tree lies inside the tile and is
-part of every arc of its Liberty views, so the top's timing counts it through
-the views. The SRAMs' clock pins join the register tree
-after it is built. Sign-off of the top counts only the top's own registers,
-and the skew between a tile's registers and the top's is seen in flat timing
-alone (see Flat timing in the measurements document).
+Both clock pins stand over the middle channel, between tile columns 1 and 2.
+Each clock runs 119 um south on M5 down the channel to the first buffer of its
+tree, at the channel's mouth on the band. axi_clk then passes ten delay
+buffers, which the tree stage adds until the mean arrival at its registers is
+within 10 ps of core_clk's at SS. Every tile's core_clk pin is a sink of the
+top's core_clk tree. The tile's own tree lies inside the tile and is part of
+every arc of its Liberty views, so the top's timing counts it through the
+views. The SRAMs' clock pins join the register tree after it is built.
+
+In top-route-6 the eight tiles' clock pins are reached at a mean of 208.6 ps
+at SS and 126.6 ps at FF, and lie within 30.7 ps (SS) and 19.0 ps (FF) of
+each other. The tile's own tree adds a mean of 284.1 ps at SS and 168.4 ps at
+FF (tile-signoff-3). The tiles' registers are therefore clocked about 10.9 ps
+after the mean of the top's registers at SS and 3.3 ps after it at FF. Sign-off
+of the top counts only the top's own registers, and the skew between a tile's
+registers and the top's is seen in flat timing alone (see Flat timing in the
+measurements document).
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -59,41 +68,86 @@ alone (see Flat timing in the measurements document).
      - TT
      - FF
      - source
-   * - mean insertion delay, core_clk, top's registers
-     - 449.2 ps
-     - 335.1 ps
-     - 271.7 ps
-     - top-signoff-2
-   * - mean insertion delay, axi_clk, top's registers
-     - 481.2 ps
-     - 335.1 ps
-     - 251.7 ps
-     - top-signoff-2
-   * - skew at the top's registers
-     - 57.0 ps
+   * - mean arrival of core_clk, top's registers and clock gates
+     - 481.7 ps
+     - 364.0 ps
+     - 291.6 ps
+     - top-route-6 (TT: signoff-4, registers only)
+   * - mean arrival of axi_clk, top's registers and clock gates
+     - 500.6 ps
+     - 352.3 ps
+     - 268.7 ps
+     - top-route-6 (TT: signoff-4, registers only)
+   * - mean arrival of core_clk, the tiles' clock pins
+     - 208.6 ps
+     -
+     - 126.6 ps
+     - top-route-6
+   * - mean arrival of core_clk, the SRAMs' clock pins
+     - 513.3 ps
+     -
+     - 313.6 ps
+     - top-route-6
+   * - mean insertion delay of the tile's own tree, tile's registers
+     - 284.1 ps
+     - 209.8 ps
+     - 168.4 ps
+     - tile-signoff-3
+   * - clock tree path of core_clk in the top's views, min to max
+     - 394.7 to 493.1 ps
+     - 306.1 to 385.9 ps
+     - 252.8 to 326.7 ps
+     - top-route-6
+   * - clock tree path of axi_clk in the top's views, min to max
+     - 431.9 to 460.0 ps
+     - 312.1 to 333.3 ps
+     - 242.2 to 261.0 ps
+     - top-route-6
+   * - clock tree path of core_clk in the tile's views, min to max
+     - 239.9 to 282.1 ps
+     - 179.5 to 209.3 ps
+     - 143.5 to 169.5 ps
+     - tile-signoff-3
+   * - skew at the top's registers, sign-off's figure
+     - 36.6 ps
      -
      -
-     - top-signoff-2
-   * - skew at the top's port registers, worst corner
+     - signoff-4
+   * - skew at the top's port registers, sign-off's figure
+     - 12.4 ps
      -
      -
-     - 22.3 ps
-     - top-signoff-2
-   * - clock slew, worst pin
+     - signoff-4
+   * - clock slew at the top's registers, worst pin
      -
-     - 38.9 ps
+     - 43.3 ps
      -
-     - top-signoff-2
-   * - mean insertion delay, core_clk, tile's registers
-     - 255.6 ps
-     - 187.3 ps
-     - 149.4 ps
-     - tile-signoff-2
+     - signoff-4
    * - skew at the tile's registers
-     - 21.6 ps
+     - 26.7 ps
      -
      -
-     - tile-signoff-2
+     - tile-signoff-3
+   * - skew at the tile's port registers, worst corner
+     -
+     -
+     - 10.9 ps
+     - tile-signoff-3
+   * - clock slew at the tile's registers, worst pin
+     -
+     - 34.8 ps
+     -
+     - tile-signoff-3
+
+The top's arrivals are those that ``make check-hold-split`` reports for the
+routed top with its SPEF, at SS and FF only. Each is taken midway between the
+mean early and the mean late arrival of its pins, which carry the 5% derates.
+Unlike the sign-off's clock figures, it counts the clock gates with the
+registers. The spread between the tiles' pins is the latest late arrival
+less the earliest early one. The clock tree paths are those that the Liberty
+views carry (rising edge, 0 ps slew at the clock pin), which a chip-level
+timer reads as the block's insertion delay. The tile's figures come from the
+tile-signoff-3 report.
 
 Resets
 ------
@@ -107,12 +161,12 @@ Resets
      - minimum low time
      - resets
    * - core_rst_n
-     - north edge, M7, x = 267.280 um
+     - north edge, M7, x = 282.448 um
      - core_clk
      - 16 core_clk cycles
      - timer, feeders, readers, tiles, matcher, output, counters, config bus
    * - axi_rst_n
-     - north edge, M7, x = 237.648 um
+     - north edge, M7, x = 252.688 um
      - axi_clk
      - 8 axi_clk cycles
      - AXI slave and configuration registers
@@ -154,12 +208,11 @@ reset.
 Pin map
 -------
 
-The block of top-route-5 is 534.060 um by 268.920 um. Every signal pin lies on
-the die edge. The positions below are pin centres along the edge from the
-routed DEF of the earlier layout top-route-4 (504.036 um by 256.500 um), as
-placed by the top's pin script (``flow/spb/pins.tcl``); the script places them
-by the same rules on the wider die, but the table has not been regenerated
-from top-route-5.
+The block of top-route-6 is 534.060 um by 268.920 um. Every signal pin lies on
+the die edge. The positions below are pin centres along the edge, read from the
+PINS section of the routed DEF of top-route-6, where the top's pin script
+(``flow/spb/pins.tcl``) placed them. The hand-off LEF carries the same 536
+signal pins on the same layers and at the same places.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -167,56 +220,74 @@ from top-route-5.
    * - edge
      - layer
      - pins
+     - count
      - position (um)
    * - south
      - M7
      - dt_data, dt_valid and dt_ready, streams k and k+4 under tile column k
-     - 75.728 to 428.304
+     - 272
+     - 82.768 to 451.344
    * - south
      - M7
      - rpc_data, rpc_valid and rpc_ready, stream 0 west and stream 1 east of the middle channel
-     - 231.184 to 272.784
+     - 68
+     - 246.160 to 287.952
    * - south
      - M5
      - bc0
-     - 251.964
+     - 1
+     - 266.988
    * - north
      - M7
      - s_axi_* (AXI4-Lite slave)
-     - 131.344 to 236.176
+     - 106
+     - 139.600 to 251.088
    * - north
      - M7
      - axi_rst_n
-     - 237.648
+     - 1
+     - 252.688
    * - north
      - M5
      - axi_clk, core_clk
-     - 249.756, 254.028
+     - 2
+     - 264.684, 269.100
    * - north
      - M7
      - core_rst_n
-     - 267.280
+     - 1
+     - 282.448
    * - north
      - M7
      - sp_data, sp_ready, sp_valid
-     - 268.496 to 371.728
+     - 66
+     - 283.600 to 394.320
    * - west
      - M6
-     - scan_en; scan_in and scan_out of chains 0, 1, 4, 5 and 8
-     - 111.056 to 145.680
+     - scan_en, and scan_in and scan_out of chains 0, 1, 4, 5 and 8
+     - 11
+     - 123.600 to 145.360
    * - east
      - M6
      - scan_in and scan_out of chains 2, 3, 6 and 7
-     - 111.632 to 145.104
+     - 8
+     - 123.984 to 145.040
 
-The supply pins VDD and VSS are the M9 straps (see Power grid). The 514 pins
-on M7 stand at the die edge in the 1.08 um strips between the edge and the tile
-rows, outside the tiles' outlines (an open item).
+The middle channel runs from x = 261.036 um to 273.024 um. The supply pins are
+the M9 straps, 98 of VDD and 99 of VSS, each 1.6 um wide and running from
+y = 1.071 um to 267.849 um (see Power grid). The 514 pins on M7 stand at the
+die edge in the 1.08 um strips between the edge and the tile rows, where the
+grid script closes M1 to M6 to signals over the tile columns. The router
+reaches these pins on M7, as the floorplan check allows (see Floorplan and scan
+check in the measurements document).
 
-In its own frame the tile has all its signal pins on its north edge, on M5,
-from x = 1.596 um to 115.692 um, with core_clk at 58.524 um. Its supply pins
-are M6 straps that run its full width. The top places T0 to T3 in R0 and T4
-to T7 mirrored, so that every tile's pins face the band.
+In its own frame the tile has its 184 signal pins on its north edge, on M5,
+from x = 1.644 um to 123.228 um, with core_clk at 62.268 um (routed DEF of
+tile-signoff-3). Its supply pins are 22 M6 straps of each net that run across
+its core, from x = 1.080 um to 123.444 um. The top places T0 to T3 in N at
+y = 1.080 um and T4 to T7 in FS at y = 148.192 um, so that every tile's pins
+face the band of 27.464 um between the rows. The channels between tile columns
+are 11.988 um wide.
 
 Port budgets
 ------------
@@ -225,7 +296,11 @@ Port budgets count from the mean clock arrival at the registers, so an
 external path sees the block's insertion delay only through the budget. Every
 minimum delay is 0 ns. Inputs are driven by a BUFx2_ASAP7_75t_R, and every top
 output carries 4 fF (2 fF at a tile output). The budgets are those of
-``constraints/spb/interface.sdc``, which both modes read.
+``constraints/spb/interface.sdc``, which both modes read. In the hand-off
+constraints of top-route-6 the core_clk budgets count from the clock pin of
+``u_dt_feeder4.u_fifo.g_entry[14].value[22]`` and the axi_clk budgets from that
+of ``u_axi_regs.g_active[18].value[28]``, the registers nearest the mean
+arrival at SS.
 
 .. list-table:: Top port budgets
    :header-rows: 1
@@ -279,7 +354,8 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps on each clock, with 80 ps
 and 58 ps between the two clocks. Derates are 5% early and late, and 10% on
 the SRAMs, which have a typical view only. Every tile port has a budget of
 300 ps at the tile, which leaves 670 ps inside the tile
-(``constraints/fit_tile/interface.sdc``).
+(``constraints/fit_tile/interface.sdc``). The tile's hand-off constraints count
+its budgets from the clock pin of ``g_lane[2].u_lane.s7_x[47]``.
 
 Power grid
 ----------
@@ -296,7 +372,7 @@ Power grid
      - 0.018
      - row pitch
    * - M5
-     - strap pairs in the band and channels, placed between the tiles' clock pins
+     - strap pairs in the band and channels, placed in the widest gap between the tiles' clock pins
      - 0.12
      - 2.7
    * - M6
@@ -322,9 +398,13 @@ M6 straps of 0.288 um at a 5.376 um pitch, which are its supply pins
 (``flow/fit_tile/grid.tcl``).
 
 The block is fed through its M9 straps alone. The grid script lays a
-checkerboard of 16 um bumps at a 40 um pitch, and takes three feed points on each M9 strap of the bump's net beneath each bump. That
-gives 810 points, 414 on VDD and 396 on VSS, which the top's sign-off
-configuration carries under ``[power]`` (``signoff/spb.toml``).
+checkerboard of 16 um bumps at a 40 um pitch over the die, 13 columns by 7
+rows, and takes three feed points on each M9 strap of the bump's net beneath
+each bump. On the floorplan of top-route-6 that gives 91 bumps (46 on VDD, 45
+on VSS) and 807 points, 414 on VDD and 393 on VSS. The top's sign-off
+configuration carries the same 807 points under ``[power]``
+(``signoff/spb.toml``), and the comparison of ``make check-power-sources``
+found them equal to the floorplan's.
 
 The static drop is at most 3% per rail across both levels, split as 1.0% in the
 tile and 2.0% at the top. Each SRAM counts as 3 mW in the drop analysis.
@@ -339,16 +419,16 @@ tile and 2.0% at the top. Each SRAM counts as 3 mW in the drop analysis.
      - source
    * - fit_tile
      - 1.0%
-     - 0.16% (1.13 mV)
-     - 0.12% (0.84 mV)
-     - tile-signoff-2, supplies ideal at the tile's M6 pins
+     - 0.22% (1.51 mV)
+     - 0.20% (1.40 mV)
+     - tile-signoff-3, supplies ideal at the tile's 22 M6 pins of each net
    * - spb_top
      - 2.0%
-     - 0.75% (5.23 mV)
-     - 0.67% (4.67 mV)
-     - top-signoff-2, supplies ideal at the 810 feed points
+     - 0.63% (4.38 mV)
+     - 0.65% (4.57 mV)
+     - signoff-4, supplies ideal at the 807 feed points
 
-The two levels were analysed apart, each with ideal supplies at its own
+The two levels are analysed apart, each with ideal supplies at its own
 pins, so the sum of the two figures is an estimate of the drop from a bump to
 a tile cell.
 
@@ -358,10 +438,12 @@ Scan
 Scan is full, with one chain set per clock domain. ASAP7's scan flop has only
 an inverted output, so each flop inverts the shifted bit. No chain ends on a
 synchronizer's first stage. The chains are stitched by location after global
-placement (``flow/scan_stitch.tcl``), and the floorplan check traces them in
-the layout (``make check-floorplan-top``, top-route-4).
+placement (``flow/scan_stitch.tcl``). Once the clock tree stands, the top's
+chains keep their flops but walk them leaf by leaf, with each chain's last flop
+kept last (``flow/cts.tcl``). Each tile's two chains run in series inside top
+chain k.
 
-.. list-table:: Top chains
+.. list-table:: Top chains (routed netlist of top-route-6)
    :header-rows: 1
 
    * - chain
@@ -369,35 +451,47 @@ the layout (``make check-floorplan-top``, top-route-4).
      - ports
      - length (flops)
      - contents
-   * - 0 to 7
+   * - 0 to 5, 7
      - core_clk
      - scan_in[k], scan_out[k]
-     - 11,793 (chain 7 11,792)
-     - both chains of tile k and a share of the top's core_clk flops
+     - 15,137
+     - both chains of tile k (13,349 flops) and 1,788 of the top's core_clk flops
+   * - 6
+     - core_clk
+     - scan_in[6], scan_out[6]
+     - 15,132
+     - both chains of tile 6 and 1,783 of the top's core_clk flops
    * - 8
      - axi_clk
      - scan_in[8], scan_out[8]
-     - 1,169
+     - 1,170
      - the top's axi_clk flops
 
-The tile has two core_clk chains (scan_in[1:0], scan_out[1:0]) holding its
-10,136 flops, which the scan shift simulation traced on the layout of
-tile-route-2 (own-checks-2). scan_en reaches every scan flop through a buffer
-tree and must be high for the whole shift. Both clocks shift at 250 MHz, and
+The lengths were counted in the routed netlists by following each scan_out back
+through its flops and buffers to its scan_in, and they equal those of the
+stitch stage's log. The tile's two core_clk chains (scan_in[1:0],
+scan_out[1:0]) hold 6,675 and 6,674 of its 13,349 flops in the routed netlist
+of tile-signoff-3. Every register of the block is a scan flop, 15,469 at the
+top and 13,349 in each tile. scan_en reaches every scan flop through a buffer tree
+and must be high for the whole shift. Both clocks shift at 250 MHz, and
 scan_in and scan_out have 300 ps budgets against their chain's clock.
 
 Views
 -----
 
 ``make handoff`` copies the views of both levels into ``build/handoff``, with a
-manifest, the output of the views check and the files' SHA-256 sums. Each
-Liberty view is written in a session that loads only its own corner's
-libraries, and from constraints without input drivers, since a driver on the
-clock port would count into every arc. The session stops if another corner's
-library or a driving cell is present. The views check then compares each
-view's nominal conditions with its corner, the clock-to-output of one output
-across the corners, the LEF's pins with the Liberty's, and each mode's
-constraints.
+manifest, the output of the views check and the files' SHA-256 sums. The views
+there now were made from the final databases of tile-signoff-3 and
+top-route-6, whose sums the manifest records, and the views check found no
+fault at either level. Each Liberty view is written in a session that loads
+only its own corner's libraries (``make tile-views`` and ``make top-views``,
+``flow/views.tcl``), and from
+constraints without input drivers, since a driver on the clock port would
+count into every arc. The session stops if another corner's library or a
+driving cell is present. The views check then compares each view's nominal
+conditions with its corner, the clock-to-output of one output across the
+corners, the LEF's pins with the Liberty's, and each mode's constraints, and
+looks for the cell in the SPEF and the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +501,9 @@ constraints.
      - made by
    * - ``CELL.gds``
      -
-     - the routed DEF streamed with the cells' GDS, and at the top the tile's;
-       the SRAMs are empty cells
+     - the routed DEF streamed with the cells' GDS, and at the top the tile's,
+       with the pin shapes drawn again on the drawing datatype. The SRAMs are
+       empty cells.
    * - ``CELL.lef``
      -
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
@@ -434,7 +529,7 @@ although the flow treats scan_en as a four-cycle path. In the mode
 constraints, the registers that port budgets count from were chosen at the
 slow corner.
 
-.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-signoff-3 and top-route-5
+.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-signoff-3 and top-route-6
    :header-rows: 1
 
    * - arc
@@ -446,9 +541,9 @@ slow corner.
      - 288.7 ps
      - 218.4 ps
    * - spb_top, core_clk to sp_valid
-     - 748.0 ps
-     - 555.5 ps
-     - 445.5 ps
+     - 738.7 ps
+     - 545.4 ps
+     - 435.4 ps
 
 .. list-table:: Which view each consumer reads
    :header-rows: 1
@@ -470,31 +565,28 @@ slow corner.
    * - chip integration
      - the top's files under ``build/handoff/spb``
 
-Figures to refresh
-------------------
-
-Once the rework's layouts are routed and signed off, these must be read again
-and the run names changed:
-
-- the clock pin positions and every position in the pin map, from the new
-  routed DEF;
-- the clock tree table, from the new sign-off runs of both levels;
-- the static IR drop table and the feed point count, from the new sign-off run
-  and ``make check-power-sources``;
-- the chain lengths, from ``make check-floorplan-top`` and ``make
-  check-scan-shift``;
-- the clock-to-output table, from ``build/handoff/checks.txt`` after ``make
-  handoff``;
-- the block's outline, here 534.060 um by 268.920 um (top-route-5).
-
 Open items
 ----------
 
-``signoff/pending`` lists every open item with its figure. Those that touch
-integration are the die areas of both levels against their locked goals (the
-tile 14,899.0 um2 against 12,361, the top 143,619 um2 against 121,300, both
-grown with the best segment per fitted crossing), the idle power of the whole
-block, and the hold buffers at the top (9.3% of its cells). The clock tables
-above come from the sign-off runs of the earlier layouts and the pin table from
-top-route-4. The hand-over figures
-that are not yet measured are listed in the generated hand-over page.
+``signoff/pending`` lists every open item with its figure. Two remain, and
+both touch integration: the die areas of both levels against their locked
+goals. The tile is 14,899.0 um2 against 12,361 and the top 143,619 um2
+against 121,300, both grown with the best segment per fitted crossing.
+
+These figures have not been taken on the final layouts:
+
+- The arrival at the tiles' and the SRAMs' clock pins at TT. The top's
+  arrivals by class are taken at SS and FF only.
+
+Flat timing (``make check-flat``) on these layouts passed with a worst setup
+slack of +13.9 ps and a worst hold slack of +7.6 ps. The scan shift
+simulation passed on the routed netlists of both levels, and the floorplan
+check passed on the routed top. The routed top's ready outputs read unknown
+for two cycles of the power-up reset in four-state netlist runs. This is
+pessimism of the cell models at the feeders' clock gates, and netlist runs
+from known register values (on the netlists of top-route-5) show the outputs
+low from cycle 3, as the
+interface specification's Resets section gives (see Power windows in the
+measurements document).
+
+The hand-over figures are gathered in the Hand-over figures page.
