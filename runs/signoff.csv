@@ -18,16 +18,16 @@ spb,bench_hypotheses_per_crossing,75
 spb,bench_idle_end_ns,7421
 spb,bench_idle_start_ns,4921
 spb,bench_segment_latency_cycles,8
-spb,cell_area_um2,10539.6
+spb,cell_area_um2,10283.2
 spb,core_area_um2,16726.8
 spb,die_area_um2,143619
 spb,excepted_endpoints,1068
 spb,exceptions,5
-spb,hold_slack_ns,0.012748
+spb,hold_slack_ns,0.01241
 spb,max_delays_ns,0.4
 spb,period_ns,1
-spb,power_mw,62.6073
-spb,setup_slack_ns,0.027255
+spb,power_mw,199.757
+spb,setup_slack_ns,0.012822
 spb,synth_cells,45159
 spb,timed_endpoints,64358
-spb,wire_length_um,604323
+spb,wire_length_um,602153
