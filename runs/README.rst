@@ -297,3 +297,25 @@ last column.
      - 62,281 routed, 2,751 hold buffers
      - 143,619 (die)
      - top_route_6.rst
+   * - signoff-4
+     - both
+     - make signoff from a clean checkout of 3643a91: tile SIGNOFF OPEN, top SIGNOFF OPEN, open only on the locked die areas (and levels at the top)
+     - tile +27.5, top +12.8
+     - 0
+     - tile +7.8, top +12.4 (FF)
+     - 0
+     - 0
+     - 54,839 and 45,159 (synthesis); 62,816 and 62,281 placed
+     - 14,899.0 and 143,619 (die)
+     - signoff_4.rst
+   * - release-1.0
+     - both
+     - signoff run --release on the layouts of signoff-4: SIGNOFF FAIL on the open die areas alone
+     - as signoff-4
+     - 0
+     - as signoff-4
+     - 0
+     - 0
+     - as signoff-4
+     - as signoff-4
+     - release_1_0.rst
