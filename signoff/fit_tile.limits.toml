@@ -28,7 +28,8 @@ top_supply_layer = "M6"
 figure = "bench_hypotheses_per_crossing"
 min = 75
 
-# the outline at RTL freeze: the tile's cells fill 58% of its core
+# the outline at which the tile's cells, with the best segment of each fitted crossing,
+# fill 58% of its core (die 124.524 x 119.648 um)
 [[goal]]
 figure = "die_area_um2"
-max = 12361
+max = 14900

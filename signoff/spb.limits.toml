@@ -69,8 +69,8 @@ min = 75
 figure = "bench_segment_latency_cycles"
 max = 9
 
-# the outline at which the top's own cells at RTL freeze fill 52% of the area that the
-# tiles at their frozen outline, the SRAMs and their halos leave free
+# the outline at which the top's own cells fill 52% of the area that the tiles, the SRAMs
+# and their halos leave free, the band set to a pair of rows (die 534.060 x 268.920 um)
 [[goal]]
 figure = "die_area_um2"
-max = 121300
+max = 143620
