@@ -343,7 +343,8 @@ module fit_lane
     end
   end
 
-  logic signed [11:0] s5_signed_delta [4];
+  // packed, as the other stage registers are, so that the RTL and the netlist name its bits alike
+  logic [3:0][11:0]   s5_signed_delta;
   logic [3:0][17:0]   s5_wire;
   logic [3:0]         s5_present;
   logic [6:0]         s5_number;
@@ -352,7 +353,9 @@ module fit_lane
   logic               s5_ok;
 
   always_ff @(posedge stage_clk[5]) begin
-    s5_signed_delta <= signed_delta_next;
+    for (int i = 0; i < 4; i++) begin
+      s5_signed_delta[i] <= signed_delta_next[i];
+    end
     s5_wire         <= s4_wire;
     s5_present      <= s4_present;
     s5_number       <= s4_number;
@@ -371,7 +374,7 @@ module fit_lane
 
   always_ff @(posedge stage_clk[6]) begin
     for (int i = 0; i < 4; i++) begin
-      s6_x[i] <= 20'(s5_wire[i]) + 20'(s5_signed_delta[i]);
+      s6_x[i] <= 20'(s5_wire[i]) + 20'($signed(s5_signed_delta[i]));
     end
     s6_present <= s5_present;
     s6_number  <= s5_number;

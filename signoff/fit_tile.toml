@@ -34,11 +34,3 @@ load_ff = 2
 what = "unread_input"
 names = ["hit_data[12]", "hit_data[13]", "hit_data[14]", "hit_data[15]", "hit_data[16]"]
 reason = "the hit port carries the hit word whole; the tile takes a hit's crossing from its batch marker, whose number uses bits 11:0, and of the hit keeps only phase, layer and cell, so bits 16:12 are read by nothing"
-
-# Synthesis keeps every register, but the register check's own reading of the RTL names the sign
-# bits (10 and 11) of the lanes' s5_signed_delta entries by their flat index, and the netlist by
-# entry and bit, so 24 of them find no partner and the lanes' s6_x registers behind them differ in
-# that check alone; the equivalence check proves the netlist equal to the RTL
-[[retimed]]
-registers = ["*u_lane.s5_signed_delta*"]
-reason = "the lanes' s5_signed_delta sign bits are named by flat index in the RTL reading and by entry and bit in the netlist; the equivalence check proves them"
