@@ -33,7 +33,8 @@ if {[file exists $top_netlist]} {
 
 # The top is 4 tile columns and 3 channels c wide (W = 4 w + 3 c) and W / 2 tall, with
 # strips e along its south and north edges. Its free area is the core W (W / 2 - 2 e) less
-# eight tiles, the SRAMs with their halos, and the channel lengths beyond the SRAMs. The
+# eight tiles, the SRAMs with their halos, and the channels beside the tiles, which carry no
+# rows up to the mouth of two halos that the SRAM stack leaves at the band. The
 # tile that fills that area with the top's cells at the top's target is found by bisection
 # on its width; its height follows from its own core area.
 lassign $sram_size sram_width sram_height
@@ -48,7 +49,7 @@ proc top_for_tile {tile_width} {
     set tile_height [expr {$core_area / ($tile_width - 2 * $core_margin) + 2 * $core_margin}]
     set width [expr {4 * $tile_width + 3 * $channel}]
     set height [expr {$width / 2}]
-    set plain [expr {2 * $channel * (3 * $tile_height - 5 * ($sram_height + 2 * $sram_halo))}]
+    set plain [expr {2 * $channel * (3 * ($tile_height - 2 * $sram_halo) - 5 * ($sram_height + 2 * $sram_halo))}]
     set free [expr {$width * ($height - 2 * $top_edge) - 8 * $tile_width * $tile_height - $sram_area - $plain}]
     set band [expr {$height - 2 * $top_edge - 2 * $tile_height}]
     return [list $tile_height $width $height $free $band]

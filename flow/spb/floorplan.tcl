@@ -91,15 +91,17 @@ puts "floorplan: standard cells [format %.1f $cell_area] um2 at [expr {$utilizat
 puts "floorplan: tile [format %.3f $tile_width] x [format %.3f $tile_height] um ([format %.1f $tile_area] um2), SRAMs upright [format %.3f $sram_width] x [format %.3f $sram_height] um with a halo of $sram_halo um ([format %.1f $sram_area] um2 for ten)"
 
 # The die is 4 tiles and 3 channels wide, W = 4 w + 3 c, and its core is the die less the edge
-# strips. The free area is W (H - 2 inset) less the tiles, the SRAMs and plain: the channels
-# beside the tiles, less the SRAMs with their halos, carry no rows and are kept for wires, since
-# each SRAM's 74 pin wires run down its pin gap to the band (cells placed in that gap had left
-# global route 47 tracks short there). The band is what the free target leaves:
-# H = 2 inset + (free + fixed + plain) / W.
+# strips. The free area is W (H - 2 inset) less the tiles, the SRAMs with their halos and plain:
+# the channels beside the tiles carry no rows from the core's edge through the SRAM stack and are
+# kept for wires, since each SRAM's 74 pin wires run down its pin gap to the band (cells placed in
+# that gap had left global route 47 tracks short there). The channel's mouth between the stack's
+# halo and the band has rows and counts as free. The band is what the free target leaves:
+# H = 2 inset + (free + fixed + plain) / W, rounded up to a pair of rows.
 set plain_channels 1
+set mouth [expr {$band_gap - $sram_halo}]
 proc plain_area {tile_height} {
-    global plain_channels channel sram_area
-    return [expr {$plain_channels * (2 * 3 * $channel * $tile_height - $sram_area)}]
+    global plain_channels channel sram_area mouth
+    return [expr {$plain_channels * (2 * 3 * $channel * ($tile_height - $mouth) - $sram_area)}]
 }
 set width [expr {4 * $tile_width + 3 * $channel}]
 set height_target [expr {2 * $inset + ($free_target + $fixed_area + [plain_area $tile_height]) / $width}]
@@ -122,7 +124,7 @@ for {set i 0} {$i < 60} {incr i} {
 }
 puts "floorplan: at $aspect:1 the tile would be [format %.2f $trial_width] x [format %.2f $trial_height] um (width over height [format %.3f [expr {$trial_width / $trial_height}]]), the die [format %.2f $trial_die] x [format %.2f [expr {$trial_die / $aspect}]] um and the band [format %.2f [expr {$trial_die / $aspect - 2 * ($inset + $trial_height)}]] um"
 
-set height [expr {round($height_target / (2 * $row_height)) * 2 * $row_height}]
+set height [expr {ceil($height_target / (2 * $row_height) - 1e-6) * 2 * $row_height}]
 set band [expr {$height - 2 * ($inset + $tile_height)}]
 if {$band < $band_min} {
     error "floorplan: a band of [format %.2f $band] um is below $band_min um"
@@ -131,7 +133,7 @@ set core_area [expr {$width * ($height - 2 * $inset)}]
 set free_area [expr {$core_area - $fixed_area - [plain_area $tile_height]}]
 set shape [expr {$width / $height}]
 puts "floorplan: die [format %.3f $width] x [format %.3f $height] um ([format %.0f [expr {$width * $height}]] um2, aspect [format %.3f $shape]), channels [format %.3f $channel] um, band [format %.3f $band] um"
-puts "floorplan: free area [format %.1f $free_area] um2, utilization [format %.1f [expr {100 * $cell_area / $free_area}]]%"
+puts "floorplan: free area [format %.1f $free_area] um2 planned"
 if {abs($shape / $aspect - 1) > $aspect_tolerance} {
     error "floorplan: aspect [format %.3f $shape] is more than [expr {100 * $aspect_tolerance}]% off $aspect"
 }
@@ -309,6 +311,7 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
+set plain_keepouts {}
 if {$plain_channels} {
     foreach {gap_index row keys wall} $sram_plan {
         set left [expr {round(([lindex $column_x $gap_index] + $tile_width) * $dbu)}]
@@ -320,12 +323,32 @@ if {$plain_channels} {
         }
         set margin [expr {round($sram_halo * $dbu)}]
         if {$row eq "lower"} {
-            lappend keepouts [list $left 0 $right [expr {[tcl::mathfunc::max {*}$ends] + $margin}]]
+            lappend plain_keepouts [list $left 0 $right [expr {[tcl::mathfunc::max {*}$ends] + $margin}]]
         } else {
-            lappend keepouts [list $left [expr {[tcl::mathfunc::min {*}$ends] - $margin}] $right [[$block getDieArea] yMax]]
+            lappend plain_keepouts [list $left [expr {[tcl::mathfunc::min {*}$ends] - $margin}] $right [[$block getDieArea] yMax]]
         }
     }
+    lappend keepouts {*}$plain_keepouts
 }
+
+# free area as placed: the core less the tiles and the plain channels, which hold the SRAMs with their halos
+set core_box [$block getCoreArea]
+set blocked_area 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [$tile_master getName]} {
+        set box [$inst getBBox]
+        incr blocked_area [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    }
+}
+foreach keepout $plain_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    set y0 [expr {max($y0, [$core_box yMin])}]
+    set y1 [expr {min($y1, [$core_box yMax])}]
+    incr blocked_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+}
+set placed_free [expr {(double([$core_box dx]) * [$core_box dy] - $blocked_area) / $dbu / $dbu}]
+puts "floorplan: free area [format %.1f $placed_free] um2 as placed, utilization [format %.1f [expr {100 * $cell_area / $placed_free}]]%"
+
 set site_step [$site getWidth]
 set min_sites 4
 set pieces 0
