@@ -31,9 +31,35 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 10
 set eco_hold_margin 5
 
+# each signal net's pins, so that a net that a removed buffer joins is routed again
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# on the first routed top of this outline, 19 hold misses took 1,232 buffers here. They come
+# out again where the flow's own margin holds without them: at the ECO's margin alone, sign-off
+# found three SRAM ends 3.9 ps short
+if {$hold_buffer_recovery} {
+    recover_hold_buffers $hold_margin
+}
 detailed_placement
 
 # the nets of new, resized or moved cells lose their wires and are routed again
@@ -51,6 +77,11 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+dict for {name names} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+        dict set touched $name [$block findNet $name]
     }
 }
 dict for {name net} $touched {

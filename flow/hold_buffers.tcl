@@ -32,6 +32,11 @@ proc recover_hold_buffers {margin} {
                 break
             }
             set left [expr {[get_property $path slack] - ($out - $in) - $margin}]
+            set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+            set master [expr {[llength $end_cell] ? [get_property $end_cell ref_name] : ""}]
+            if {[dict exists $::hold_recovery_macro_guard $master]} {
+                set left [expr {$left - [dict get $::hold_recovery_macro_guard $master]}]
+            }
             if {$spare eq "" || $left < $spare} {
                 set spare $left
             }

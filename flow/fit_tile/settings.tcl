@@ -83,6 +83,7 @@ set clock_detached {}
 set hold_margin 10
 set hold_buffer_recovery 0
 set hold_recovery_guard 2
+set hold_recovery_macro_guard {}
 set clock_balance {}
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_balance_margin 10

@@ -71,6 +71,9 @@ set hold_margin 10
 # hold buffers that the repair put past the margin come out again, down to 2 ps over it
 set hold_buffer_recovery 1
 set hold_recovery_guard 2
+# at an SRAM's pin the sign-off timer read hold 8.4 ps below this flow's (the clock pin's long
+# wire), so buffers that end there keep 10 ps more
+set hold_recovery_macro_guard {fakeram7_256x32 10}
 set clock_balance {axi_clk core_clk}
 set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_balance_margin 10
