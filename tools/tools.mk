@@ -123,6 +123,8 @@ endef
 
 # four-state simulation; the scripts fill in {filelist}, {top} and {plusargs}
 FOUR_STATE_SIM := poppy sim -nospecify --top {top} -f {filelist} {plusargs}
+# the same, with the cell models' registers and latches started from a state drawn from seed 1
+KNOWN_START_SIM := poppy sim -nospecify -initreg random:1 --top {top} -f {filelist} {plusargs}
 
 # $(call layout_script,SCRIPT,LOG): one script in the layout tool, its inputs set in the environment by the caller
 define layout_script
