@@ -41,6 +41,8 @@
       "+test=steps",
       "+test=takes",
       "+test=rows",
+      "+test=banks",
+      "+test=lanes",
       "+test=window",
       "+test=restart"
     ]

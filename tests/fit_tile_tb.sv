@@ -11,6 +11,10 @@ module fit_tile_tb;
   // a take lands within the 15 cycles of a busy bank plus the input and take registers
   localparam int LAND = 20;
 
+  // from a marker whose batch starts at once to its first row of hypotheses, less the two
+  // cycles of the strobe's input and take registers
+  localparam int BANK_ROW = 8;
+
   // a full budget, the lanes, four candidates and eight releases take about 75 cycles after the
   // marker; a stopped clock shows as a report that waits for the next batch
   localparam int REPORT_LIMIT = 100;
@@ -158,6 +162,8 @@ module fit_tile_tb;
   longint ready_high_since;
   longint last_report_edge;
   longint hypotheses_total[longint];
+  longint report_edge_of[longint];
+  int     releases_of[longint];
   int     fitted_count[int];
   bit     show_segments;
   longint slowest_report;
@@ -276,6 +282,8 @@ module fit_tile_tb;
     reports++;
     if (report_edge - b.marker_edge > slowest_report) slowest_report = report_edge - b.marker_edge;
     hypotheses_total[b.seq] = stat_hypotheses;
+    report_edge_of[b.seq] = report_edge;
+    releases_of[b.seq] = int'(stat_segment) + int'(stat_queue_drop);
 
     if (stat_hypotheses !== 8'(b.result.evaluated) || stat_drop4 !== 16'(b.result.drop4) ||
         stat_drop3 !== 16'(b.result.drop3) || stat_overflow !== 5'(b.result.overflow))
@@ -715,6 +723,56 @@ module fit_tile_tb;
     end
   endtask
 
+  // a strobe of its own after a pass, so that the take falls in a chosen cycle
+  function automatic void add_strobe(longint at);
+    int place;
+    place = strobe_edges.size();
+    while (place > 0 && strobe_edges[place - 1] > at) place--;
+    strobe_edges.insert(place, at);
+  endfunction
+
+  // four takes around a pair of crossings of 40 hypotheses: the first set goes to a lone track,
+  // the second to the pair's first crossing, whose marker comes late, and the third to the second
+  // crossing, whose marker comes early so that it starts in the row that ends the first one; the
+  // fourth take is swept across that row. The first crossing holds its bank until its merge, so
+  // a take there must wait: a set that entered the bank as the marker is issued would reach the
+  // merge of the first crossing, whose lanes fitted it with the second set
+  task automatic banks_test();
+    for (int e = 0; e < 16; e++) begin
+      int     batches;
+      int     lone;
+      int     late;
+      longint third;
+      longint markers[$];
+      batches = 40;
+      lone = 8;
+      late = 16;
+      new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+      for (int k = 0; k < batches; k++) begin
+        int phase;
+        phase = (k == late) ? 20 : ((k == late + 1) ? 2 : 12);
+        markers.push_back(5 + 25 * (k + 1) + phase);
+        capacity[k] = phase;
+      end
+      // near the pair only the takes' own strobes
+      for (int j = 0; j < batches + 4; j++)
+        if (5 + 25 * j < markers[late] - 15 || 5 + 25 * j > markers[late] + 45) strobe_edges.push_back(5 + 25 * j);
+      plan_pass(random_set(), 7, 1);
+      third = markers[late] + BANK_ROW + e / 2;
+      add_strobe(markers[late] - 12);
+      add_strobe(third);
+      add_strobe(third + 12 + e % 2);
+      plan_pass(make_set($urandom_range(430, 540), 65535, random_offset()), markers[late] - 23, 1);
+      plan_pass(make_set($urandom_range(430, 540), 65535, random_offset()), third - 11, 1);
+      plan_pass(make_set($urandom_range(430, 540), 65535, random_offset()), third + 1, 1);
+      add_second_hypothesis_track(lone, 0);
+      add_second_hypothesis_track(late, 3);
+      add_second_hypothesis_track(late + 1, 7);
+      place_batches(markers);
+      run_plan(markers[batches - 1] + 160, -1);
+    end
+  endtask
+
   // full load: a three-layer muon in every crossing near cell 40, whose anchor layer lies close
   // to its wire so that every batch has an anchor of its own, while the window keeps room for it
   task automatic workload_test();
@@ -1034,6 +1092,61 @@ module fit_tile_tb;
     if (runs < 12) fail($sformatf("restart: %0d episodes of the intended shape", runs));
   endtask
 
+  // a crossing of four 3-hit combinations with its marker late, and early in the next crossing a
+  // track of 40 hypotheses, which starts in the last lane of the row that ends the first batch.
+  // The former keeps every lane busy across the boundary, so the second batch's marker leaves in
+  // the row of its last hypotheses, and its report follows the first one's by the rows of both
+  // batches less those of the first, and by the difference of their releases
+  task automatic lanes_test();
+    int runs;
+    int tried;
+    runs = 0;
+    tried = 0;
+    for (int e = 0; e < 40 && runs < 10; e++) begin
+      int     batches;
+      int     heavy;
+      int     shared;
+      int     expected;
+      longint markers[$];
+      batches = 32;
+      heavy = 20;
+      new_plan(batches, $urandom_range(0, CROSSINGS_PER_ORBIT - 1));
+      for (int j = 0; j < batches + 4; j++) strobe_edges.push_back(5 + 25 * j);
+      for (int k = 0; k < batches; k++) begin
+        int phase;
+        phase = (k == heavy) ? 24 : ((k == heavy + 1) ? 2 : 12);
+        markers.push_back(strobe_edges[k + 1] + phase);
+        capacity[k] = phase;
+      end
+      plan_pass(make_set(GEOMETRY_TMAX, 65535, random_offset()), 7, 1);
+      for (int i = 0; i < 3; i++) put_hit(heavy - 12, i, 58 + $urandom_range(0, 3), $urandom_range(0, 31));
+      put_track(heavy, longint'(2 * 60) * GEOMETRY_TMAX + $urandom_range(0, 400) - 200, $urandom_range(0, 100) - 50,
+                $urandom_range(0, 31), 4'b0111);
+      add_second_hypothesis_track(heavy + 1, 10);
+      place_batches(markers);
+      tried++;
+      if (planned[heavy].result.evaluated != 32 || planned[heavy + 1].result.evaluated != 40) continue;
+      runs++;
+      report_edge_of.delete();
+      releases_of.delete();
+      run_plan(markers[batches - 1] + 160, -1);
+      if (!report_edge_of.exists(heavy) || !report_edge_of.exists(heavy + 1)) begin
+        fail($sformatf("lanes: batch %0d or %0d was not reported", heavy, heavy + 1));
+        continue;
+      end
+      // a release takes a cycle, and a batch without one still takes one
+      shared = planned[heavy].result.evaluated + planned[heavy + 1].result.evaluated;
+      expected = (shared + 2) / 3 - (planned[heavy].result.evaluated + 2) / 3;
+      expected += (releases_of[heavy + 1] > 1) ? releases_of[heavy + 1] : 1;
+      expected -= (releases_of[heavy] > 1) ? releases_of[heavy] : 1;
+      if (report_edge_of[heavy + 1] - report_edge_of[heavy] != expected)
+        fail($sformatf("lanes: batch %0d reported %0d cycles after batch %0d, expected %0d", heavy + 1,
+                       report_edge_of[heavy + 1] - report_edge_of[heavy], heavy, expected));
+    end
+    $display("lanes: %0d episodes of the intended shape in %0d tried", runs, tried);
+    if (runs < 10) fail($sformatf("lanes: %0d episodes of the intended shape", runs));
+  endtask
+
   initial begin
     test_name = "takes";
     void'($value$plusargs("test=%s", test_name));
@@ -1048,6 +1161,8 @@ module fit_tile_tb;
     case (test_name)
       "takes": takes_test();
       "rows": rows_test();
+      "banks": banks_test();
+      "lanes": lanes_test();
       "workload": workload_test();
       "fitted": fitted_test();
       "table": table_test();
