@@ -373,7 +373,9 @@ that covers each fix in the RTL.
      - The history keeps a write pointer of its own modulo 36, and an age
        over 34 is a miss.
      - top bench +test=stall: each segment's match or history miss is compared
-       with the model's 36-deep history after a 40-crossing stall
+       with the model's 36-deep history after a 40-crossing stall, and after
+       a 1,045-crossing stall whose ages need the eleventh bit of the
+       crossing difference
    * - C6
      - The latency table placed the output register at the north edge,
        inside the 1.08 um strip that carries no top wiring below M7.

@@ -1318,6 +1318,26 @@ module spb_tb;
         sb.fail($sformatf("tile %0d held %0d segments before its queue was full", k, sb.held[k]));
     end
     if (sb.history_miss == 0) sb.fail("no history miss after the stall");
+    long_stall_case();
+  endtask
+
+  // tile 3's segments wait at the stalled link for more than 1,024 crossings, so that their
+  // history age at the lane needs bit 10 of the crossing difference to read as a miss
+  task automatic long_stall_case();
+    longint first;
+    first = xing_seq + 3;
+    sp_ready_mode = 0;
+    sb.stall_lo = xing_seq;
+    sb.stall_lo_cycle = cycle;
+    sb.stall_hi = -1;
+    for (longint s = first; s < first + 12; s++) begin
+      wait_seq(s - 2, 0);
+      st.traffic_muon(3, s, 60, 30, 46 + 8 * int'(s % 4), 0, 4'hF);
+    end
+    wait_seq(first + 1045, 0);
+    sp_ready_mode = 1;
+    sb.stall_hi = xing_seq;
+    checkpoint("link stalled for 1,045 crossings");
   endtask
 
   // feeders: full slots, window overflow, masks, late and invalid times
