@@ -248,14 +248,33 @@ handover-table:
 
 # the views check must find a fast view that is the slow one, and the figures' gatherer each
 # missing figure
-.PHONY: check-handoff-fails handover-table
+.PHONY: check-handoff-fails handover-table check-mutant-proof-spb check-mutant-proofs check-mutant-proofs-fails
 check-handoff-fails: handoff
 	python3 scripts/handover.py self-test --views $(HANDOFF)/fit_tile --cell fit_tile --pin seg_valid
 
 # the project's own checks of the built layouts
 own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
 	check-vt check-loop check-scan-shift check-reset-x check-flat check-power check-power-sources check-power-sources-fails \
-	check-hold-split check-copy-guard-fails
+	check-hold-split check-copy-guard-fails check-mutant-proof-spb check-mutant-proofs-fails
+
+# surviving mutants answered by proof: the top's 94 on the configuration registers and their
+# core-side copies, with a caught mutant seen to differ
+check-mutant-proof-spb:
+	python3 scripts/mutant_proof_spb.py --self-test --work $(M)/mutant_proof_spb
+
+# the tile's survivors 19, 23 and 99 by induction on the whole tile; none of them finishes
+# within its time and memory limits, so this target fails and is kept out of own-checks
+check-mutant-proofs:
+	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_19.json --seconds 1200 --memory-gb 7 --out $(M)/mutant_proofs/tile_19
+	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_23.json --memory-gb 3.5 --out $(M)/mutant_proofs/tile_23
+	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_99.json --memory-gb 3.5 --out $(M)/mutant_proofs/tile_99
+
+# the tile's proof on mutant 11, which the bench catches, must find a difference
+check-mutant-proofs-fails:
+	mkdir -p $(M)/mutant_proofs
+	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_11.json --out $(M)/mutant_proofs/tile_11 \
+	    > $(M)/mutant_proofs/tile_11.log; status=$$?; cat $(M)/mutant_proofs/tile_11.log; \
+	    test $$status -eq 1 && grep -q 'paired signals differ' $(M)/mutant_proofs/tile_11.log
 
 # the top's sign-off configuration carries the feed points that its floorplan lays;
 # scripts/power_sources.py --update writes them in after a floorplan change
