@@ -394,7 +394,7 @@ check-hold-split-fails: $(S)/resize/done
 check-flat-fails:
 	python3 scripts/test_flat_timing.py
 
-POWER_ARGS = --libs "$(TT_LIBS)" --sram-lib $(SRAM_LIB) --corner TT --sdc constraints/spb/func.sdc --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv --model sim/fakeram7_256x32.sv $(SIM) --top-netlist $(S)/final/final.v --top-spef $(S)/final/final.spef --netlist $(T)/final/final.v --spef $(T)/final/final.spef
+POWER_ARGS = --libs "$(TT_LIBS)" --sram-lib $(SRAM_LIB) --corner TT --sdc constraints/spb/func.sdc --cells $(PLATFORM_DIR)/verilog/stdcell --model sim/asap7_icg.sv --model sim/fakeram7_256x32.sv $(SIM) --known-simulator '$(KNOWN_START_SIM)' --top-netlist $(S)/final/final.v --top-spef $(S)/final/final.spef --netlist $(T)/final/final.v --spef $(T)/final/final.spef
 # the printed result is kept for the hand-over figures
 check-power: $(S)/final/done $(T)/final/done
 	mkdir -p $(M)/power

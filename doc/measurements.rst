@@ -40,8 +40,9 @@ see it fail.
      - no X or Z once reset has acted
      - ``scripts/test_reset_x.py``
    * - ``scripts/power_windows.py``
-     - idle against full-load standard-cell power of the whole block
-     - 15%
+     - idle against full-load standard-cell power of the whole block, from an
+       unknown and from a known start
+     - 15% from each start
      - ``scripts/test_power_windows.py``
    * - ``scripts/power_sources.py``
      - the feed points in the top's sign-off configuration against those its
@@ -184,15 +185,16 @@ Idle against full-load power
 The workload runs at RTL first, to read its windows from the FIGURE lines
 ``full_start_ns`` to ``full_end_ns`` (the sustained run) and ``idle_start_ns``
 to ``idle_end_ns`` (no hits for 2,000 cycles, clocks running). It then runs
-twice more with the top and every tile as their routed netlists and the kit's
-cell models. Each run dumps every cell pin of the block through one window,
+four more times with the top and every tile as their routed netlists and the
+kit's cell models, each window once from an unknown start and once from a
+known start. Each run dumps every cell pin of the block through one window,
 and must print the same windows and the same totals of hits, superprimitives
 and cycles. The timer reads the top's netlist and the tile's netlist, links the
 top, and reads the top's SPEF and the tile's SPEF once for each tile instance.
-It then reads each dump, shifted to start at time 0, with the top's functional
-constraints at the typical corner (TT), and reports the window's power by group
-and for every tile and SRAM instance. At least 95% of the pins must take their
-activity from the dump.
+It then reads the window's two dumps in turn, each shifted to start at time 0,
+with the top's functional constraints at the typical corner (TT), and reports
+the window's power by group and for every tile and SRAM instance after each.
+At least 95% of the pins must take their activity from the dump.
 
 .. list-table::
    :header-rows: 1
@@ -214,42 +216,107 @@ activity from the dump.
      - the Macro group, and 3 mW for each of the ten
 
 The result is the idle share of the block's standard-cell power, the idle total
-over the full-load total, and it must not exceed 15%. The shares of tile 0 and
-of the top's own cells are printed beside it. The SRAMs stay out of the share.
-Their Liberty model exists at the typical corner only and is not characterized
-against a layout, so both SRAM figures are estimates, and the 3 mW of the
-Power section is the figure for IR analysis.
+over the full-load total. It is taken from both starts, each must not exceed
+15%, and their difference is printed. The shares of tile 0 and of the top's own
+cells are printed beside it. The SRAMs stay out of the share. Their Liberty
+model exists at the typical corner only and is not characterized against a
+layout, so both SRAM figures are estimates, and the 3 mW of the Power section
+is the figure for IR analysis.
 
 The activity comes from a simulation of the routed netlists rather than from
-RTL activity mapped by register names, since a run of one window took about
-ten minutes and both windows run side by side. The simulation has no delays,
-so glitch power is missing from both windows. The routed top enters reset with
-unknown outputs, and dt_ready and rpc_ready are still unknown (never 1) three
-and four cycles after the power-up reset falls, where the bench expects them
-low. This is pessimism of the four-state cell models, not a difference from
-the RTL. Each feeder's ready register sits behind its root clock gate, whose
-enable holds the term accept != dt_ready. While the distributed reset is
-still unknown the enable is unknown, and the gated clock rises from 0 to X.
-The register's data is already 0 from the synchronizer's output, but the cell
-model keeps X on an X clock edge, where the RTL's always_ff loads the 0. In
-the circuit the register loads 0 when the gate opens, and when it stays shut
-accept equals dt_ready, so both are 0. On the netlists of top-route-5, twelve
-short runs with the simulator's register initialisation (all zero, all one
-and ten random states) showed no mismatch, two whole workload runs (all zero,
-one random state) passed with the RTL's totals, and every core reset after
-bring-up passed from an unknown start. A
-netlist run that fails on these reset-output checks alone, with the totals of
-the RTL run, is used with a warning. The tolerance is wider than the cause: it
-accepts the message at any cycle and cannot tell X from 1, and the totals are
-its only guard. Started from unknown values, about 52,500 of 655,287 nets are
-unknown at some time in the idle window (3,104 with random initial values),
-which gives about 1.7% more value changes there. The effect on the idle share
-was not measured. Any other failure stops the script.
+RTL activity mapped by register names, since a run of one window takes about
+ten minutes. The simulation has no delays, so glitch power is missing from
+both windows. In the runs from a known start, the simulator draws the starting
+value of every register and latch of the cell models from a fixed seed (the
+simulator command for this is set in the tools' make include). These runs must
+pass the bench outright.
+
+Reset outputs from an unknown start
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From an unknown start the routed top holds dt_ready and rpc_ready unknown
+(never 1) three and four cycles after the power-up reset falls, where the bench
+expects them low. This is pessimism of the four-state cell models, not a
+difference from the RTL. Each feeder's ready register sits behind its root
+clock gate, whose enable holds the term accept != dt_ready. While the
+distributed reset is still unknown the enable is unknown, and the gated clock
+rises from 0 to X. The register's data is already 0 from the synchronizer's
+output, but the cell model keeps X on an X clock edge, where the RTL's
+always_ff loads the 0. In the circuit the register loads 0 when the gate
+opens, and when it stays shut accept equals dt_ready, so both are 0. On the
+netlists of top-route-5, twelve short runs with the simulator's register
+initialisation (all zero, all one and ten random states) showed no mismatch.
+
+The netlist bench (``tests/power_dump_tb.sv``) therefore watches the enables
+of the ten root gates (``u_root_gate`` of ``u_dt_feeder0`` to ``u_dt_feeder7``,
+``u_rpc_feeder0`` and ``u_rpc_feeder1``) on every falling edge of core_clk in
+core reset. It prints the cycle in which each enable is first known, and the
+values of dt_ready, rpc_ready and sp_valid in every cycle where the bench's
+reset-output check fails. It names the gates as the routed top does, so a
+netlist without them does not compile and the check fails. A run from an
+unknown start that fails is still used when every failure is that check, its
+totals equal the RTL's, and the printed values of every failing cycle meet
+these rules:
+
+* sp_valid is 0.
+* Every ready bit is 0 or X, never 1 or Z.
+* A ready bit is X only up to the cycle in which its own root gate first has
+  a known enable. The rising edge of that cycle is the first to load the
+  register through a clean clock, and the check reads the value left by the
+  edge before it.
+* The gate's enable becomes known before the core reset ends.
+
+Any other failure stops the script. The reset reaches the feeders through the
+pin's two-stage synchronizer, the first distribution register and the
+column's copy, on the rising edges of cycles 0 to 3, so every enable is known
+in cycle 4. The tolerance thus covers the ten ready bits at X in cycles 3 and
+4, which are the two failures of each run from an unknown start.
+
+Results
+^^^^^^^
+
+The power check on the layouts of top-route-6 (the top of top-route-6 with the
+tile of tile-signoff-3) gave these figures for the block's standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - unknown start
+     - known start
+   * - full load, 1,581 to 2,331 ns
+     - 162.103 mW
+     - 162.253 mW
+   * - idle, 4,917 to 7,417 ns
+     - 19.427 mW
+     - 19.539 mW
+   * - idle share of the whole block
+     - 11.98%
+     - 12.04%
+   * - idle share of tile 0
+     - 10.1%
+     - 10.1%
+   * - idle share of the top's own cells
+     - 60.5%
+     - 60.5%
+
+The clock tree draws the same power from both starts (44.698 mW at full load,
+10.396 mW idle). The unknown start lowers the block's idle share by 0.06
+percentage points. Its other cells draw 9.037 mW idle against 9.155 mW from a
+known start, although its idle dump holds 2.0% more value changes. Both shares
+pass the 15% limit. Each run from an unknown start failed the reset-output
+check in cycles 3 and 4 alone, every root gate's enable was known in cycle 4,
+and both runs from a known start passed the bench.
 
 The script exits with 2 when an input file, a window's figure, a netlist run or
 a section of a power report (a group line, a tile's row, the SRAM rows or the
 annotation counts) is missing. Its test removes each of these in turn and
-lowers the limit to 0.1%.
+lowers the limit to 0.1%. It also feeds the reader of the netlist runs logs in
+which a ready bit is still X a cycle after its gate's enable is known, a ready
+bit is 1, sp_valid is X, a gate's enable is never known, a failed check has no
+printed values, or a run from a known start has the two failures, and each
+must be refused. A pair of reports whose idle share exceeds the limit from the
+known start alone must fail.
 
 Feed points
 -----------

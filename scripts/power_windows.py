@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, ".."))
@@ -17,7 +18,11 @@ WINDOWS = {"full": ("full_start_ns", "full_end_ns"), "idle": ("idle_start_ns", "
 GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 INSTANCE = re.compile(r"^\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+(\S+)\s*$")
 TOTALS = re.compile(r"^\d+ hits, \d+ superprimitives, \d+ checkpoints, \d+ cycles$")
-RESET_OUTPUTS = re.compile(r"^MISMATCH ready or valid outputs high in core reset at cycle \d+$")
+RESET_CHECK = re.compile(r"^MISMATCH ready or valid outputs high in core reset at cycle (\d+)$")
+CORE_RESET = re.compile(r"^CORE RESET from cycle (\d+)$")
+ROOT_GATE = re.compile(r"^ROOT GATE (\w+\[\d+\]) enable known at cycle (\d+)$")
+RESET_OUTPUTS = re.compile(r"^RESET OUTPUTS at cycle (\d+): dt_ready ([01xz]{8}) rpc_ready ([01xz]{2}) sp_valid ([01xz])$")
+STARTS = {"unknown": "from an unknown start", "known": "from a known start"}
 TILES = [f"u_tile{index}" for index in range(8)]
 SRAM = re.compile(r"u_(dt|rpc)_sram\d+\.u_ram")
 
@@ -45,6 +50,22 @@ def simulate(simulator, files, top, plusargs, folder, name):
     return subprocess.Popen(shlex.split(command), stdout=log, stderr=subprocess.STDOUT, cwd=folder), log, log_path
 
 
+def run_all(jobs, limit):
+    """Start each job when fewer than limit run; each job's exit status and log, by its key."""
+    waiting, running, done = list(jobs.items()), {}, {}
+    while waiting or running:
+        while waiting and len(running) < max(1, limit):
+            key, begin = waiting.pop(0)
+            running[key] = begin()
+        for key, (process, log, log_path) in list(running.items()):
+            if process.poll() is not None:
+                log.close()
+                done[key] = (process.returncode, log_path)
+                del running[key]
+        time.sleep(1)
+    return {key: done[key] for key in jobs}
+
+
 def figures(log_path):
     with open(log_path) as handle:
         lines = handle.read().splitlines()
@@ -57,20 +78,66 @@ def missing_windows(found):
     return [name for pair in WINDOWS.values() for name in pair if name not in found]
 
 
-def netlist_run(log_path, rtl_log_path):
-    """A netlist run counts when it passes, or fails only on reset-output checks with the RTL's totals."""
+def unexplained(lines):
+    """Reset-output mismatches that an unknown enable at a feeder's root clock gate does not explain."""
+    faults, known, waiting, recorded = [], {}, set(), set()
+
+    def close_reset():
+        faults.extend(f"the root gate of {name} never saw a known enable in core reset" for name in sorted(waiting))
+        waiting.clear()
+        known.clear()
+
+    for line in lines:
+        reset, gate, outputs, check = (pattern.match(line) for pattern in (CORE_RESET, ROOT_GATE, RESET_OUTPUTS, RESET_CHECK))
+        if reset:
+            close_reset()
+        elif gate:
+            known[gate.group(1)] = int(gate.group(2))
+            waiting.discard(gate.group(1))
+        elif outputs:
+            cycle = int(outputs.group(1))
+            recorded.add(cycle)
+            values = [(f"dt_ready[{7 - index}]", value) for index, value in enumerate(outputs.group(2))]
+            values += [(f"rpc_ready[{1 - index}]", value) for index, value in enumerate(outputs.group(3))]
+            values.append(("sp_valid", outputs.group(4)))
+            for name, value in values:
+                if value == "0":
+                    continue
+                # the register's value in this cycle was loaded, if ever, at an edge before the gate's enable was known
+                if value == "x" and name != "sp_valid" and known.get(name, cycle) >= cycle:
+                    if name not in known:
+                        waiting.add(name)
+                    continue
+                faults.append(f"{name} {value} at cycle {cycle}")
+        elif check and int(check.group(1)) not in recorded:
+            faults.append(f"no record of the outputs at cycle {check.group(1)}")
+    close_reset()
+    return faults
+
+
+def netlist_run(log_path, rtl_log_path, tolerant=True):
+    """A netlist run counts when it passes, or when a tolerant run fails only on reset-output checks that
+    the root gates explain, with the RTL's totals; the faults come back in place of the errors otherwise."""
     found, passed = figures(log_path)
     if passed:
-        return found, []
+        return found, [], []
     with open(log_path) as handle:
         lines = [line.strip() for line in handle]
     with open(rtl_log_path) as handle:
         rtl_totals = [line.strip() for line in handle if TOTALS.match(line.strip())]
     errors = [line for line in lines if line.startswith(("MISMATCH", "ERROR", "FAIL")) or "Error" in line]
     totals = [line for line in lines if TOTALS.match(line)]
-    if not errors or any(not RESET_OUTPUTS.match(line) for line in errors) or totals != rtl_totals or not rtl_totals:
-        return found, None
-    return found, errors
+    others = [line for line in errors if not RESET_CHECK.match(line)]
+    if not errors:
+        return found, None, ["no BENCH PASS and no error"]
+    if others or not tolerant:
+        return found, None, others or errors
+    if totals != rtl_totals or not rtl_totals:
+        return found, None, ["the totals differ from the RTL's"]
+    faults = unexplained(lines)
+    if faults:
+        return found, None, faults
+    return found, errors, []
 
 
 def rebase(source, target, start_ns, end_ns):
@@ -136,47 +203,61 @@ def read_report(text, window):
     return groups, rows, counts
 
 
+def figures_of(groups, rows, counts):
+    cells_total = groups["Total"][3] - groups["Macro"][3]
+    tiles = {name: rows[name][3] for name in TILES}
+    return {
+        "cells": cells_total, "clock": groups["Clock"][3], "logic": groups["Sequential"][3] + groups["Combinational"][3],
+        "tiles": tiles, "top": cells_total - sum(tiles.values()), "sram_model": groups["Macro"][3],
+        "srams": len([name for name in rows if SRAM.fullmatch(name)]), "coverage": counts["vcd"] / max(1, sum(counts.values())),
+    }
+
+
 def summarize(reports, windows, reset_errors, args):
+    """reports and reset_errors are keyed by start and window; the limit holds for the idle share of each start."""
     def fail(reason, status=2):
         print(f"FAIL idle against full-load power: {reason}")
         return status
 
     # standard cells apart from the SRAMs, the clock tree apart from the other cells
-    result = {}
-    for window, (groups, rows, counts) in reports.items():
-        cells_total = groups["Total"][3] - groups["Macro"][3]
-        tiles = {name: rows[name][3] for name in TILES}
-        srams = [name for name in rows if SRAM.fullmatch(name)]
-        result[window] = {
-            "cells": cells_total, "clock": groups["Clock"][3], "logic": groups["Sequential"][3] + groups["Combinational"][3],
-            "tiles": tiles, "top": cells_total - sum(tiles.values()), "sram_model": groups["Macro"][3], "srams": len(srams),
-            "coverage": counts["vcd"] / max(1, sum(counts.values())),
-        }
-    print(f"corner {args.corner}, routed netlists with SPEF, activity from a simulation of the routed netlists")
-    for window, errors in reset_errors.items():
+    result = {key: figures_of(*report) for key, report in reports.items()}
+    print(f"corner {args.corner}, routed netlists with SPEF, activity from simulations of the routed netlists "
+          f"{STARTS['unknown']} and {STARTS['known']}")
+    for (start, window), errors in reset_errors.items():
         if errors:
-            print(f"warning: the {window} netlist run failed {len(errors)} reset-output checks that the RTL passes, "
-                  f"with the RTL's totals: {errors[0]}")
-    for window, figure in result.items():
+            cycles = ", ".join(RESET_CHECK.match(line).group(1) for line in errors)
+            print(f"note: the {window} netlist run {STARTS[start]} failed the reset-output check in cycles {cycles}, "
+                  f"on ready outputs whose root clock gates had no known enable yet")
+    for (start, window), figure in result.items():
         first, last = WINDOWS[window]
-        print(f"{window} {windows[first]} to {windows[last]} ns: standard cells {figure['cells'] * 1e3:.3f} mW "
+        prefix = "" if start == "unknown" else f"{start} start, "
+        print(f"{prefix}{window} {windows[first]} to {windows[last]} ns: standard cells {figure['cells'] * 1e3:.3f} mW "
               f"(clock tree {figure['clock'] * 1e3:.3f}, other cells {figure['logic'] * 1e3:.3f}); "
               f"top's own cells {figure['top'] * 1e3:.3f} mW; {figure['coverage']:.1%} of pins from the dump")
-        print(f"{window} tiles mW: " + ", ".join(f"{name} {value * 1e3:.3f}" for name, value in figure["tiles"].items()))
-        print(f"{window} SRAMs, estimate: {figure['srams']} in the netlist, {figure['sram_model'] * 1e3:.3f} mW from their "
-              f"typical model, {figure['srams'] * args.sram_mw:.1f} mW at the specification's {args.sram_mw:g} mW each")
+        print(f"{prefix}{window} tiles mW: " + ", ".join(f"{name} {value * 1e3:.3f}" for name, value in figure["tiles"].items()))
+        print(f"{prefix}{window} SRAMs, estimate: {figure['srams']} in the netlist, {figure['sram_model'] * 1e3:.3f} mW from "
+              f"their typical model, {figure['srams'] * args.sram_mw:.1f} mW at the specification's {args.sram_mw:g} mW each")
     if any(figure["srams"] != 10 for figure in result.values()):
         return fail("the power report does not list the ten SRAMs")
     low = min(figure["coverage"] for figure in result.values())
     if low < args.coverage:
         return fail(f"only {low:.1%} of the pins have activity from the dump, below {args.coverage:.0%}")
-    tile_ratio = result["idle"]["tiles"]["u_tile0"] / result["full"]["tiles"]["u_tile0"]
-    top_ratio = result["idle"]["top"] / result["full"]["top"]
-    ratio = result["idle"]["cells"] / result["full"]["cells"]
-    print(f"idle share: u_tile0 {tile_ratio:.1%}, top's own cells {top_ratio:.1%}, whole block {ratio:.1%}")
-    verdict = "PASS" if ratio <= args.limit else "FAIL"
-    print(f"{verdict} idle against full-load power: {ratio:.1%} of the block's standard-cell power "
-          f"(limit {args.limit:.1%}; corner {args.corner}, SRAMs apart)")
+    if any((start, window) not in result for start in STARTS for window in WINDOWS):
+        return fail("a start or a window has no power report")
+
+    ratios = {}
+    for start, words in STARTS.items():
+        idle, full = result[(start, "idle")], result[(start, "full")]
+        ratios[start] = idle["cells"] / full["cells"]
+        print(f"idle share {words}: u_tile0 {idle['tiles']['u_tile0'] / full['tiles']['u_tile0']:.1%}, "
+              f"top's own cells {idle['top'] / full['top']:.1%}, whole block {ratios[start]:.1%}")
+    difference = ratios["unknown"] - ratios["known"]
+    print(f"idle share of the whole block {STARTS['unknown']} less {STARTS['known']}: {difference * 100:+.2f} points "
+          f"({ratios['unknown']:.2%} against {ratios['known']:.2%})")
+    verdict = "PASS" if all(ratio <= args.limit for ratio in ratios.values()) else "FAIL"
+    print(f"{verdict} idle against full-load power: {ratios['unknown']:.1%} of the block's standard-cell power "
+          f"{STARTS['unknown']}, {ratios['known']:.1%} {STARTS['known']} "
+          f"(limit {args.limit:.1%} for both; corner {args.corner}, SRAMs apart)")
     return 0 if verdict == "PASS" else 1
 
 
@@ -195,6 +276,9 @@ def main():
     parser.add_argument("--cells", required=True, help="the kit's Verilog cell models")
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--simulator", required=True, help="four-state simulator command with {filelist}, {top} and {plusargs}")
+    parser.add_argument("--known-simulator", required=True,
+                        help="the same, with the netlists' registers started at known values")
+    parser.add_argument("--parallel", type=int, default=2, help="most simulations or power sessions at once")
     parser.add_argument("--workload", default="+test=workload +period_ns=1.0")
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--coverage", type=float, default=0.95, help="least share of pins with activity from the dump")
@@ -231,53 +315,63 @@ def main():
     if missing:
         return fail(f"the workload printed no FIGURE {missing[0]} (log {log_path})")
 
-    # each window's activity, with the top and the tiles as routed netlists
-    runs = {}
-    for window, (first, last) in WINDOWS.items():
-        dump = os.path.join(out, f"{window}_raw.vcd")
-        extra = [f"+dump_file={dump}", f"+dump_from_ns={windows[first]}", f"+dump_to_ns={windows[last]}"]
+    # each window's activity from each start, with the top and the tiles as routed netlists
+    def simulation(start, window):
+        first, last = WINDOWS[window]
+        name = window if start == "unknown" else f"{window}_known"
+        extra = [f"+dump_file={os.path.join(out, name + '_raw.vcd')}", f"+dump_from_ns={windows[first]}",
+                 f"+dump_to_ns={windows[last]}"]
         files = [cells] + args.model + gates + bench + [os.path.join("tests", "power_dump_tb.sv")]
-        runs[window] = simulate(args.simulator, files, "power_dump_tb", plusargs + extra, out, f"gates_{window}")
+        simulator = args.simulator if start == "unknown" else args.known_simulator
+        return lambda: simulate(simulator, files, "power_dump_tb", plusargs + extra, out, f"gates_{name}")
+
+    runs = run_all({(start, window): simulation(start, window) for start in STARTS for window in WINDOWS}, args.parallel)
     reset_errors = {}
-    for window, (process, log, log_path) in runs.items():
-        status = process.wait()
-        log.close()
-        found, errors = netlist_run(log_path, os.path.join(out, "rtl.log"))
+    for (start, window), (status, log_path) in runs.items():
+        found, errors, faults = netlist_run(log_path, os.path.join(out, "rtl.log"), tolerant=start == "unknown")
         if errors is None or (status != 0 and not errors):
-            return fail(f"the {window} window's netlist run did not pass (log {log_path})")
-        reset_errors[window] = errors
+            return fail(f"the {window} window's netlist run {STARTS[start]} did not pass: "
+                        f"{faults[0] if faults else f'exit {status}'} (log {log_path})")
+        reset_errors[(start, window)] = errors
         if any(found.get(name) != windows[name] for pair in WINDOWS.values() for name in pair):
             return fail(f"the netlist run moved the windows (log {log_path})")
+    dumps = {}
     try:
-        for window, (first, last) in WINDOWS.items():
-            raw = os.path.join(out, f"{window}_raw.vcd")
-            rebase(raw, os.path.join(out, f"{window}.vcd"), int(windows[first]), int(windows[last]))
-            os.unlink(raw)
+        for start in STARTS:
+            for window, (first, last) in WINDOWS.items():
+                name = window if start == "unknown" else f"{window}_known"
+                raw = os.path.join(out, f"{name}_raw.vcd")
+                dumps[(start, window)] = os.path.join(out, f"{name}.vcd")
+                rebase(raw, dumps[(start, window)], int(windows[first]), int(windows[last]))
+                os.unlink(raw)
     except (OSError, ValueError) as error:
         return fail(str(error))
 
-    # power of each window, the block flat with every tile's parasitics
-    sessions = {}
-    for window in WINDOWS:
+    # power of each window from both dumps, the block flat with every tile's parasitics
+    def session(window):
         env = dict(os.environ, POWER_LIBS=" ".join(os.path.abspath(path) for path in args.libs.split() + [args.sram_lib]),
                    POWER_NETLISTS=f"{os.path.abspath(args.top_netlist)} {os.path.abspath(args.netlist)}",
                    POWER_TOP="spb_top", POWER_SDC=os.path.abspath(args.sdc), POWER_SPEF=os.path.abspath(args.top_spef),
                    POWER_BLOCK_SPEF=" ".join(f"{tile} {os.path.abspath(args.spef)}" for tile in TILES),
-                   POWER_SCOPE="power_dump_tb/tb/dut", POWER_VCD=os.path.join(out, f"{window}.vcd"),
-                   POWER_INSTANCES=" ".join(TILES + ["*sram*"]), POWER_WINDOW=window)
-        log_path = os.path.join(out, f"power_{window}.log")
-        log = open(log_path, "w")
+                   POWER_SCOPE="power_dump_tb/tb/dut", POWER_INSTANCES=" ".join(TILES + ["*sram*"]), POWER_WINDOW=window,
+                   POWER_VCDS=" ".join(f"{start} {dumps[(start, window)]}" for start in STARTS))
         command = shlex.split(args.sta) + ["-no_init", "-no_splash", "-exit", os.path.join(HERE, "power_windows.tcl")]
-        sessions[window] = (subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT, cwd=out), log, log_path)
+
+        def begin():
+            log_path = os.path.join(out, f"power_{window}.log")
+            log = open(log_path, "w")
+            return subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT, cwd=out), log, log_path
+        return begin
+
     reports = {}
-    for window, (process, log, log_path) in sessions.items():
-        status = process.wait()
-        log.close()
+    for window, (status, log_path) in run_all({window: session(window) for window in WINDOWS}, args.parallel).items():
         if status != 0:
             return fail(f"the {window} power session ended with status {status} (log {log_path})")
         try:
             with open(log_path) as handle:
-                reports[window] = read_report(handle.read(), window)
+                text = handle.read()
+            for start in STARTS:
+                reports[(start, window)] = read_report(text, f"{window} {start}")
         except (OSError, ValueError) as error:
             return fail(f"{error} (log {log_path})")
 

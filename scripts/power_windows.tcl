@@ -19,12 +19,14 @@ foreach {instance spef} $::env(POWER_BLOCK_SPEF) {
     read_spef -path $instance $spef
 }
 
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-
-puts "power window $::env(POWER_WINDOW)"
-report_power -digits 4
-puts "power instances"
-report_power -digits 4 -instances [get_cells $::env(POWER_INSTANCES)]
-puts "power annotation"
-report_activity_annotation
-puts "power window $::env(POWER_WINDOW) done"
+# each start's dump in turn; a later read replaces every pin's activity from the one before
+foreach {start vcd} $::env(POWER_VCDS) {
+    read_vcd -scope $::env(POWER_SCOPE) $vcd
+    puts "power window $::env(POWER_WINDOW) $start"
+    report_power -digits 4
+    puts "power instances"
+    report_power -digits 4 -instances [get_cells $::env(POWER_INSTANCES)]
+    puts "power annotation"
+    report_activity_annotation
+    puts "power window $::env(POWER_WINDOW) $start done"
+}

@@ -77,13 +77,21 @@ def report_cases():
 
 
 def summary_cases():
-    """A report that lists other than ten SRAMs must fail; a complete pair passes a generous limit."""
-    settings = argparse.Namespace(corner="TT", sram_mw=3.0, coverage=0.95, limit=1.0)
+    """A report that lists other than ten SRAMs must fail, and so must a known start over the limit alone."""
+    settings = argparse.Namespace(corner="TT", sram_mw=3.0, coverage=0.95, limit=0.5)
     windows = {"full_start_ns": "1", "full_end_ns": "2", "idle_start_ns": "3", "idle_end_ns": "4"}
+    quiet = report("idle").replace("Total                  2.0000e-02 1.1000e-02 1.2100e-04 3.1121e-02",
+                                   "Total                  2.0000e-02 1.1000e-02 1.2100e-04 1.2000e-02")
+    cases = [("a complete pair of reports from each start passes", quiet, quiet, 0),
+             ("a report with nine SRAMs fails", quiet,
+              report("idle", "1.0000e-04 1.0000e-04 1.0000e-06 2.0100e-04 u_rpc_sram1"), 2),
+             ("an idle share over the limit from the known start alone fails", quiet, report("idle"), 1)]
     results = []
-    for name, idle_text, expected in [("a complete pair of reports passes", report("idle"), 0),
-                                      ("a report with nine SRAMs fails", report("idle", "1.0000e-04 1.0000e-04 1.0000e-06 2.0100e-04 u_rpc_sram1"), 2)]:
-        reports = {"full": power_windows.read_report(report("full"), "full"), "idle": power_windows.read_report(idle_text, "idle")}
+    for name, unknown_idle, known_idle, expected in cases:
+        reports = {}
+        for start, idle_text in (("unknown", unknown_idle), ("known", known_idle)):
+            reports[(start, "full")] = power_windows.read_report(report("full"), "full")
+            reports[(start, "idle")] = power_windows.read_report(idle_text, "idle")
         with contextlib.redirect_stdout(io.StringIO()) as printed:
             status = power_windows.summarize(reports, windows, {}, settings)
         good = status == expected
@@ -92,17 +100,48 @@ def summary_cases():
     return results
 
 
+def reset_lines(gate_cycle=4, values=None):
+    """The core reset of a run from an unknown start: ready outputs unknown until the root gates' enables are known."""
+    values = values or {3: ("xxxxxxxx", "xx", "0"), 4: ("xxxxxxxx", "xx", "0")}
+    gates = [f"ROOT GATE dt_ready[{index}] enable known at cycle {gate_cycle}" for index in range(8)]
+    gates += [f"ROOT GATE rpc_ready[{index}] enable known at cycle {gate_cycle}" for index in range(2)]
+    lines = ["CORE RESET from cycle 0"]
+    for cycle in sorted(set(values) | {gate_cycle}):
+        if cycle == gate_cycle:
+            lines += gates
+        if cycle in values:
+            dt_ready, rpc_ready, sp_valid = values[cycle]
+            lines += [f"RESET OUTPUTS at cycle {cycle}: dt_ready {dt_ready} rpc_ready {rpc_ready} sp_valid {sp_valid}",
+                      f"MISMATCH ready or valid outputs high in core reset at cycle {cycle}"]
+    return lines
+
+
 def run_cases(folder):
-    """A netlist run counts only when it passes, or fails on reset outputs alone with the RTL's totals."""
+    """A netlist run counts only when it passes, or fails on reset outputs that the root gates explain."""
     totals = "1451 hits, 263 superprimitives, 2 checkpoints, 8563 cycles"
     rtl = log_file(folder, "rtl.log", ["FIGURE full_start_ns 1531", totals, "BENCH PASS"])
-    reset = "MISMATCH ready or valid outputs high in core reset at cycle 3"
-    cases = [("a passing run counts", [totals, "BENCH PASS"], True),
-             ("a run with only reset-output errors counts", [reset, totals, "BENCH FAIL 1 errors"], True),
-             ("a run with another mismatch fails", [reset, "MISMATCH sp_data differs from the model", totals,
-                                                    "BENCH FAIL 2 errors"], False),
-             ("a run with other totals fails", [reset, totals.replace("1451", "1450"), "BENCH FAIL 1 errors"], False),
-             ("a run cut short fails", [reset], False)]
+    explained = reset_lines()
+    later = reset_lines(values={3: ("xxxxxxxx", "xx", "0"), 4: ("xxxxxxxx", "xx", "0"), 5: ("00000x00", "00", "0")})
+    high = reset_lines(values={3: ("xxxxxxxx", "xx", "0"), 4: ("xxx1xxxx", "xx", "0")})
+    other = reset_lines(values={3: ("xxxxxxxx", "xx", "x"), 4: ("xxxxxxxx", "xx", "0")})
+    silent = [line for line in explained if "rpc_ready[1] enable" not in line]
+    unrecorded = [line for line in explained if not line.startswith("RESET OUTPUTS at cycle 4")]
+    cases = [("a passing run counts", [totals, "BENCH PASS"], True, True),
+             ("a run with reset-output errors that the root gates explain counts",
+              explained + [totals, "BENCH FAIL 2 errors"], True, True),
+             ("a ready output unknown after its root gate's enable is known fails",
+              later + [totals, "BENCH FAIL 3 errors"], True, False),
+             ("a ready output at 1 in core reset fails", high + [totals, "BENCH FAIL 2 errors"], True, False),
+             ("sp_valid unknown in core reset fails", other + [totals, "BENCH FAIL 2 errors"], True, False),
+             ("a root gate whose enable never becomes known fails", silent + [totals, "BENCH FAIL 2 errors"], True, False),
+             ("a reset-output error without the outputs' record fails",
+              unrecorded + [totals, "BENCH FAIL 2 errors"], True, False),
+             ("the same errors from a known start fail", explained + [totals, "BENCH FAIL 2 errors"], False, False),
+             ("a run with another mismatch fails", explained + ["MISMATCH sp_data differs from the model", totals,
+                                                                "BENCH FAIL 3 errors"], True, False),
+             ("a run with other totals fails", explained + [totals.replace("1451", "1450"), "BENCH FAIL 2 errors"],
+              True, False),
+             ("a run cut short fails", explained, True, False)]
     results = []
     for window in ("full", "idle"):
         lines = [f"FIGURE {name} 100" for name in ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
@@ -112,10 +151,11 @@ def run_cases(folder):
         good = missing == [f"{window}_start_ns", f"{window}_end_ns"]
         print(f"{'ok  ' if good else 'FAIL'} a workload without the {window} window fails: missing {missing}")
         results.append(good)
-    for index, (name, lines, counts) in enumerate(cases):
-        _, errors = power_windows.netlist_run(log_file(folder, f"run{index}.log", lines), rtl)
+    for index, (name, lines, tolerant, counts) in enumerate(cases):
+        _, errors, faults = power_windows.netlist_run(log_file(folder, f"run{index}.log", lines), rtl, tolerant)
         good = (errors is not None) == counts
-        print(f"{'ok  ' if good else 'FAIL'} {name}: {'counted' if errors is not None else 'refused'}")
+        detail = "counted" if errors is not None else f"refused: {faults[0]}"
+        print(f"{'ok  ' if good else 'FAIL'} {name}: {detail}")
         results.append(good)
     return results
 
