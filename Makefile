@@ -286,12 +286,17 @@ check-power-sources-fails: $(S)/floorplan/done
 
 # every level rebuilt to GDS, then sign-off of the tile and of the top, one after the other
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; the top's run and the own
-# checks (-k) go on when a run before them fails, and the target fails at the end
+# checks (-k) go on when a run before them fails, and the target fails at the end. The own checks
+# run beside the top's sign-off, whose design-rule check takes most of its time: their largest
+# step (flat timing, some 20 GB) comes well after the sign-off's timing (some 23 GB)
 signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds check-power-sources
+	mkdir -p $(M)
 	status=0; \
 	signoff run signoff/fit_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks > $(M)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/spb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own || status=1; \
+	cat $(M)/own_checks.log; \
 	exit $$status
 
 top-floorplan: $(S)/floorplan/done
