@@ -174,97 +174,97 @@ sources.VSS = [
     ["M9", 147.700, 9.460], ["M9", 147.700, 14.460], ["M9", 147.700, 19.460], ["M9", 153.100, 9.460],
     ["M9", 153.100, 14.460], ["M9", 153.100, 19.460], ["M9", 223.300, 9.460], ["M9", 223.300, 14.460],
     ["M9", 223.300, 19.460], ["M9", 228.700, 9.460], ["M9", 228.700, 14.460], ["M9", 228.700, 19.460],
-    ["M9", 234.100, 9.460], ["M9", 234.100, 14.460], ["M9", 234.100, 19.460], ["M9", 304.300, 9.460],
-    ["M9", 304.300, 14.460], ["M9", 304.300, 19.460], ["M9", 309.700, 9.460], ["M9", 309.700, 14.460],
-    ["M9", 309.700, 19.460], ["M9", 379.900, 9.460], ["M9", 379.900, 14.460], ["M9", 379.900, 19.460],
-    ["M9", 385.300, 9.460], ["M9", 385.300, 14.460], ["M9", 385.300, 19.460], ["M9", 390.700, 9.460],
-    ["M9", 390.700, 14.460], ["M9", 390.700, 19.460], ["M9", 460.900, 9.460], ["M9", 460.900, 14.460],
-    ["M9", 460.900, 19.460], ["M9", 466.300, 9.460], ["M9", 466.300, 14.460], ["M9", 466.300, 19.460],
-    ["M9", 471.700, 9.460], ["M9", 471.700, 14.460], ["M9", 471.700, 19.460], ["M9", 23.500, 49.460],
-    ["M9", 23.500, 54.460], ["M9", 23.500, 59.460], ["M9", 28.900, 49.460], ["M9", 28.900, 54.460],
-    ["M9", 28.900, 59.460], ["M9", 34.300, 49.460], ["M9", 34.300, 54.460], ["M9", 34.300, 59.460],
-    ["M9", 99.100, 49.460], ["M9", 99.100, 54.460], ["M9", 99.100, 59.460], ["M9", 104.500, 49.460],
-    ["M9", 104.500, 54.460], ["M9", 104.500, 59.460], ["M9", 109.900, 49.460], ["M9", 109.900, 54.460],
-    ["M9", 109.900, 59.460], ["M9", 180.100, 49.460], ["M9", 180.100, 54.460], ["M9", 180.100, 59.460],
-    ["M9", 185.500, 49.460], ["M9", 185.500, 54.460], ["M9", 185.500, 59.460], ["M9", 190.900, 49.460],
-    ["M9", 190.900, 54.460], ["M9", 190.900, 59.460], ["M9", 261.100, 49.460], ["M9", 261.100, 54.460],
-    ["M9", 261.100, 59.460], ["M9", 266.500, 49.460], ["M9", 266.500, 54.460], ["M9", 266.500, 59.460],
-    ["M9", 271.900, 49.460], ["M9", 271.900, 54.460], ["M9", 271.900, 59.460], ["M9", 342.100, 49.460],
-    ["M9", 342.100, 54.460], ["M9", 342.100, 59.460], ["M9", 347.500, 49.460], ["M9", 347.500, 54.460],
-    ["M9", 347.500, 59.460], ["M9", 352.900, 49.460], ["M9", 352.900, 54.460], ["M9", 352.900, 59.460],
-    ["M9", 423.100, 49.460], ["M9", 423.100, 54.460], ["M9", 423.100, 59.460], ["M9", 428.500, 49.460],
-    ["M9", 428.500, 54.460], ["M9", 428.500, 59.460], ["M9", 433.900, 49.460], ["M9", 433.900, 54.460],
-    ["M9", 433.900, 59.460], ["M9", 504.100, 49.460], ["M9", 504.100, 54.460], ["M9", 504.100, 59.460],
-    ["M9", 509.500, 49.460], ["M9", 509.500, 54.460], ["M9", 509.500, 59.460], ["M9", 514.900, 49.460],
-    ["M9", 514.900, 54.460], ["M9", 514.900, 59.460], ["M9", 61.300, 89.460], ["M9", 61.300, 94.460],
+    ["M9", 234.100, 9.460], ["M9", 234.100, 14.460], ["M9", 234.100, 19.460], ["M9", 298.900, 9.460],
+    ["M9", 298.900, 14.460], ["M9", 298.900, 19.460], ["M9", 304.300, 9.460], ["M9", 304.300, 14.460],
+    ["M9", 304.300, 19.460], ["M9", 309.700, 9.460], ["M9", 309.700, 14.460], ["M9", 309.700, 19.460],
+    ["M9", 379.900, 9.460], ["M9", 379.900, 14.460], ["M9", 379.900, 19.460], ["M9", 385.300, 9.460],
+    ["M9", 385.300, 14.460], ["M9", 385.300, 19.460], ["M9", 390.700, 9.460], ["M9", 390.700, 14.460],
+    ["M9", 390.700, 19.460], ["M9", 460.900, 9.460], ["M9", 460.900, 14.460], ["M9", 460.900, 19.460],
+    ["M9", 466.300, 9.460], ["M9", 466.300, 14.460], ["M9", 466.300, 19.460], ["M9", 471.700, 9.460],
+    ["M9", 471.700, 14.460], ["M9", 471.700, 19.460], ["M9", 23.500, 49.460], ["M9", 23.500, 54.460],
+    ["M9", 23.500, 59.460], ["M9", 28.900, 49.460], ["M9", 28.900, 54.460], ["M9", 28.900, 59.460],
+    ["M9", 34.300, 49.460], ["M9", 34.300, 54.460], ["M9", 34.300, 59.460], ["M9", 99.100, 49.460],
+    ["M9", 99.100, 54.460], ["M9", 99.100, 59.460], ["M9", 104.500, 49.460], ["M9", 104.500, 54.460],
+    ["M9", 104.500, 59.460], ["M9", 109.900, 49.460], ["M9", 109.900, 54.460], ["M9", 109.900, 59.460],
+    ["M9", 180.100, 49.460], ["M9", 180.100, 54.460], ["M9", 180.100, 59.460], ["M9", 185.500, 49.460],
+    ["M9", 185.500, 54.460], ["M9", 185.500, 59.460], ["M9", 190.900, 49.460], ["M9", 190.900, 54.460],
+    ["M9", 190.900, 59.460], ["M9", 261.100, 49.460], ["M9", 261.100, 54.460], ["M9", 261.100, 59.460],
+    ["M9", 266.500, 49.460], ["M9", 266.500, 54.460], ["M9", 266.500, 59.460], ["M9", 271.900, 49.460],
+    ["M9", 271.900, 54.460], ["M9", 271.900, 59.460], ["M9", 342.100, 49.460], ["M9", 342.100, 54.460],
+    ["M9", 342.100, 59.460], ["M9", 347.500, 49.460], ["M9", 347.500, 54.460], ["M9", 347.500, 59.460],
+    ["M9", 352.900, 49.460], ["M9", 352.900, 54.460], ["M9", 352.900, 59.460], ["M9", 423.100, 49.460],
+    ["M9", 423.100, 54.460], ["M9", 423.100, 59.460], ["M9", 428.500, 49.460], ["M9", 428.500, 54.460],
+    ["M9", 428.500, 59.460], ["M9", 433.900, 49.460], ["M9", 433.900, 54.460], ["M9", 433.900, 59.460],
+    ["M9", 504.100, 49.460], ["M9", 504.100, 54.460], ["M9", 504.100, 59.460], ["M9", 509.500, 49.460],
+    ["M9", 509.500, 54.460], ["M9", 509.500, 59.460], ["M9", 61.300, 89.460], ["M9", 61.300, 94.460],
     ["M9", 61.300, 99.460], ["M9", 66.700, 89.460], ["M9", 66.700, 94.460], ["M9", 66.700, 99.460],
     ["M9", 72.100, 89.460], ["M9", 72.100, 94.460], ["M9", 72.100, 99.460], ["M9", 142.300, 89.460],
     ["M9", 142.300, 94.460], ["M9", 142.300, 99.460], ["M9", 147.700, 89.460], ["M9", 147.700, 94.460],
     ["M9", 147.700, 99.460], ["M9", 153.100, 89.460], ["M9", 153.100, 94.460], ["M9", 153.100, 99.460],
     ["M9", 223.300, 89.460], ["M9", 223.300, 94.460], ["M9", 223.300, 99.460], ["M9", 228.700, 89.460],
     ["M9", 228.700, 94.460], ["M9", 228.700, 99.460], ["M9", 234.100, 89.460], ["M9", 234.100, 94.460],
-    ["M9", 234.100, 99.460], ["M9", 304.300, 89.460], ["M9", 304.300, 94.460], ["M9", 304.300, 99.460],
-    ["M9", 309.700, 89.460], ["M9", 309.700, 94.460], ["M9", 309.700, 99.460], ["M9", 379.900, 89.460],
-    ["M9", 379.900, 94.460], ["M9", 379.900, 99.460], ["M9", 385.300, 89.460], ["M9", 385.300, 94.460],
-    ["M9", 385.300, 99.460], ["M9", 390.700, 89.460], ["M9", 390.700, 94.460], ["M9", 390.700, 99.460],
-    ["M9", 460.900, 89.460], ["M9", 460.900, 94.460], ["M9", 460.900, 99.460], ["M9", 466.300, 89.460],
-    ["M9", 466.300, 94.460], ["M9", 466.300, 99.460], ["M9", 471.700, 89.460], ["M9", 471.700, 94.460],
-    ["M9", 471.700, 99.460], ["M9", 23.500, 129.460], ["M9", 23.500, 134.460], ["M9", 23.500, 139.460],
-    ["M9", 28.900, 129.460], ["M9", 28.900, 134.460], ["M9", 28.900, 139.460], ["M9", 34.300, 129.460],
-    ["M9", 34.300, 134.460], ["M9", 34.300, 139.460], ["M9", 99.100, 129.460], ["M9", 99.100, 134.460],
-    ["M9", 99.100, 139.460], ["M9", 104.500, 129.460], ["M9", 104.500, 134.460], ["M9", 104.500, 139.460],
-    ["M9", 109.900, 129.460], ["M9", 109.900, 134.460], ["M9", 109.900, 139.460], ["M9", 180.100, 129.460],
-    ["M9", 180.100, 134.460], ["M9", 180.100, 139.460], ["M9", 185.500, 129.460], ["M9", 185.500, 134.460],
-    ["M9", 185.500, 139.460], ["M9", 190.900, 129.460], ["M9", 190.900, 134.460], ["M9", 190.900, 139.460],
-    ["M9", 261.100, 129.460], ["M9", 261.100, 134.460], ["M9", 261.100, 139.460], ["M9", 266.500, 129.460],
-    ["M9", 266.500, 134.460], ["M9", 266.500, 139.460], ["M9", 271.900, 129.460], ["M9", 271.900, 134.460],
-    ["M9", 271.900, 139.460], ["M9", 342.100, 129.460], ["M9", 342.100, 134.460], ["M9", 342.100, 139.460],
-    ["M9", 347.500, 129.460], ["M9", 347.500, 134.460], ["M9", 347.500, 139.460], ["M9", 352.900, 129.460],
-    ["M9", 352.900, 134.460], ["M9", 352.900, 139.460], ["M9", 423.100, 129.460], ["M9", 423.100, 134.460],
-    ["M9", 423.100, 139.460], ["M9", 428.500, 129.460], ["M9", 428.500, 134.460], ["M9", 428.500, 139.460],
-    ["M9", 433.900, 129.460], ["M9", 433.900, 134.460], ["M9", 433.900, 139.460], ["M9", 504.100, 129.460],
-    ["M9", 504.100, 134.460], ["M9", 504.100, 139.460], ["M9", 509.500, 129.460], ["M9", 509.500, 134.460],
-    ["M9", 509.500, 139.460], ["M9", 514.900, 129.460], ["M9", 514.900, 134.460], ["M9", 514.900, 139.460],
+    ["M9", 234.100, 99.460], ["M9", 298.900, 89.460], ["M9", 298.900, 94.460], ["M9", 298.900, 99.460],
+    ["M9", 304.300, 89.460], ["M9", 304.300, 94.460], ["M9", 304.300, 99.460], ["M9", 309.700, 89.460],
+    ["M9", 309.700, 94.460], ["M9", 309.700, 99.460], ["M9", 379.900, 89.460], ["M9", 379.900, 94.460],
+    ["M9", 379.900, 99.460], ["M9", 385.300, 89.460], ["M9", 385.300, 94.460], ["M9", 385.300, 99.460],
+    ["M9", 390.700, 89.460], ["M9", 390.700, 94.460], ["M9", 390.700, 99.460], ["M9", 460.900, 89.460],
+    ["M9", 460.900, 94.460], ["M9", 460.900, 99.460], ["M9", 466.300, 89.460], ["M9", 466.300, 94.460],
+    ["M9", 466.300, 99.460], ["M9", 471.700, 89.460], ["M9", 471.700, 94.460], ["M9", 471.700, 99.460],
+    ["M9", 23.500, 129.460], ["M9", 23.500, 134.460], ["M9", 23.500, 139.460], ["M9", 28.900, 129.460],
+    ["M9", 28.900, 134.460], ["M9", 28.900, 139.460], ["M9", 34.300, 129.460], ["M9", 34.300, 134.460],
+    ["M9", 34.300, 139.460], ["M9", 99.100, 129.460], ["M9", 99.100, 134.460], ["M9", 99.100, 139.460],
+    ["M9", 104.500, 129.460], ["M9", 104.500, 134.460], ["M9", 104.500, 139.460], ["M9", 109.900, 129.460],
+    ["M9", 109.900, 134.460], ["M9", 109.900, 139.460], ["M9", 180.100, 129.460], ["M9", 180.100, 134.460],
+    ["M9", 180.100, 139.460], ["M9", 185.500, 129.460], ["M9", 185.500, 134.460], ["M9", 185.500, 139.460],
+    ["M9", 190.900, 129.460], ["M9", 190.900, 134.460], ["M9", 190.900, 139.460], ["M9", 261.100, 129.460],
+    ["M9", 261.100, 134.460], ["M9", 261.100, 139.460], ["M9", 266.500, 129.460], ["M9", 266.500, 134.460],
+    ["M9", 266.500, 139.460], ["M9", 271.900, 129.460], ["M9", 271.900, 134.460], ["M9", 271.900, 139.460],
+    ["M9", 342.100, 129.460], ["M9", 342.100, 134.460], ["M9", 342.100, 139.460], ["M9", 347.500, 129.460],
+    ["M9", 347.500, 134.460], ["M9", 347.500, 139.460], ["M9", 352.900, 129.460], ["M9", 352.900, 134.460],
+    ["M9", 352.900, 139.460], ["M9", 423.100, 129.460], ["M9", 423.100, 134.460], ["M9", 423.100, 139.460],
+    ["M9", 428.500, 129.460], ["M9", 428.500, 134.460], ["M9", 428.500, 139.460], ["M9", 433.900, 129.460],
+    ["M9", 433.900, 134.460], ["M9", 433.900, 139.460], ["M9", 504.100, 129.460], ["M9", 504.100, 134.460],
+    ["M9", 504.100, 139.460], ["M9", 509.500, 129.460], ["M9", 509.500, 134.460], ["M9", 509.500, 139.460],
     ["M9", 61.300, 169.460], ["M9", 61.300, 174.460], ["M9", 61.300, 179.460], ["M9", 66.700, 169.460],
     ["M9", 66.700, 174.460], ["M9", 66.700, 179.460], ["M9", 72.100, 169.460], ["M9", 72.100, 174.460],
     ["M9", 72.100, 179.460], ["M9", 142.300, 169.460], ["M9", 142.300, 174.460], ["M9", 142.300, 179.460],
     ["M9", 147.700, 169.460], ["M9", 147.700, 174.460], ["M9", 147.700, 179.460], ["M9", 153.100, 169.460],
     ["M9", 153.100, 174.460], ["M9", 153.100, 179.460], ["M9", 223.300, 169.460], ["M9", 223.300, 174.460],
     ["M9", 223.300, 179.460], ["M9", 228.700, 169.460], ["M9", 228.700, 174.460], ["M9", 228.700, 179.460],
-    ["M9", 234.100, 169.460], ["M9", 234.100, 174.460], ["M9", 234.100, 179.460], ["M9", 304.300, 169.460],
-    ["M9", 304.300, 174.460], ["M9", 304.300, 179.460], ["M9", 309.700, 169.460], ["M9", 309.700, 174.460],
-    ["M9", 309.700, 179.460], ["M9", 379.900, 169.460], ["M9", 379.900, 174.460], ["M9", 379.900, 179.460],
-    ["M9", 385.300, 169.460], ["M9", 385.300, 174.460], ["M9", 385.300, 179.460], ["M9", 390.700, 169.460],
-    ["M9", 390.700, 174.460], ["M9", 390.700, 179.460], ["M9", 460.900, 169.460], ["M9", 460.900, 174.460],
-    ["M9", 460.900, 179.460], ["M9", 466.300, 169.460], ["M9", 466.300, 174.460], ["M9", 466.300, 179.460],
-    ["M9", 471.700, 169.460], ["M9", 471.700, 174.460], ["M9", 471.700, 179.460], ["M9", 23.500, 209.460],
-    ["M9", 23.500, 214.460], ["M9", 23.500, 219.460], ["M9", 28.900, 209.460], ["M9", 28.900, 214.460],
-    ["M9", 28.900, 219.460], ["M9", 34.300, 209.460], ["M9", 34.300, 214.460], ["M9", 34.300, 219.460],
-    ["M9", 99.100, 209.460], ["M9", 99.100, 214.460], ["M9", 99.100, 219.460], ["M9", 104.500, 209.460],
-    ["M9", 104.500, 214.460], ["M9", 104.500, 219.460], ["M9", 109.900, 209.460], ["M9", 109.900, 214.460],
-    ["M9", 109.900, 219.460], ["M9", 180.100, 209.460], ["M9", 180.100, 214.460], ["M9", 180.100, 219.460],
-    ["M9", 185.500, 209.460], ["M9", 185.500, 214.460], ["M9", 185.500, 219.460], ["M9", 190.900, 209.460],
-    ["M9", 190.900, 214.460], ["M9", 190.900, 219.460], ["M9", 261.100, 209.460], ["M9", 261.100, 214.460],
-    ["M9", 261.100, 219.460], ["M9", 266.500, 209.460], ["M9", 266.500, 214.460], ["M9", 266.500, 219.460],
-    ["M9", 271.900, 209.460], ["M9", 271.900, 214.460], ["M9", 271.900, 219.460], ["M9", 342.100, 209.460],
-    ["M9", 342.100, 214.460], ["M9", 342.100, 219.460], ["M9", 347.500, 209.460], ["M9", 347.500, 214.460],
-    ["M9", 347.500, 219.460], ["M9", 352.900, 209.460], ["M9", 352.900, 214.460], ["M9", 352.900, 219.460],
-    ["M9", 423.100, 209.460], ["M9", 423.100, 214.460], ["M9", 423.100, 219.460], ["M9", 428.500, 209.460],
-    ["M9", 428.500, 214.460], ["M9", 428.500, 219.460], ["M9", 433.900, 209.460], ["M9", 433.900, 214.460],
-    ["M9", 433.900, 219.460], ["M9", 504.100, 209.460], ["M9", 504.100, 214.460], ["M9", 504.100, 219.460],
-    ["M9", 509.500, 209.460], ["M9", 509.500, 214.460], ["M9", 509.500, 219.460], ["M9", 514.900, 209.460],
-    ["M9", 514.900, 214.460], ["M9", 514.900, 219.460], ["M9", 61.300, 249.460], ["M9", 61.300, 254.460],
+    ["M9", 234.100, 169.460], ["M9", 234.100, 174.460], ["M9", 234.100, 179.460], ["M9", 298.900, 169.460],
+    ["M9", 298.900, 174.460], ["M9", 298.900, 179.460], ["M9", 304.300, 169.460], ["M9", 304.300, 174.460],
+    ["M9", 304.300, 179.460], ["M9", 309.700, 169.460], ["M9", 309.700, 174.460], ["M9", 309.700, 179.460],
+    ["M9", 379.900, 169.460], ["M9", 379.900, 174.460], ["M9", 379.900, 179.460], ["M9", 385.300, 169.460],
+    ["M9", 385.300, 174.460], ["M9", 385.300, 179.460], ["M9", 390.700, 169.460], ["M9", 390.700, 174.460],
+    ["M9", 390.700, 179.460], ["M9", 460.900, 169.460], ["M9", 460.900, 174.460], ["M9", 460.900, 179.460],
+    ["M9", 466.300, 169.460], ["M9", 466.300, 174.460], ["M9", 466.300, 179.460], ["M9", 471.700, 169.460],
+    ["M9", 471.700, 174.460], ["M9", 471.700, 179.460], ["M9", 23.500, 209.460], ["M9", 23.500, 214.460],
+    ["M9", 23.500, 219.460], ["M9", 28.900, 209.460], ["M9", 28.900, 214.460], ["M9", 28.900, 219.460],
+    ["M9", 34.300, 209.460], ["M9", 34.300, 214.460], ["M9", 34.300, 219.460], ["M9", 99.100, 209.460],
+    ["M9", 99.100, 214.460], ["M9", 99.100, 219.460], ["M9", 104.500, 209.460], ["M9", 104.500, 214.460],
+    ["M9", 104.500, 219.460], ["M9", 109.900, 209.460], ["M9", 109.900, 214.460], ["M9", 109.900, 219.460],
+    ["M9", 180.100, 209.460], ["M9", 180.100, 214.460], ["M9", 180.100, 219.460], ["M9", 185.500, 209.460],
+    ["M9", 185.500, 214.460], ["M9", 185.500, 219.460], ["M9", 190.900, 209.460], ["M9", 190.900, 214.460],
+    ["M9", 190.900, 219.460], ["M9", 261.100, 209.460], ["M9", 261.100, 214.460], ["M9", 261.100, 219.460],
+    ["M9", 266.500, 209.460], ["M9", 266.500, 214.460], ["M9", 266.500, 219.460], ["M9", 271.900, 209.460],
+    ["M9", 271.900, 214.460], ["M9", 271.900, 219.460], ["M9", 342.100, 209.460], ["M9", 342.100, 214.460],
+    ["M9", 342.100, 219.460], ["M9", 347.500, 209.460], ["M9", 347.500, 214.460], ["M9", 347.500, 219.460],
+    ["M9", 352.900, 209.460], ["M9", 352.900, 214.460], ["M9", 352.900, 219.460], ["M9", 423.100, 209.460],
+    ["M9", 423.100, 214.460], ["M9", 423.100, 219.460], ["M9", 428.500, 209.460], ["M9", 428.500, 214.460],
+    ["M9", 428.500, 219.460], ["M9", 433.900, 209.460], ["M9", 433.900, 214.460], ["M9", 433.900, 219.460],
+    ["M9", 504.100, 209.460], ["M9", 504.100, 214.460], ["M9", 504.100, 219.460], ["M9", 509.500, 209.460],
+    ["M9", 509.500, 214.460], ["M9", 509.500, 219.460], ["M9", 61.300, 249.460], ["M9", 61.300, 254.460],
     ["M9", 61.300, 259.460], ["M9", 66.700, 249.460], ["M9", 66.700, 254.460], ["M9", 66.700, 259.460],
     ["M9", 72.100, 249.460], ["M9", 72.100, 254.460], ["M9", 72.100, 259.460], ["M9", 142.300, 249.460],
     ["M9", 142.300, 254.460], ["M9", 142.300, 259.460], ["M9", 147.700, 249.460], ["M9", 147.700, 254.460],
     ["M9", 147.700, 259.460], ["M9", 153.100, 249.460], ["M9", 153.100, 254.460], ["M9", 153.100, 259.460],
     ["M9", 223.300, 249.460], ["M9", 223.300, 254.460], ["M9", 223.300, 259.460], ["M9", 228.700, 249.460],
     ["M9", 228.700, 254.460], ["M9", 228.700, 259.460], ["M9", 234.100, 249.460], ["M9", 234.100, 254.460],
-    ["M9", 234.100, 259.460], ["M9", 304.300, 249.460], ["M9", 304.300, 254.460], ["M9", 304.300, 259.460],
-    ["M9", 309.700, 249.460], ["M9", 309.700, 254.460], ["M9", 309.700, 259.460], ["M9", 379.900, 249.460],
-    ["M9", 379.900, 254.460], ["M9", 379.900, 259.460], ["M9", 385.300, 249.460], ["M9", 385.300, 254.460],
-    ["M9", 385.300, 259.460], ["M9", 390.700, 249.460], ["M9", 390.700, 254.460], ["M9", 390.700, 259.460],
-    ["M9", 460.900, 249.460], ["M9", 460.900, 254.460], ["M9", 460.900, 259.460], ["M9", 466.300, 249.460],
-    ["M9", 466.300, 254.460], ["M9", 466.300, 259.460], ["M9", 471.700, 249.460], ["M9", 471.700, 254.460],
-    ["M9", 471.700, 259.460],
+    ["M9", 234.100, 259.460], ["M9", 298.900, 249.460], ["M9", 298.900, 254.460], ["M9", 298.900, 259.460],
+    ["M9", 304.300, 249.460], ["M9", 304.300, 254.460], ["M9", 304.300, 259.460], ["M9", 309.700, 249.460],
+    ["M9", 309.700, 254.460], ["M9", 309.700, 259.460], ["M9", 379.900, 249.460], ["M9", 379.900, 254.460],
+    ["M9", 379.900, 259.460], ["M9", 385.300, 249.460], ["M9", 385.300, 254.460], ["M9", 385.300, 259.460],
+    ["M9", 390.700, 249.460], ["M9", 390.700, 254.460], ["M9", 390.700, 259.460], ["M9", 460.900, 249.460],
+    ["M9", 460.900, 254.460], ["M9", 460.900, 259.460], ["M9", 466.300, 249.460], ["M9", 466.300, 254.460],
+    ["M9", 466.300, 259.460], ["M9", 471.700, 249.460], ["M9", 471.700, 254.460], ["M9", 471.700, 259.460],
 ]
