@@ -923,15 +923,19 @@ their halos, and the channels beside the tiles, which carry no rows: cells
 placed beyond the SRAMs pulled the AXI and link registers away from their
 pins, and cells placed in an SRAM's 2.6 um pin gap took the tracks of the 74
 pin wires that run down it to the band (run top-route-5). The target is for the top's standard cells to fill 52% of the
-free area. The floorplan scripts derive the band height and the tile's aspect
-ratio from the fill, so that the top closes at 2:1, and print the derivation.
+free area. The mouth of each channel, between the SRAM stack's halo and the
+band, holds rows and counts as free. The floorplan scripts derive the band
+height and the tile's aspect ratio from the fill, rounding the height up to a
+pair of rows so that the fill stays at or under the target, and print the
+derivation and the free area as placed, which the floorplan check measures
+the same way.
 
 Every net between the band's west and east halves crosses the middle of the
 die on M2, M4 or M6, since the tiles block M1 to M6 and M7 runs upright. The
 top's target fill of 52% makes the band about 27 um tall: 27.46 um with the
-tile of the best segment per fitted crossing, with the die 534.060 x 268.920 um
-(143,619 um2; the locked 121,300 um2 held for the tile before that change). A 27 um band has 750 tracks of M2, 562 of M4 and 421 of M6
-at the middle. At 52% the cells' pins and local wiring take most of M2, and
+tile of the best segment per fitted crossing, with the die 533.628 x 268.920 um
+(143,503 um2, against a limit of 143,620 um2). A 27 um band has 750 tracks of
+M2, 562 of M4 and 421 of M6 at the middle. At 52% the cells' pins and local wiring take most of M2, and
 the router gave 913 tracks of capacity there. Wires that run along the band
 between neighbouring units need about half of it, so the nets that cross the
 middle must stay under about 450.
