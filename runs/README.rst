@@ -319,3 +319,36 @@ last column.
      - as signoff-4
      - as signoff-4
      - release_1_0.rst
+   * - tile-route-3
+     - fit_tile
+     - synthesis to GDS with the lanes' s5_signed_delta declared packed; register check without a retimed entry
+     - +16.4 (flow), +23.6 (sign-off)
+     - 0
+     - +8.0 (FF, flow), +7.0 (sign-off)
+     - 0
+     - 0
+     - 54,754 (synthesis)
+     - 14,886.1 (die)
+     - release_1_0_findings.rst
+   * - top-route-7
+     - spb
+     - synthesis to GDS around tile-route-3, free area by the specification's definition, ECO hold padding taken out again
+     - +11.6 (flow), +16.0 (sign-off)
+     - 0
+     - +10.1 (FF, flow), +7.3 (sign-off)
+     - 0
+     - 0
+     - 60,940 routed, 1,747 hold buffers
+     - 143,503 (die)
+     - release_1_0_findings.rst
+   * - signoff-5
+     - both
+     - release 1.0: recording runs, then make signoff under the release bars from a clean checkout of cd37f9a: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed); own checks all pass but flat timing (hold -1.3 ps)
+     - tile +23.6, top +16.0
+     - 0
+     - tile +7.0, top +7.3 (FF)
+     - 0
+     - 0
+     - 54,754 and 45,053 (synthesis); 63,071 and 60,940 routed
+     - 14,886.1 and 143,503 (die)
+     - signoff_5.rst
