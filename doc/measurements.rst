@@ -275,8 +275,8 @@ in cycle 4. The tolerance thus covers the ten ready bits at X in cycles 3 and
 Results
 ^^^^^^^
 
-The power check on the layouts of top-route-6 (the top of top-route-6 with the
-tile of tile-signoff-3) gave these figures for the block's standard cells.
+The power check of signoff-5, on the layouts of tile-route-3 and
+top-route-7, gave these figures for the block's standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -285,28 +285,29 @@ tile of tile-signoff-3) gave these figures for the block's standard cells.
      - unknown start
      - known start
    * - full load, 1,581 to 2,331 ns
-     - 162.103 mW
-     - 162.253 mW
+     - 160.853 mW
+     - 161.023 mW
    * - idle, 4,917 to 7,417 ns
-     - 19.427 mW
-     - 19.539 mW
+     - 19.144 mW
+     - 19.258 mW
    * - idle share of the whole block
-     - 11.98%
-     - 12.04%
+     - 11.90%
+     - 11.96%
    * - idle share of tile 0
-     - 10.1%
-     - 10.1%
+     - 9.8%
+     - 9.8%
    * - idle share of the top's own cells
-     - 60.5%
-     - 60.5%
+     - 62.8%
+     - 62.6%
 
-The clock tree draws the same power from both starts (44.698 mW at full load,
-10.396 mW idle). The unknown start lowers the block's idle share by 0.06
-percentage points. Its other cells draw 9.037 mW idle against 9.155 mW from a
-known start, although its idle dump holds 2.0% more value changes. Both shares
-pass the 15% limit. Each run from an unknown start failed the reset-output
-check in cycles 3 and 4 alone, every root gate's enable was known in cycle 4,
-and both runs from a known start passed the bench.
+The clock tree draws the same power from both starts (43.394 mW at full load,
+10.159 mW idle). The unknown start lowers the block's idle share by 0.06
+percentage points: its other cells draw 8.993 mW idle against 9.112 mW from a
+known start. Both shares pass the 15% limit. Each run from an unknown start
+failed the reset-output check in cycles 3 and 4 alone, on ready outputs whose
+root gates had no known enable yet, and both runs from a known start passed
+the bench. The same check on the layouts of top-route-6 and tile-signoff-3
+gave 11.98% and 12.04%.
 
 The script exits with 2 when an input file, a window's figure, a netlist run or
 a section of a power report (a group line, a tile's row, the SRAM rows or the
