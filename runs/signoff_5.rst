@@ -196,6 +196,19 @@ budget is 13 ps tighter in the flat run, where the top's timing gives the end
 +12.0 ps. Whether the flat check should hold the top's reference, as the
 top's timing views do, or the port paths should carry more hold, is open.
 
+Hand-off
+--------
+
+``make handoff`` in the working build, whose routed files are the same as this
+run's, built the views of both levels (13 minutes):
+
+.. code-block:: text
+
+   fit_tile: clock to seg_valid at the first table entry: SS 448.6 ps, TT 319.7 ps, FF 244.5 ps
+   PASS fit_tile hand-off views: 0 faults
+   spb_top: clock to sp_valid at the first table entry: SS 755.2 ps, TT 555.3 ps, FF 442.0 ps
+   PASS spb_top hand-off views: 0 faults
+
 What was not checked or stays open
 ----------------------------------
 
@@ -212,3 +225,5 @@ What was not checked or stays open
 - The top's power figure counts each tile at its own run's figure and the
   SRAMs from their typical view: an estimate.
 - The known-start power runs use one drawn state (seed 1).
+- ``.ci/run`` was started on the final commit at the end of the session; its
+  result is not part of this record.
