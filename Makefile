@@ -253,9 +253,17 @@ check-handoff-fails: handoff
 	python3 scripts/handover.py self-test --views $(HANDOFF)/fit_tile --cell fit_tile --pin seg_valid
 
 # the project's own checks of the built layouts
-own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
+OWN_CHECKS := check-floorplan check-floorplan-top check-floorplan-fails check-flow-fails tile-equiv check-equiv-fails \
 	check-vt check-loop check-scan-shift check-reset-x check-flat check-power check-power-sources check-power-sources-fails \
 	check-hold-split check-copy-guard-fails check-mutant-proof-spb check-mutant-proofs-fails
+own-checks: $(OWN_CHECKS)
+
+# each part of a sign-off run with its wall time and peak memory, in $(PARTS)
+PARTS = $(M)/parts.txt
+MEASURE = python3 scripts/measure.py --record $(PARTS) --name
+.PHONY: own-checks-measured
+own-checks-measured:
+	status=0; for check in $(OWN_CHECKS); do $(MEASURE) $$check -- $(MAKE) $$check || status=1; done; exit $$status
 
 # surviving mutants answered by proof: the top's 94 on the configuration registers and their
 # core-side copies, with a caught mutant seen to differ
@@ -289,14 +297,18 @@ check-power-sources-fails: $(S)/floorplan/done
 # checks (-k) go on when a run before them fails, and the target fails at the end. The own checks
 # run beside the top's sign-off, whose design-rule check takes most of its time: their largest
 # step (flat timing, some 20 GB) comes well after the sign-off's timing (some 23 GB)
-signoff: $(T)/final/final.gds $(T)/views/done $(S)/final/final.gds check-power-sources
+signoff:
 	mkdir -p $(M)
+	rm -f $(PARTS)
+	$(MEASURE) tile-layout -- $(MAKE) $(T)/final/final.gds $(T)/views/done
+	$(MEASURE) top-layout -- $(MAKE) $(S)/final/final.gds check-power-sources
 	status=0; \
-	signoff run signoff/fit_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks > $(M)/own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/spb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MEASURE) signoff-fit_tile -- signoff run signoff/fit_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-measured > $(M)/own_checks.log 2>&1 & own=$$!; \
+	$(MEASURE) signoff-spb -- signoff run signoff/spb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(M)/own_checks.log; \
+	cat $(PARTS); \
 	exit $$status
 
 top-floorplan: $(S)/floorplan/done
