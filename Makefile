@@ -386,7 +386,7 @@ check-copy-guard-fails:
 
 FLAT_ARGS = --mode func constraints/spb/func.sdc --mode shift constraints/spb/shift.sdc --corner SS "$(SS_LIBS) $(SRAM_LIB)" --corner FF "$(FF_LIBS) $(SRAM_LIB)"
 check-flat: $(S)/final/done $(T)/final/done
-	python3 scripts/flat_timing.py $(FLAT_ARGS) --loop --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
+	python3 scripts/flat_timing.py $(FLAT_ARGS) --loop --levels --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
 
 # hold buffers of the routed top by the class of endpoint that they serve, at SS and FF
 HOLD_SPLIT_ARGS = --layout '$(LAYOUT_TOOL)' $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(T)/views/fit_tile.lef \

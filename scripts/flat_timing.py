@@ -11,6 +11,7 @@ from loop_slack import BEST_REGISTERS
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 LINE = re.compile(r"^flat (\S+) (\S+) (\S+) (max|min) slack_ps (\S+) endpoint (\S+)$")
+LEVELS = re.compile(r"^levels (\S+) (\S+) (\S+) registers (\d+) mean_ps (\S+) spread_ps (\S+)$")
 LOOP = re.compile(r"^loop (\S+) (max|min) (from|to) registers (\d+) slack_ps (\S+) endpoint (\S+) startpoint (\S+) depth (\d+) wires \{.*\}$")
 
 
@@ -28,6 +29,8 @@ def main():
                         help="a trial on netlists before the clock tree: no SPEF, ideal clocks")
     parser.add_argument("--loop", action="store_true",
                         help="time the tiles' best-segment registers too, in the func mode")
+    parser.add_argument("--levels", action="store_true",
+                        help="print the mean clock arrival at the top's registers, at each tile's and at all, in the func mode")
     parser.add_argument("--sta", default="sta", help="the timer, which reads this folder's Tcl")
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
@@ -67,7 +70,8 @@ def main():
                        FLAT_TOP_SPEF="" if args.no_parasitics else os.path.abspath(top_spef[corner]),
                        FLAT_PROPAGATED="0" if args.no_parasitics else "1",
                        FLAT_BLOCK_SPEF=" ".join(blocks),
-                       FLAT_LOOP_REGISTERS=BEST_REGISTERS if args.loop and mode == "func" else "")
+                       FLAT_LOOP_REGISTERS=BEST_REGISTERS if args.loop and mode == "func" else "",
+                       FLAT_LEVELS="1" if args.levels and mode == "func" else "0")
             log_path = os.path.join(folder, f"flat_{mode}_{corner}.log")
             log = open(log_path, "w")
             command = [args.sta, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
@@ -86,6 +90,16 @@ def main():
         if not results or not all(results):
             problems.append(f"{mode} {corner}: a result line could not be read (log {log_path})")
             continue
+        if args.levels and mode == "func":
+            levels = [LEVELS.match(line) for line in lines if line.startswith("levels ")]
+            groups = {match.group(3) for match in levels if match}
+            if not levels or not all(levels) or not {"top", "all"} <= groups:
+                problems.append(f"{mode} {corner}: the clock arrival lines could not be read (log {log_path})")
+            else:
+                for match in levels:
+                    _, clock, group, count, mean, spread = match.groups()
+                    print(f"levels {corner} {clock} {group}: {count} registers, mean {float(mean):.1f} ps, "
+                          f"spread {float(spread):.1f} ps")
         if args.loop and mode == "func":
             loops = [LOOP.match(line) for line in lines if line.startswith("loop ")]
             if len(loops) != 4 or not all(loops):

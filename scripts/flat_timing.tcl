@@ -9,6 +9,18 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
+# parasitics ahead of the constraints, as sign-off reads them, so that the port budgets'
+# reference register is chosen on the wired arrivals: the top's own, then each block instance's
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+}
+foreach {instance spef} $::env(FLAT_BLOCK_SPEF) {
+    if {[llength [get_cells $instance]] != 1} {
+        error "no instance $instance for $spef"
+    }
+    read_spef -path $instance $spef
+}
+
 # the constraints as after the clock tree, unless a trial runs on netlists without one
 set propagated [expr {$::env(FLAT_PROPAGATED) eq "1"}]
 if {$propagated} {
@@ -21,15 +33,30 @@ if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 
-# parasitics: the top's own, then each block instance's
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_spef $::env(FLAT_TOP_SPEF)
-}
-foreach {instance spef} $::env(FLAT_BLOCK_SPEF) {
-    if {[llength [get_cells $instance]] != 1} {
-        error "no instance $instance for $spef"
+# mean clock arrival and its spread at the top's registers, at each block's and at them all
+if {$propagated && [info exists ::env(FLAT_LEVELS)] && $::env(FLAT_LEVELS) eq "1"} {
+    foreach clock [get_clocks *] {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set groups {}
+        dict for {pin corners} $pins {
+            set group top
+            regexp {^([^/]+)/} [sta::get_full_name $pin] -> group
+            dict for {scene time} $corners {
+                dict lappend groups $group [expr {$time * 1e12}]
+                dict lappend groups all [expr {$time * 1e12}]
+            }
+        }
+        dict for {group times} $groups {
+            set count [llength $times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+            set square 0.0
+            foreach time $times {
+                set square [expr {$square + ($time - $mean) ** 2}]
+            }
+            puts [format "levels %s %s %s registers %d mean_ps %.1f spread_ps %.1f" $corner $name $group $count \
+                $mean [expr {sqrt($square / $count)}]]
+        }
     }
-    read_spef -path $instance $spef
 }
 
 foreach clock [get_clocks *] {

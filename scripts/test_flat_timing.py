@@ -46,6 +46,9 @@ def main():
                                       "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
         ("a timer without the loop's lines", ["--sta", loopless, "--loop", "--top-netlist", present, "--block-netlist",
                                               present, "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
+        ("a timer without the clock arrival lines", ["--sta", loopless, "--levels", "--top-netlist", present,
+                                                     "--block-netlist", present, "--top-spef", "SS", spef,
+                                                     "--block-spef", "SS", spef] + base),
     ]
     passed = failed = 0
     for name, arguments in cases:
