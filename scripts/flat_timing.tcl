@@ -40,7 +40,7 @@ if {$propagated && [info exists ::env(FLAT_LEVELS)] && $::env(FLAT_LEVELS) eq "1
         set groups {}
         dict for {pin corners} $pins {
             set group top
-            regexp {^([^/]+)/} [sta::get_full_name $pin] -> group
+            regexp {^([^/]+)/} [sta::get_full_name [$pin instance]] -> group
             dict for {scene time} $corners {
                 dict lappend groups $group [expr {$time * 1e12}]
                 dict lappend groups all [expr {$time * 1e12}]

@@ -17,20 +17,28 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set axi [at_mean_arrival axi_clk]
 
+# The flow's repair keeps core_clk's port paths clear of the difference between this
+# reference, which counts the top's registers alone, and that of the whole block with its
+# tiles' registers, which lands earlier. Sign-off reads no margin.
+lassign {0 0} input_hold_margin output_setup_margin
+if {[info exists ::env(FLOW_PORT_MARGIN)]} {
+    lassign $::env(FLOW_PORT_MARGIN) input_hold_margin output_setup_margin
+}
+
 # hit and cluster streams
 set_input_delay {*}$core -max 500 [get_ports {dt_valid* dt_data* rpc_valid* rpc_data*}]
-set_input_delay {*}$core -min 0 [get_ports {dt_valid* dt_data* rpc_valid* rpc_data*}]
-set_output_delay {*}$core -max 450 [get_ports {dt_ready* rpc_ready*}]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] [get_ports {dt_valid* dt_data* rpc_valid* rpc_data*}]
+set_output_delay {*}$core -max [expr {450 + $output_setup_margin}] [get_ports {dt_ready* rpc_ready*}]
 set_output_delay {*}$core -min 0 [get_ports {dt_ready* rpc_ready*}]
 
 # bunch-crossing marker
 set_input_delay {*}$core -max 500 [get_ports bc0]
-set_input_delay {*}$core -min 0 [get_ports bc0]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] [get_ports bc0]
 
 # superprimitive link
 set_input_delay {*}$core -max 500 [get_ports sp_ready]
-set_input_delay {*}$core -min 0 [get_ports sp_ready]
-set_output_delay {*}$core -max 450 [get_ports {sp_valid sp_data*}]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] [get_ports sp_ready]
+set_output_delay {*}$core -max [expr {450 + $output_setup_margin}] [get_ports {sp_valid sp_data*}]
 set_output_delay {*}$core -min 0 [get_ports {sp_valid sp_data*}]
 
 # AXI4-Lite slave
@@ -52,10 +60,10 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
 # scan, chains 0 to 7 on core_clk and chain 8 on axi_clk
 set_input_delay {*}$core -max 300 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$axi -max 300 [get_ports {scan_in[8]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -max [expr {300 + $output_setup_margin}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$axi -max 300 [get_ports {scan_out[8]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[8]}]

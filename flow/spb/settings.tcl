@@ -53,6 +53,13 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # resizing and timing repair
 set setup_margin 0
+# core_clk's input paths keep 15 ps more hold and its output paths 15 ps more setup, the
+# difference between the top's reference and the whole block's (specification, Pipeline and
+# timing); the views keep the specification's budgets
+set port_margin {15 15}
+if {$stage ne "views"} {
+    set ::env(FLOW_PORT_MARGIN) $port_margin
+}
 # a pin over a tile reaches the band by up to 120 um of M7, which stays one wire: a repeater
 # halfway would stand in a channel, far from the band; the pins' buffers move to the band
 set max_wire_length 200
