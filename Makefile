@@ -271,10 +271,7 @@ check-mutant-proofs:
 
 # the tile's proof on mutant 11, which the bench catches, must find a difference
 check-mutant-proofs-fails:
-	mkdir -p $(M)/mutant_proofs
-	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_11.json --out $(M)/mutant_proofs/tile_11 \
-	    > $(M)/mutant_proofs/tile_11.log; status=$$?; cat $(M)/mutant_proofs/tile_11.log; \
-	    test $$status -eq 1 && grep -q 'paired signals differ' $(M)/mutant_proofs/tile_11.log
+	python3 scripts/mutant_proof.py --expect-differ --job scripts/mutant_proofs/tile_11.json --out $(M)/mutant_proofs/tile_11
 
 # the top's sign-off configuration carries the feed points that its floorplan lays;
 # scripts/power_sources.py --update writes them in after a floorplan change

@@ -90,6 +90,8 @@ def main():
     parser.add_argument("--bounded", type=int, default=6, help="cycles of the bounded search ahead of it")
     parser.add_argument("--seconds", type=int, default=1800, help="wall limit; a proof that does not finish fails")
     parser.add_argument("--memory-gb", type=float, default=7.0, help="memory limit of the proof")
+    parser.add_argument("--expect-differ", action="store_true",
+                        help="self-test on a caught mutant: pass only where the bounded search finds a difference")
     args = parser.parse_args()
 
     with open(args.job) as handle:
@@ -159,19 +161,23 @@ def main():
     with open(log) as handle:
         text = handle.read()
     if status == 0 and "Induction step proven: SUCCESS!" in text:
-        print(f"PASS {job['name']}: equivalent at the ports (log {log})")
-        return 0
-    if "model found for base case: FAIL!" in text:
+        verdict, detail = "equivalent", "equivalent at the ports"
+    elif "model found for base case: FAIL!" in text:
         cycles = text.count("Base case for induction length")
-        print(f"FAIL {job['name']}: paired signals differ within {cycles + 1} cycles of a start of zeros (log {log})")
-        return 1
-    if "Induction step failed" in text and "Reached maximum number of time steps" in text:
-        print(f"FAIL {job['name']}: induction not closed within {args.steps} cycles (log {log})")
+        verdict, detail = "different", f"paired signals differ within {cycles + 1} cycles of a start of zeros"
+    elif "Induction step failed" in text and "Reached maximum number of time steps" in text:
+        verdict, detail = "no answer", f"induction not closed within {args.steps} cycles"
     else:
         reached = text.count("Base case for induction length")
-        print(f"FAIL {job['name']}: no answer, stopped with status {status} after {reached} cycles of the base case "
-              f"(log {log})")
-    return 1
+        verdict, detail = "no answer", f"no answer, stopped with status {status} after {reached} cycles of the base case"
+    if args.expect_differ:
+        good = verdict == "different"
+        print(f"{'PASS' if good else 'FAIL'} self-test: the proof finds {job['name'].split(' (')[0]} "
+              f"{'differ' if good else 'not different'}, {detail} (log {log})")
+    else:
+        good = verdict == "equivalent"
+        print(f"{'PASS' if good else 'FAIL'} {job['name']}: {detail} (log {log})")
+    return 0 if good else 1
 
 
 if __name__ == "__main__":
