@@ -262,16 +262,22 @@ own-checks: check-floorplan check-floorplan-top check-floorplan-fails check-flow
 check-mutant-proof-spb:
 	python3 scripts/mutant_proof_spb.py --self-test --work $(M)/mutant_proof_spb
 
-# the tile's survivors 19, 23 and 99 by induction on the whole tile; none of them finishes
-# within its time and memory limits, so this target fails and is kept out of own-checks
+# the tile's survivors 19, 23 and 99, each at the smallest unit that its change must leave by, from
+# a shared arbitrary state and a reset of the minimum length; every job runs, and the target fails
+# where one gives a difference or no answer
 check-mutant-proofs:
-	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_19.json --seconds 1200 --memory-gb 7 --out $(M)/mutant_proofs/tile_19
-	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_23.json --memory-gb 3.5 --out $(M)/mutant_proofs/tile_23
-	python3 scripts/mutant_proof.py --job scripts/mutant_proofs/tile_99.json --memory-gb 3.5 --out $(M)/mutant_proofs/tile_99
+	status=0; \
+	for job in unit_19 unit_23 unit_99; do \
+	    python3 scripts/mutant_proof_unit.py --job scripts/mutant_proofs/$$job.json --seconds 1800 --memory-gb 4 \
+	        --out $(M)/mutant_proofs/$$job || status=1; \
+	done; exit $$status
 
-# the tile's proof on mutant 11, which the bench catches, must find a difference
+# the proofs on mutants that the bench catches must find a difference: tile mutant 11 on the whole
+# tile from zeros, unit mutant 1 at the candidate former from reset
 check-mutant-proofs-fails:
 	python3 scripts/mutant_proof.py --expect-differ --job scripts/mutant_proofs/tile_11.json --out $(M)/mutant_proofs/tile_11
+	python3 scripts/mutant_proof_unit.py --job scripts/mutant_proofs/unit_1.json --seconds 900 --memory-gb 4 \
+	    --out $(M)/mutant_proofs/unit_1
 
 # the top's sign-off configuration carries the feed points that its floorplan lays;
 # scripts/power_sources.py --update writes them in after a floorplan change
