@@ -31,7 +31,11 @@ def add_state_load(path, keys):
     module = netlist["modules"][name]
     cells = module["cells"]
     names = named_bits(module)
-    spare = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    # the gate conversion adds nets without names, so the free numbers start above every connection
+    used = [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+    used += [bit for cell in cells.values() for pin in cell["connections"].values() for bit in pin
+             if isinstance(bit, int)]
+    spare = 1 + max(used)
     load = spare
     state = list(range(spare + 1, spare + 1 + len(keys)))
     spare += 1 + len(keys)
