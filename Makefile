@@ -273,11 +273,13 @@ check-mutant-proofs:
 	done; exit $$status
 
 # the proofs on mutants that the bench catches must find a difference: tile mutant 11 on the whole
-# tile from zeros, unit mutant 1 at the candidate former from reset
+# tile from zeros and again from reset, unit mutant 1 at the candidate former from reset
 check-mutant-proofs-fails:
 	python3 scripts/mutant_proof.py --expect-differ --job scripts/mutant_proofs/tile_11.json --out $(M)/mutant_proofs/tile_11
 	python3 scripts/mutant_proof_unit.py --job scripts/mutant_proofs/unit_1.json --seconds 900 --memory-gb 4 \
 	    --out $(M)/mutant_proofs/unit_1
+	python3 scripts/mutant_proof_unit.py --job scripts/mutant_proofs/unit_11.json --seconds 1200 --memory-gb 4 \
+	    --out $(M)/mutant_proofs/unit_11
 
 # the top's sign-off configuration carries the feed points that its floorplan lays;
 # scripts/power_sources.py --update writes them in after a floorplan change
