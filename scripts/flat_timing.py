@@ -11,6 +11,7 @@ from loop_slack import BEST_REGISTERS
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 LINE = re.compile(r"^flat (\S+) (\S+) (\S+) (max|min) slack_ps (\S+) endpoint (\S+)$")
+PORTS = re.compile(r"^ports (\S+) (\S+) (max|min) (from|to) slack_ps (\S+) endpoint (\S+)$")
 LEVELS = re.compile(r"^levels (\S+) (\S+) (\S+) registers (\d+) mean_ps (\S+) spread_ps (\S+)$")
 LOOP = re.compile(r"^loop (\S+) (max|min) (from|to) registers (\d+) slack_ps (\S+) endpoint (\S+) startpoint (\S+) depth (\d+) wires \{.*\}$")
 
@@ -90,6 +91,17 @@ def main():
         if not results or not all(results):
             problems.append(f"{mode} {corner}: a result line could not be read (log {log_path})")
             continue
+        ports = [PORTS.match(line) for line in lines if line.startswith("ports ")]
+        if len(ports) != 4 or not all(ports):
+            problems.append(f"{mode} {corner}: the port paths' four lines could not be read (log {log_path})")
+        else:
+            for match in ports:
+                _, _, delay, direction, slack, endpoint = match.groups()
+                check = "setup" if delay == "max" else "hold"
+                if slack == "none":
+                    problems.append(f"{mode} {corner}: no {check} path {direction} the ports")
+                    continue
+                worst[(mode, corner, f"ports {direction}", check)] = (float(slack), endpoint)
         if args.levels and mode == "func":
             levels = [LEVELS.match(line) for line in lines if line.startswith("levels ")]
             groups = {match.group(3) for match in levels if match}

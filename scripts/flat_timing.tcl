@@ -73,6 +73,21 @@ foreach clock [get_clocks *] {
     }
 }
 
+# the port paths on their own, whose budgets count from the reference register
+set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]]
+foreach delay {max min} {
+    foreach {direction ports} [list from $inputs to [all_outputs]] {
+        set ends [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            puts "ports $mode $corner $delay $direction slack_ps none endpoint none"
+            continue
+        }
+        set end [lindex $ends 0]
+        puts [format "ports %s %s %s %s slack_ps %.1f endpoint %s" $mode $corner $delay $direction \
+            [expr {[$end slack] * 1e12}] [get_full_name [[$end vertex] pin]]]
+    }
+}
+
 # the best-segment loop inside every tile copy, with the paths' start and depth
 if {[info exists ::env(FLAT_LOOP_REGISTERS)] && $::env(FLAT_LOOP_REGISTERS) ne ""} {
     set registers {}

@@ -29,8 +29,20 @@ def main():
         handle.write("#!/bin/sh\n"
                      "echo 'flat func SS core_clk max slack_ps 10.0 endpoint a/D'\n"
                      "echo 'flat func SS core_clk min slack_ps 5.0 endpoint a/D'\n"
+                     "echo 'ports func SS max from slack_ps 20.0 endpoint a/D'\n"
+                     "echo 'ports func SS max to slack_ps 20.0 endpoint out'\n"
+                     "echo 'ports func SS min from slack_ps 6.0 endpoint a/D'\n"
+                     "echo 'ports func SS min to slack_ps 6.0 endpoint out'\n"
                      "echo 'flat func SS done'\n")
     os.chmod(loopless, 0o755)
+    # one that gives the clocks' lines but not the port paths'
+    portless = os.path.join(folder, "portless_sta")
+    with open(portless, "w") as handle:
+        handle.write("#!/bin/sh\n"
+                     "echo 'flat func SS core_clk max slack_ps 10.0 endpoint a/D'\n"
+                     "echo 'flat func SS core_clk min slack_ps 5.0 endpoint a/D'\n"
+                     "echo 'flat func SS done'\n")
+    os.chmod(portless, 0o755)
     cases = [
         ("a missing top netlist", ["--top-netlist", os.path.join(folder, "no_such.v"), "--block-netlist", present,
                                    "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
@@ -46,6 +58,8 @@ def main():
                                       "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
         ("a timer without the loop's lines", ["--sta", loopless, "--loop", "--top-netlist", present, "--block-netlist",
                                               present, "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
+        ("a timer without the port paths' lines", ["--sta", portless, "--top-netlist", present, "--block-netlist",
+                                                   present, "--top-spef", "SS", spef, "--block-spef", "SS", spef] + base),
         ("a timer without the clock arrival lines", ["--sta", loopless, "--levels", "--top-netlist", present,
                                                      "--block-netlist", present, "--top-spef", "SS", spef,
                                                      "--block-spef", "SS", spef] + base),
