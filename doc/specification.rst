@@ -833,40 +833,58 @@ delays are 0 ns.
 
 At the top the mean is taken over two different sets of registers. The top's
 own timing, with each tile as its timing view, counts the top's 14,309
-registers alone, while chip integration times the whole block, whose 121,101
-core_clk registers are 88% tiles' registers. The tree is balanced on estimated
-wires, and on the routed wires the tiles' registers arrive earlier than the
-top's, so the whole block's reference lies earlier by the difference of the
-two means:
+core_clk registers alone, while chip integration times the whole block, whose
+121,101 core_clk registers are 88% tiles' registers. The tree is balanced on
+estimated wires, and on the routed wires the tiles' registers arrive earlier
+than the top's, so the whole block's reference lies earlier by the difference
+of the two means. Flat timing prints these means (``make check-flat``):
 
-.. list-table:: Clock arrival at the routed top (flat timing of top-route-7)
+.. list-table:: Mean clock arrival at core_clk's registers, routed, flat timing
    :header-rows: 1
 
-   * - corner
+   * - layout
+     - corner
      - top's registers
      - tiles' registers
      - all registers
      - difference
-   * - SS
+   * - top-route-7
+     - SS
      - 507.0 ps
      - 490.2 to 492.8 ps
      - 493.0 ps
      - 14.0 ps
-   * - FF
+   * - top-route-7
+     - FF
      - 308.4 ps
      - 296.2 to 298.9 ps
      - 298.5 ps
      - 9.9 ps
+   * - top-route-8
+     - SS
+     - 519.5 ps
+     - 500.2 to 507.7 ps
+     - 504.6 ps
+     - 14.9 ps
+   * - top-route-8
+     - FF
+     - 308.5 ps
+     - 301.3 to 303.2 ps
+     - 303.0 ps
+     - 5.5 ps
 
 An earlier reference takes that much hold from every core_clk input path and
 that much setup from every core_clk output path, and gives it back to the
 other two. The top's repair therefore keeps 15 ps more hold on the inputs and
-15 ps more setup on the outputs (scan ports included): the larger difference,
-14.0 ps at SS, and 1 ps for the distance between each reference register and
-its mean. One margin serves both corners, because a port delay cannot differ
-by corner. The margin lives in the flow's settings, and sign-off and the
-timing views keep the budgets above. The AXI ports need none, since the tiles
-hold no axi_clk register.
+15 ps more setup on the outputs, scan ports included. The margin is the larger
+difference of top-route-7 (14.0 ps at SS) and 1 ps for the distance between a
+reference register and its mean. One margin serves both corners, because a
+port delay cannot differ by corner. The margin is a setting of the flow, and
+sign-off and the timing views keep the budgets above. The AXI ports need none,
+since the tiles hold no axi_clk register. The spread of the differences
+between layouts (9.9 and 5.5 ps at FF) comes from the tree, which is built
+anew on each placement, so a layout whose difference passes the margin fails
+flat timing rather than going unseen.
 
 Floorplan
 ---------
