@@ -390,8 +390,12 @@ check-copy-guard-fails:
 	python3 scripts/copy_guard.py $(SIM) --out $(M)/copy_guard
 
 FLAT_ARGS = --mode func constraints/spb/func.sdc --mode shift constraints/spb/shift.sdc --corner SS "$(SS_LIBS) $(SRAM_LIB)" --corner FF "$(FF_LIBS) $(SRAM_LIB)"
+# two sessions at a time beside the top's sign-off; FLAT_LEVELS=--levels adds the mean clock
+# arrival of each group of registers, which takes each func session from some 6 to 10 GB
+FLAT_JOBS ?= 2
+FLAT_LEVELS ?=
 check-flat: $(S)/final/done $(T)/final/done
-	python3 scripts/flat_timing.py $(FLAT_ARGS) --loop --levels --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
+	python3 scripts/flat_timing.py $(FLAT_ARGS) --loop $(FLAT_LEVELS) --jobs $(FLAT_JOBS) --top-netlist $(S)/final/final.v --block-netlist $(T)/final/final.v --top-spef SS $(S)/final/final.spef --top-spef FF $(S)/final/final.spef --block-spef SS $(T)/final/final.spef --block-spef FF $(T)/final/final.spef --out $(M)/flat
 
 # hold buffers of the routed top by the class of endpoint that they serve, at SS and FF
 HOLD_SPLIT_ARGS = --layout '$(LAYOUT_TOOL)' $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(T)/views/fit_tile.lef \

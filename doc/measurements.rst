@@ -130,9 +130,15 @@ Flat timing
 
 The timer reads the top's netlist and the tile's netlist, links the top, and
 reads the top's SPEF and the tile's SPEF once for each tile instance (``read_spef
--path``). The constraints are read as after the clock tree, with propagated
-clocks, one session for each mode and corner. The script reports the worst
-setup and hold slack of the paths to each clock. In the func mode it also gives
+-path``). The constraints are read after the parasitics, as after the clock
+tree, with propagated clocks, one session for each mode and corner. Read in
+that order, the port budgets' reference register is chosen on the wired
+arrivals over all of a clock's registers, the tiles' included, which is the
+reference that chip integration times the block against. The script reports
+the worst setup and hold slack of the paths to each clock, and of the paths
+from the input ports and to the output ports on their own. In the func mode it
+prints the mean clock arrival and its spread at the top's registers, at each
+tile's and at all of them, and it also gives
 the worst setup and hold slack of the paths from and to the best-segment
 registers of all eight tile copies, with each path's start, end and depth, as
 the loop check does on the tile alone. Without SPEF it refuses to run,

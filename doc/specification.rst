@@ -834,10 +834,11 @@ delays are 0 ns.
 At the top the mean is taken over two different sets of registers. The top's
 own timing, with each tile as its timing view, counts the top's 14,309
 core_clk registers alone, while chip integration times the whole block, whose
-121,101 core_clk registers are 88% tiles' registers. The tree is balanced on
-estimated wires, and on the routed wires the tiles' registers arrive earlier
-than the top's, so the whole block's reference lies earlier by the difference
-of the two means. Flat timing prints these means (``make check-flat``):
+121,101 core_clk registers are 88% tiles' registers. The top's tree takes
+each tile's clock pin as one sink, and on the routed layouts the registers
+behind the pins arrive earlier than the top's own, so the whole block's
+reference lies earlier by the difference of the two means. Flat timing prints
+these means (``make check-flat``):
 
 .. list-table:: Mean clock arrival at core_clk's registers, routed, flat timing
    :header-rows: 1

@@ -42,11 +42,14 @@ by instance path (early and late averaged, as the port budgets take them):
 The tiles' registers come earlier than the top's at both corners, by 14.2 to
 16.8 ps at SS and 9.5 to 12.2 ps at FF, about 3% of the arrival at each, so the
 two levels do not drift apart across corners: the offset scales with the
-delays. The tree stage balanced the tiles' clock pins against the top's
-registers on estimated wires, where it read the tiles 11 ps later than the
-top at SS (pins at 208.6 ps and the tile's own tree of 284.1 ps, against
-481.7 ps). On the routed wires the top's own tree is some 25 ps slower than
-estimated, while the tiles' trees are routed already and read from their SPEF.
+delays. The top's core_clk tree takes each tile's clock pin as one sink, and
+behind the pin the tile's own tree adds some 273 ps at SS (pins at a mean of
+218.3 ps in the top's routed timing, registers at 490.2 to 492.8 ps in the
+flat run). The integration notes had put the tiles' registers 2.0 ps after
+the top's at SS by adding the tile's own tree as the tile's sign-off reports
+it, 289.4 ps. That figure is taken with the driving cell that the tile's
+constraints set at its clock port (a BUFx2), where in the block a tree buffer
+drives the pin; the two figures were not reconciled further.
 
 Moving the tiles' clocks later by ECO would shift setup and hold on every
 path between the top's registers and the tiles', which the top would then

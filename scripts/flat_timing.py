@@ -32,6 +32,7 @@ def main():
                         help="time the tiles' best-segment registers too, in the func mode")
     parser.add_argument("--levels", action="store_true",
                         help="print the mean clock arrival at the top's registers, at each tile's and at all, in the func mode")
+    parser.add_argument("--jobs", type=int, default=4, help="most timer sessions at once")
     parser.add_argument("--sta", default="sta", help="the timer, which reads this folder's Tcl")
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
@@ -56,7 +57,7 @@ def main():
 
     folder = args.out or tempfile.mkdtemp(prefix="flat_")
     os.makedirs(folder, exist_ok=True)
-    runs = []
+    runs, sessions = [], []
     for mode, sdc in args.mode:
         for corner, libs in args.corner:
             blocks = []
@@ -73,10 +74,19 @@ def main():
                        FLAT_BLOCK_SPEF=" ".join(blocks),
                        FLAT_LOOP_REGISTERS=BEST_REGISTERS if args.loop and mode == "func" else "",
                        FLAT_LEVELS="1" if args.levels and mode == "func" else "0")
+            sessions.append((mode, corner, env))
+
+    # a few sessions at a time: a flat session of the func mode holds some 6 to 10 GB
+    command = [args.sta, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
+    for first in range(0, len(sessions), args.jobs):
+        batch = []
+        for mode, corner, env in sessions[first:first + args.jobs]:
             log_path = os.path.join(folder, f"flat_{mode}_{corner}.log")
             log = open(log_path, "w")
-            command = [args.sta, "-no_init", "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
-            runs.append((mode, corner, log_path, log, subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT)))
+            batch.append((mode, corner, log_path, log, subprocess.Popen(command, env=env, stdout=log, stderr=subprocess.STDOUT)))
+        for run in batch:
+            run[4].wait()
+        runs += batch
 
     worst = {}
     for mode, corner, log_path, log, process in runs:
