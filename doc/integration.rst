@@ -10,9 +10,11 @@ flat timing of the whole block.
 
 Figures from the layouts name the run that gave them. The layouts are the tile
 of tile-route-3, rebuilt after the lanes' s5_signed_delta register was declared
-packed, and the top of top-route-7, rebuilt around it, whose ECO stage takes
-its hold padding out again. Figures that only the sign-off command gives come
-from signoff-5, the clean run of exactly these two layouts.
+packed, and the top of top-route-8, rebuilt around it with 15 ps of margin on
+its core_clk port paths. signoff-6 is the clean run of exactly these two
+layouts (release 1.0.1). Figures marked top-route-7 or signoff-5 were taken on
+the top of release 1.0, which has the same floorplan, pins and power grid but
+an earlier clock tree and repair, and were not taken again.
 
 Clocks
 ------
@@ -51,14 +53,16 @@ top's core_clk tree. The tile's own tree lies inside the tile and is part of
 every arc of its Liberty views, so the top's timing counts it through the
 views. The SRAMs' clock pins join the register tree after it is built.
 
-In top-route-7 the eight tiles' clock pins are reached at a mean of 218.3 ps
-at SS and 133.7 ps at FF, and lie within 30.9 ps (SS) and 20.3 ps (FF) of
-each other. The tile's own tree adds a mean of 289.4 ps at SS and 171.0 ps at
-FF (signoff-5). The tiles' registers are therefore clocked about 2.0 ps
-after the mean of the top's registers at SS and 2.9 ps before it at FF. Sign-off
-of the top counts only the top's own registers, and the skew between a tile's
-registers and the top's is seen in flat timing alone (see Flat timing in the
-measurements document).
+In top-route-8 flat timing (``make check-flat FLAT_LEVELS=--levels``) reads
+the mean clock arrival at the top's 14,309 core_clk registers as 519.5 ps at
+SS and 308.5 ps at FF, and at each tile's 13,349 registers as 500.2 to 507.7
+ps at SS and 301.3 to 303.2 ps at FF. Over all 121,101 core_clk registers the
+mean is 504.6 ps (SS) and 303.0 ps (FF). A chip-level timer that takes the
+block's port budgets from the mean over all of its registers therefore counts
+from a point 14.9 ps (SS) and 5.5 ps (FF) earlier than the top's own timing,
+which counts the top's registers alone. The top's repair keeps 15 ps on the
+core_clk port paths for that difference (specification, Pipeline and timing),
+and flat timing passes every port path with the whole block's reference.
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -69,25 +73,25 @@ measurements document).
      - FF
      - source
    * - mean arrival of core_clk, top's registers and clock gates
-     - 505.7 ps
-     - 381.8 ps
-     - 307.6 ps
-     - top-route-7 (TT: signoff-5, registers only)
+     - 518.1 ps
+     - 390.0 ps
+     - 307.7 ps
+     - top-route-8 (TT: signoff-6, registers only)
    * - mean arrival of axi_clk, top's registers and clock gates
-     - 538.6 ps
-     - 378.9 ps
-     - 288.5 ps
-     - top-route-7 (TT: signoff-5, registers only)
+     - 538.8 ps
+     - 380.4 ps
+     - 291.9 ps
+     - top-route-8 (TT: signoff-6, registers only)
    * - mean arrival of core_clk, the tiles' clock pins
-     - 218.3 ps
+     - 229.2 ps
      -
-     - 133.7 ps
-     - top-route-7
+     - 138.6 ps
+     - top-route-8
    * - mean arrival of core_clk, the SRAMs' clock pins
-     - 541.9 ps
+     - 565.6 ps
      -
-     - 332.2 ps
-     - top-route-7
+     - 337.0 ps
+     - top-route-8
    * - mean insertion delay of the tile's own tree, tile's registers
      - 289.4 ps
      - 213.2 ps
@@ -109,20 +113,20 @@ measurements document).
      - 142.8 to 174.3 ps
      - tile-route-3
    * - skew at the top's registers, sign-off's figure
-     - 30.0 ps
+     - 26.3 ps
      -
      -
-     - signoff-5
+     - signoff-6
    * - skew at the top's port registers, sign-off's figure
-     - 12.3 ps
+     - 10.4 ps
      -
      -
-     - signoff-5
+     - signoff-6
    * - clock slew at the top's registers, worst pin
      -
-     - 43.2 ps
+     - 41.0 ps
      -
-     - signoff-5
+     - signoff-6
    * - skew at the tile's registers
      - 24.5 ps
      -
@@ -530,7 +534,7 @@ although the flow treats scan_en as a four-cycle path. In the mode
 constraints, the registers that port budgets count from were chosen at the
 slow corner.
 
-.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-route-3 and top-route-7
+.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-route-3 and top-route-8
    :header-rows: 1
 
    * - arc
@@ -542,9 +546,9 @@ slow corner.
      - 319.7 ps
      - 244.5 ps
    * - spb_top, core_clk to sp_valid
-     - 755.2 ps
-     - 555.3 ps
-     - 442.0 ps
+     - 739.4 ps
+     - 543.9 ps
+     - 434.1 ps
 
 .. list-table:: Which view each consumer reads
    :header-rows: 1
@@ -578,15 +582,11 @@ These figures have not been taken on the final layouts:
 - The arrival at the tiles' and the SRAMs' clock pins at TT. The top's
   arrivals by class are taken at SS and FF only.
 
-Flat timing (``make check-flat``) on these layouts fails on hold: its worst
-hold slack is -1.3 ps, at FF in the functional mode at
-``u_dt_feeder0.u_skid.skid_data[11]``, and its worst setup slack is +13.1 ps
-(signoff-5). The end is fed by the input port ``dt_data[11]``, whose budget
-the constraints set at the mean clock arrival of core_clk's registers. In the
-flat netlist that mean includes the tiles' registers and falls on a register
-of tile 0 that is clocked 13.2 ps earlier than the top's own reference, so
-the flat run judges the port 13 ps more strictly than the top's timing views
-do; the top's own timing gives the end +12.0 ps. The scan shift simulation passed on the routed netlists of both
+Flat timing (``make check-flat``) passes on these layouts: worst setup +16.4 ps
+at SS and worst hold +8.0 ps at FF, both inside tile 0, and every port path
+at least +14.4 ps of hold and +51.8 ps of setup (signoff-6). The port budgets
+there count from the whole block's mean clock arrival, as chip integration
+will time the block. The scan shift simulation passed on the routed netlists of both
 levels, and the floorplan check passed on the routed top. The ready outputs
 of the routed top of top-route-7 read unknown in cycles 3 and 4 of the
 power-up reset in four-state netlist runs from an unknown start (signoff-5's

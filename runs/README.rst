@@ -352,3 +352,36 @@ last column.
      - 54,754 and 45,053 (synthesis); 63,071 and 60,940 routed
      - 14,886.1 and 143,503 (die)
      - signoff_5.rst
+   * - top-route-8
+     - spb
+     - synthesis to GDS with 15 ps of port margin in the repair (core_clk inputs' hold, outputs' setup), around tile-route-3
+     - +34.8 (flow), +38.8 (sign-off)
+     - 0
+     - +10.7 (FF, flow), +0.6 (sign-off, an axi_clk to core_clk crossing)
+     - 0
+     - 0
+     - 45,053 (synthesis)
+     - 143,503 (die)
+     - flat_timing_3.rst
+   * - flat-timing-3
+     - both
+     - flat timing of tile-route-3 in top-route-7 (before) and top-route-8 (after), parasitics read before the constraints
+     - +13.1 before, +16.4 after
+     - 0
+     - -1.3 before (-1.6 with the new order), +8.0 after (FF)
+     - 0
+     - 0
+     - 121,101 core_clk registers, 14,309 of them the top's
+     -
+     - flat_timing_3.rst
+   * - signoff-6
+     - both
+     - release 1.0.1: one make signoff under the release bars from a clean checkout of d9eea34: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed), every own check PASS
+     - tile +23.6, top +38.8
+     - 0
+     - tile +7.0, top +0.6 (FF)
+     - 0
+     - 0
+     - 54,754 and 45,053 (synthesis); 63,071 and 60,950 routed
+     - 14,886.1 and 143,503 (die)
+     - signoff_6.rst

@@ -86,6 +86,20 @@ seconds on 8 threads); the tile is unchanged. ``make check-flat``:
    shift FF core_clk hold +11.8 ps at u_counters.address[11]$_DFF_P_/D
    shift SS core_clk hold +33.1 ps at column_rst_n[5]$_DFF_P_/SI
 
+The port paths on their own, from the same layouts in signoff-6's own checks
+(func mode):
+
+.. code-block:: text
+
+   ports func SS max from slack_ps 51.8 endpoint u_output.u_output_gate.u_icg/ENA
+   ports func SS max to slack_ps 159.2 endpoint scan_out[5]
+   ports func SS min from slack_ps 29.3 endpoint u_dt_feeder0.u_skid.skid_data[21]$_DFF_P_/D
+   ports func SS min to slack_ps 153.2 endpoint scan_out[7]
+   ports func FF max from slack_ps 228.0 endpoint u_output.latency_largest[3]$_DFFE_PP_/D
+   ports func FF max to slack_ps 339.8 endpoint sp_valid
+   ports func FF min from slack_ps 14.4 endpoint u_axi_regs.write_data[28]$_DFFE_PP_/D
+   ports func FF min to slack_ps 69.8 endpoint scan_out[7]
+
 .. list-table:: Before and after
    :header-rows: 1
 

@@ -92,13 +92,13 @@ Three runs of the top's sign-off command:
    PASS  mutants      2 of 2 items passed, 2404 s
            fail registers: 3 of 15469 registers' next states differ from the synthesised netlist: u_tile_counters4.chain_out[14], u_tile_counters4.segments[14], u_tile_counters4.segments[15]
 
-   The fault was real: eqcheck on the routed netlist against the synthesised
+   The fault was real: the equivalence checker on the routed netlist against the synthesised
    one named the buffer load_slew7534, whose input the clock-tree stage had
    moved from u_tile_counters4.segments[14] to queue_drop[15]. The stage's
    re-ordering of the top's scan chains by clock leaf reconnected the first
    buffer after a chain's last flop to the new last flop, and that buffer, put
    in by repair for slew, also fed the counter's logic. Commit a15185e keeps
-   each chain's last flop last; eqcheck then proved the routed top equal to
+   each chain's last flop last; the equivalence checker then proved the routed top equal to
    its synthesised netlist.
 3. On the working build of a15185e (the top rebuilt from the tree stage on,
    from committed files), ``signoff run signoff/spb.toml -j 12 --record``:

@@ -68,14 +68,14 @@ Each flow run took 4 to 8 minutes on 8 threads to the stage named.
      - GR clean (2.0% of the die above 100%), DR 0 violations, final
      - the clean sign-off run of this layout (signoff-3) then failed the
        equivalence check: u_tile_counters4.segments[14], [15] and
-       chain_out[14]; eqcheck named the buffer load_slew7534, whose input
+       chain_out[14]; the equivalence checker named the buffer load_slew7534, whose input
        the clock-tree stage had moved from segments[14] to queue_drop[15]
      - the leaf ordering of the scan chains keeps each chain's last flop
        last (commit a15185e): the buffers between it and scan_out may also
        feed functional logic
    * - 9
      - GR clean, DR 0 violations, final; the routed top proved equivalent to
-       its synthesised netlist by eqcheck (register by register, scan_en = 0)
+       its synthesised netlist by the equivalence checker (register by register, scan_en = 0)
      -
      -
 
