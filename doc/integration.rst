@@ -198,8 +198,9 @@ Start-up
 
 The front end must stamp hits in the same time base: a hit's time is the
 crossing number times 32 plus its phase, and bc0 marks the crossing in
-BC0_CROSSING. Hits must reach the pins within ``LAG - 2`` crossings of their
-time, or they are dropped as late.
+BC0_CROSSING. Hits must be transferred at the pins within ``LAG - 2``
+crossings of their time, and clusters within ``LAG - 3``. Later words may be
+dropped as late.
 
 Configuration changes
 ---------------------

@@ -276,6 +276,9 @@ driven by the top's reset distribution.
 The tile's hit port never stalls. A batch may hold up to 16 hits, and a tile
 receives one batch a crossing. The segment port is a valid/ready stream. The
 stat port reports once for each batch, after the batch's segment decision.
+The hits of a batch may come in any cycles after the previous batch's marker,
+config words (one a crossing) and xing_strobe at any phase, and cfg_data bits
+above a word's width are ignored.
 
 Registers
 ---------
@@ -284,8 +287,8 @@ Addresses are byte addresses of 32-bit registers. Configuration registers are
 in the axi_clk domain and read back their shadow value. A commit copies the
 whole shadow set into the active set in one axi_clk cycle, and the core-side
 units take their copies of the active set in the axi_clk cycle that follows.
-Counters are in the core_clk domain, reset by core reset only, and wrap. Bits
-not listed read 0 and ignore writes.
+Counters are read-only. They are in the core_clk domain, reset by core reset
+only, and wrap. Bits not listed read 0 and ignore writes.
 
 .. list-table:: Configuration and control
    :header-rows: 1
@@ -464,12 +467,13 @@ AXI4-Lite behaviour
 
 The slave takes one write and one read at a time. A write's address and data
 are accepted together, in the cycle in which both valids are high, and its
-response follows. A read's data follows its address, one axi_clk cycle after
-the address transfer for a configuration register and four cycles after it for
-a counter, whose value is collected from the counter units beside the tiles.
-The responses are OKAY, SLVERR (2) for a counter while the core is in reset,
-and DECERR (3) for an address that no register holds. A write to a read-only
-register is ignored with OKAY. Byte strobes apply to configuration registers.
+response follows. s_axi_rvalid rises at the first axi_clk edge after the edge
+of the address transfer, and at the fourth for a counter, whose value is
+collected from the counter units beside the tiles. The responses are OKAY,
+SLVERR (2) for a counter while the core is in reset, and DECERR (3) for an
+address that no register holds. DECERR comes with a configuration register's
+latency. A write to a read-only register is ignored with OKAY. Byte strobes
+apply to configuration registers.
 
 Colliding requests
 ------------------
@@ -483,6 +487,8 @@ Colliding requests
      - the read is made; the write waits in the FIFO
    * - an AXI write and read of one register in one cycle
      - the read returns the value from before the write
+   * - a read of STATUS accepted before a write's or commit's bvalid is high
+     - bit 3 from before that write
    * - a commit while the config bus is in mid-pass
      - the pass restarts at word 0 with the new set; tiles discard the partial pass and keep their old set until the new pass is whole
    * - a commit in any cycle of a crossing

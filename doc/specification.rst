@@ -316,8 +316,9 @@ cycles apart.
 
 The lag covers the front end's latency and the FIFO wait. With a latency of
 ``F`` crossings between a hit's time and its arrival at the pin, the lag must
-be at least ``F + 2`` (one crossing of FIFO wait, one for the read). The
-default lag is 6.
+be at least ``F + 2`` for hits (one crossing of FIFO wait, one for the read)
+and ``F + 3`` for clusters, whose reader runs one crossing ahead. The default
+lag is 6.
 
 Each RPC reader reads, at the start of crossing ``C``, the slot of crossing
 ``C - L + 1``, one crossing ahead of the DT readers, and writes its clusters
@@ -483,7 +484,8 @@ points to. The tile keeps the best segment of every fitted crossing and queues
 it once, after batch ``F + 16``, the last batch that can reach ``F``: a later
 batch ``X'`` gives ``F' >= X' - 16 > F``. One muon therefore gives one segment
 however its hits fall into batches, and two muons whose newest hits share a
-crossing keep a segment each.
+crossing keep a segment each when their fitted crossings differ. Two muons of
+one fitted crossing give one segment, the better.
 
 Within a batch the results first compete by cell class, the bits 4:3 of the
 cell number of the combination's lowest present layer. Every laterality of a
@@ -562,7 +564,11 @@ RPC matcher
 ~~~~~~~~~~~
 
 The top pops each tile's queue into a matcher lane of its own, one segment in
-flight a lane. The cluster history is written by the RPC readers at crossing
+flight a lane. A lane takes its tile's next segment once its previous result
+has been granted at the output, and checks the history when it is granted the
+read port. During an output stall up to three segments of a tile are
+therefore past the check: in its lane, in the arbitration register and in the
+output register. The cluster history is written by the RPC readers at crossing
 ``C - L + 1``, each slot tagged with its crossing number and holding up to four
 clusters (two a stream). A segment of fitted crossing ``F`` leaves its tile
 after batch ``F + 16`` has drained, so the history covers the 17-crossing
@@ -602,11 +608,10 @@ The output stage arbitrates the eight matcher lanes round robin onto the
 64-bit superprimitive stream, starting after the lane last granted. The
 round robin orders only the segments that wait at the stage together: each
 half's transport brings one segment a cycle, so equal segments of all tiles
-reach the stage over four cycles, and one that finds the output register
-empty leaves first. The
-latency from a segment leaving a tile's queue (the cycle of its seg_valid and
-seg_ready transfer) to its superprimitive at the output port (the cycle of its
-sp_valid and sp_ready transfer) is at most 9 cycles without contention:
+reach the stage over four cycles. The latency from a segment leaving a tile's
+queue (the cycle of its seg_valid and seg_ready transfer) to its superprimitive
+at the output port (the cycle of its sp_valid and sp_ready transfer) is at most
+9 cycles without contention:
 
 .. list-table::
    :header-rows: 1
@@ -633,9 +638,13 @@ sp_valid and sp_ready transfer) is at most 9 cycles without contention:
      - transfer at the port
 
 The latency without contention is therefore 8 cycles, one under the bound.
-The output register is loaded only when empty, so the stream carries at most
-one superprimitive every two cycles, 12.5 a crossing against the eight that
-the tiles can send.
+The output stage holds two superprimitives, in the arbitration register, which
+is loaded only when empty, and in the output register. During a stall of
+sp_ready the first waits in the output register and the next one granted waits
+in the arbitration register. The two leave in consecutive cycles, and the
+round robin continues after the second one's lane. Otherwise the stream
+carries at most one superprimitive every two cycles, 12.5 a crossing against
+the eight that the tiles can send.
 
 The LATENCY register records the largest and the last latency seen, in
 cycles, counted by an age field that travels with each segment.
@@ -657,8 +666,10 @@ repeats the tile part of the active set without pause, one word a crossing, so
 it costs little idle power. A commit, an AXI reset and the end of a core reset
 each restart the pass at word 0. The tile stages the words of a pass and takes
 the set only after it has received words 0 to 8 in order without a restart,
-at the next crossing strobe. A tile therefore never holds a mixture of two
-sets, and every fit of one crossing uses one set.
+at the next crossing strobe. A word 0 that arrives before that strobe discards
+the pass, and the tile keeps its old set until the next pass is whole. A tile
+therefore never holds a mixture of two sets, and every fit of one crossing
+uses one set.
 
 The tile holds two banks of the set. Each crossing carries the bank that its
 first row was issued with through the lanes and the merge, and a take writes
