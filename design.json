@@ -71,7 +71,7 @@
       "+test=latency",
       "+test=resets",
       "+test=stall",
-      "+test=burst",
+      "+test=burst,fifo_wait",
       "+test=review",
       "+test=commit",
       "+test=orbit",

@@ -101,6 +101,8 @@ module spb_tb;
   scoreboard sb;
   stimulus st;
   string test_name;
+  string test_names[$];
+  int name_start;
   int seed;
   longint cycle;
   bit aligned;
@@ -142,6 +144,10 @@ module spb_tb;
   localparam longint NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
   int axi_aw_position;
   longint axi_aw_edge;
+  int watched_dt;
+  int watched_rpc;
+  longint dt_transfers[$];
+  longint rpc_transfers[$];
 
 
   // per-cycle transfers, timer and stimulus
@@ -156,12 +162,14 @@ module spb_tb;
     for (int k = 0; k < TILES; k++)
       if (dt_valid[k] && dt_ready[k] && core_rst_n) begin
         void'(sb.dt_transfer(k, dt_word[k], xing_seq, xing_num, xing_cycle));
+        if (k == watched_dt) dt_transfers.push_back(cycle);
         hits_transferred++;
         last_hit_cycle = cycle;
       end
     for (int j = 0; j < RPC_STREAMS; j++)
       if (rpc_valid[j] && rpc_ready[j] && core_rst_n) begin
         void'(sb.rpc_transfer(j, rpc_word[j], xing_seq, xing_num, xing_cycle));
+        if (j == watched_rpc) rpc_transfers.push_back(cycle);
         last_hit_cycle = cycle;
       end
     if (sp_valid && !sp_held_previous) sp_valid_first = cycle;
@@ -2546,6 +2554,186 @@ module spb_tb;
     checkpoint("fitted");
   endtask
 
+  // write fifo wait, with words taken in cycles 5, 6 and 8 of one crossing and in cycle 0 of the
+  // next, the last at the oldest age that the window check still accepts
+
+  // the best segment of one batch of hits, alone in the window
+  function automatic segment_t batch_segment(int tile, longint batch, int unsigned words[$]);
+    tile_model t;
+    crossing_table table_state;
+    batch_result r;
+    segment_t best;
+    segment_t found[$];
+    segment_t released[$];
+    int unsigned none[$];
+    t = new(sb.budget);
+    table_state = new();
+    best.valid = 0;
+    for (longint s = batch; s <= batch + WINDOW_CROSSINGS; s++) begin
+      r = t.take_batch(s, st.crossing_ahead(s), (s == batch) ? words : none);
+      r.candidates(sb.in_force[tile], found);
+      foreach (found[i]) void'(table_state.insert(found[i], s));
+      table_state.release_after(st.crossing_ahead(s), released);
+      foreach (released[i]) if (!best.valid || released[i].key < best.key) best = released[i];
+    end
+    return best;
+  endfunction
+
+  task automatic read_stream_counters(int address, output int unsigned values[4]);
+    int resp;
+    for (int f = 0; f < 4; f++) begin
+      axi_read(address + 4 * f, values[f], resp);
+      if (resp != RESP_OKAY) sb.fail($sformatf("counter 0x%03h answered %0d", address + 4 * f, resp));
+    end
+  endtask
+
+  function automatic void check_stream_counters(string label, string name, int unsigned start_values[4],
+                                                int unsigned end_values[4]);
+    int accepted;
+    int late;
+    accepted = modulo(longint'(end_values[DT_ACCEPTED]) - start_values[DT_ACCEPTED], 65536);
+    late = modulo(longint'(end_values[DT_DROP_LATE]) - start_values[DT_DROP_LATE], 65536);
+    if (accepted != 4 || late != 0)
+      sb.fail($sformatf("%s: %s_ACCEPTED rose by %0d and %s_DROP_LATE by %0d, expected 4 and 0", label, name,
+                        accepted, name, late));
+  endfunction
+
+  function automatic void check_transfers(string label, string name, longint seen[$], longint planned[$]);
+    bit same;
+    string text;
+    same = seen.size() == planned.size();
+    foreach (seen[i]) if (same && seen[i] != planned[i]) same = 0;
+    if (!same) begin
+      text = "";
+      foreach (seen[i]) text = {text, $sformatf(" %0d:%0d", st.seq_of(seen[i]) - st.seq_of(planned[0]),
+                                                modulo(seen[i] - align_cycle, CYCLES_PER_CROSSING))};
+      sb.fail($sformatf("test schedule: %s: %s words taken at crossing:cycle%s, planned 0:5 0:6 0:8 1:0", label,
+                        name, text));
+    end
+  endfunction
+
+  task automatic fifo_wait_case(int tile, int stream);
+    string label;
+    int lag;
+    longint arrival;
+    longint s;
+    longint fitted;
+    int hit_time_value;
+    int matched_time;
+    int first;
+    int seen;
+    int four;
+    int errors_before;
+    int unsigned hits[$];
+    int unsigned clusters[$];
+    longint transfer_at[$];
+    int unsigned dt_start[4];
+    int unsigned dt_end[4];
+    int unsigned rpc_start[4];
+    int unsigned rpc_end[4];
+    segment_t seg;
+    lag = sb.lag;
+    label = $sformatf("fifo wait, LAG %0d", lag);
+    read_stream_counters(ADDR_DT_COUNTERS + 16 * tile, dt_start);
+    read_stream_counters(ADDR_RPC_COUNTERS + 16 * stream, rpc_start);
+    arrival = xing_seq + 2;
+    s = arrival - (lag - 2);
+    transfer_at = '{st.cycle_of(arrival) + 5, st.cycle_of(arrival) + 6, st.cycle_of(arrival) + 8,
+                    st.cycle_of(arrival + 1)};
+
+    // three hits at age L - 2, then the layer 1 hit at age L - 1
+    hit_time_value = st.crossing_ahead(s) * 32 + 5;
+    hits = '{make_hit(hit_time_value, 0, 40, 0), make_hit(hit_time_value, 2, 41, 0), make_hit(hit_time_value, 3, 41, 0),
+             make_hit(hit_time_value, 1, 40, 0)};
+    seg = batch_segment(tile, s, hits);
+    if (!seg.valid || !seg.four_hit) sb.fail($sformatf("test schedule: %s: the model fits no 4-hit segment", label));
+    fitted = s - crossing_difference(st.crossing_ahead(s), seg.t0 >> 5);
+    if (fitted != s) sb.fail($sformatf("test schedule: %s: the segment is of crossing %0d, not %0d", label, fitted, s));
+
+    // two clusters of s + 2 and one of s + 1 away from the segment, then one of s + 1 at age L - 2
+    // on it, which the segment of crossing s takes as its later neighbour
+    matched_time = st.crossing_ahead(s + 1) * 32 + 9;
+    clusters = '{make_cluster(st.crossing_ahead(s + 2) * 32 + 3, (seg.position >>> 2) - 3000, 0),
+                 make_cluster(st.crossing_ahead(s + 2) * 32 + 4, (seg.position >>> 2) - 2000, 0),
+                 make_cluster(st.crossing_ahead(s + 1) * 32 + 3, (seg.position >>> 2) - 1000, 0),
+                 make_cluster(matched_time, seg.position >>> 2, 0)};
+
+    first = sb.observed[tile].size();
+    watched_dt = tile;
+    watched_rpc = stream;
+    dt_transfers.delete();
+    rpc_transfers.delete();
+    foreach (hits[i]) st.send_hit(tile, hits[i], transfer_at[i]);
+    foreach (clusters[i]) st.send_cluster(stream, clusters[i], transfer_at[i]);
+    drain();
+    watched_dt = -1;
+    watched_rpc = -1;
+    read_stream_counters(ADDR_DT_COUNTERS + 16 * tile, dt_end);
+    read_stream_counters(ADDR_RPC_COUNTERS + 16 * stream, rpc_end);
+
+    check_transfers(label, "DT", dt_transfers, transfer_at);
+    check_transfers(label, "RPC", rpc_transfers, transfer_at);
+    check_stream_counters(label, "DT", dt_start, dt_end);
+    check_stream_counters(label, "RPC", rpc_start, rpc_end);
+    errors_before = sb.errors;
+    seen = sb.observed[tile].size() - first;
+    four = 0;
+    for (int i = first; i < sb.observed[tile].size(); i++) four += sb.observed[tile][i].data[60];
+    if (seen != 1 || four != 1)
+      sb.fail($sformatf("%s: tile %0d sent %0d superprimitives, %0d of them with 4 hits, expected one of 4 hits",
+                        label, tile, seen, four));
+    if (seen > 0 && (!sb.observed[tile][first].data[61] || sb.observed[tile][first].data[62] != stream[0] ||
+                     sb.observed[tile][first].data[16:0] != 17'(matched_time)))
+      sb.fail($sformatf("%s: the superprimitive of tile %0d is not matched to the cluster of stream %0d at time %0d",
+                        label, tile, stream, matched_time));
+    if (sb.errors != errors_before) report_seen(tile, first, label);
+    checkpoint(label);
+  endtask
+
+  // a test that follows another in the same run loads its configuration in a core reset
+  task automatic restart(config_t c);
+    core_reset_start();
+    wait_cycles(6);
+    configure(c);
+    while (cycle - core_reset_fall < 16) @(posedge core_clk);
+    core_release();
+    realign();
+  endtask
+
+  task automatic test_fifo_wait();
+    config_t c;
+    c = default_config();
+    c.lag = 8;
+    if (aligned) restart(c);
+    else bring_up(c);
+    wait_crossings(WINDOW_CROSSINGS + 1);
+    fifo_wait_case(4, 1);
+
+    // the RPC window is one crossing shorter, so its late age is also tried at LAG 6
+    c.lag = 6;
+    restart(c);
+    fifo_wait_case(4, 0);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "resets": test_resets();
+      "stall": test_stall();
+      "burst": test_burst();
+      "review": test_review();
+      "commit": test_commit();
+      "orbit": test_orbit();
+      "rpc": test_rpc();
+      "axi": test_axi();
+      "random": test_random();
+      "fitted": test_fitted();
+      "fifo_wait": test_fifo_wait();
+      default: sb.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     core_rst_n = 0;
     axi_rst_n = 0;
@@ -2592,6 +2780,8 @@ module spb_tb;
     sp_held_previous = 0;
     burst_phase = 0;
     axi_aw_position = 0;
+    watched_dt = -1;
+    watched_rpc = -1;
     hits_transferred = 0;
     last_sp_tile = TILES - 1;
     record_order = 0;
@@ -2604,21 +2794,21 @@ module spb_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s seed %0d", test_name, seed);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "resets": test_resets();
-      "stall": test_stall();
-      "burst": test_burst();
-      "review": test_review();
-      "commit": test_commit();
-      "orbit": test_orbit();
-      "rpc": test_rpc();
-      "axi": test_axi();
-      "random": test_random();
-      "fitted": test_fitted();
-      default: sb.fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a run may name several tests, separated by commas; only fifo_wait can follow another
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    foreach (test_names[i]) begin
+      if (i > 0 && test_names[i] != "fifo_wait") begin
+        sb.fail($sformatf("test %s cannot follow another test", test_names[i]));
+        break;
+      end
+      run_test(test_names[i]);
+    end
     if (checkpoints == 0) sb.fail("the test reached no checkpoint");
     $display("%0d hits, %0d superprimitives, %0d checkpoints, %0d cycles", hits_transferred,
              tile_sp_count.sum(), checkpoints, cycle);
