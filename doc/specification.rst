@@ -773,8 +773,9 @@ boundary. Only the top has axi_clk.
 Both resets are active low and asynchronous at the pins. Each passes through a
 two-stage synchronizer in its own domain and acts synchronously from then on,
 because ASAP7's scan flops have no asynchronous reset. Only control state is
-reset. Every clock gate of a domain is forced open while its reset acts, so
-gated registers see it. The minimum lengths cover the synchronizer (2 cycles),
+reset. Every clock gate over reset registers is forced open while its
+domain's reset acts, so those registers see it. Gates over data registers
+alone (the configuration copies and the counters' read chain) are not. The minimum lengths cover the synchronizer (2 cycles),
 the distribution registers (2 at the top, 1 in the tile), one cycle for the
 gates to open and the deepest handshake.
 
@@ -804,7 +805,9 @@ target counts the clock tree above the leaf gates, each tile has a root gate
 over its window and former, enabled while hits are held in the window or a
 batch is not yet issued to the lanes, and a back gate over its lanes and
 merge, enabled while hypotheses or end markers are in flight. The top gates
-each feeder and reader group the same way.
+each feeder and reader group the same way. A feeder's root gate is open at
+each crossing start and while a word is at its pins, in its skid register or
+anywhere in its write FIFO, ring included.
 
 Pipeline and timing
 -------------------

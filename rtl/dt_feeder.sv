@@ -135,6 +135,7 @@ module dt_feeder (
 
   // write fifo
   logic        head_valid;
+  logic        ring_valid;
   logic [24:0] head_data;
   logic        fifo_pop;
 
@@ -151,6 +152,7 @@ module dt_feeder (
     .pop(fifo_pop),
     .head_valid,
     .head_data,
+    .ring_valid,
     .full(fifo_full)
   );
 
@@ -214,7 +216,7 @@ module dt_feeder (
   end
 
   assign root_enable = !rst_n || local_flush || crossing_start || dt_valid || skid_valid || head_valid
-                       || (accept != dt_ready);
+                       || ring_valid || (accept != dt_ready);
 
   clock_gate u_root_gate (
     .clk,

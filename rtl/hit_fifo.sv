@@ -11,6 +11,7 @@ module hit_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             ring_valid,
   output logic             full
 );
 
@@ -32,6 +33,7 @@ module hit_fifo #(
   logic                       head_clk;
 
   assign ring_empty = ring_count == '0;
+  assign ring_valid = !ring_empty;
   assign head_free = !head_valid || pop;
   assign from_ring = head_free && !ring_empty;
   assign bypass = !head_valid && ring_empty && push;

@@ -139,6 +139,7 @@ module rpc_feeder (
 
   // write fifo
   logic        head_valid;
+  logic        ring_valid;
   logic [24:0] head_data;
   logic        fifo_pop;
 
@@ -155,6 +156,7 @@ module rpc_feeder (
     .pop(fifo_pop),
     .head_valid,
     .head_data,
+    .ring_valid,
     .full(fifo_full)
   );
 
@@ -218,7 +220,7 @@ module rpc_feeder (
   end
 
   assign root_enable = !rst_n || local_flush || crossing_start || rpc_valid || skid_valid || head_valid
-                       || (accept != rpc_ready);
+                       || ring_valid || (accept != rpc_ready);
 
   clock_gate u_root_gate (
     .clk,
