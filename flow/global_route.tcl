@@ -20,7 +20,12 @@ if {[file exists $out/congestion.rpt] && [file size $out/congestion.rpt]} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
+# a level may keep more setup here for what the extraction of the routed wires takes
+if {[info exists route_setup_margin]} {
+    repair_timing -setup -setup_margin $route_setup_margin
+} else {
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 if {$hold_buffer_recovery} {
     recover_hold_buffers $hold_margin

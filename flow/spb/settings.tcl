@@ -86,6 +86,10 @@ set clock_delay_cell BUFx2_ASAP7_75t_R
 set clock_balance_margin 10
 set buffer_tree_fanout 64
 
+# the extracted wires of the routed top take some 25 ps of setup from global route's estimate
+# (27.6 ps at the worst end of top-route-9), so the repair on global route keeps that much
+set route_setup_margin 25
+
 # global routing: no room held back. At 52% a 5% hold-back on M2 left the band 29 tracks short,
 # one track on each of 29 gcell edges, in two columns under tile 2 where the east half's segment,
 # counter and configuration wires cross
