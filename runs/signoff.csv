@@ -18,16 +18,16 @@ spb,bench_hypotheses_per_crossing,75
 spb,bench_idle_end_ns,7421
 spb,bench_idle_start_ns,4921
 spb,bench_segment_latency_cycles,8
-spb,cell_area_um2,10256.2
+spb,cell_area_um2,10187.2
 spb,core_area_um2,16713.2
 spb,die_area_um2,143503
 spb,excepted_endpoints,1068
 spb,exceptions,5
-spb,hold_slack_ns,0.000597
+spb,hold_slack_ns,0.004879
 spb,max_delays_ns,0.4
 spb,period_ns,1
-spb,power_mw,198.408
-spb,setup_slack_ns,0.038773
-spb,synth_cells,45053
+spb,power_mw,198.517
+spb,setup_slack_ns,0.016345
+spb,synth_cells,45396
 spb,timed_endpoints,64358
-spb,wire_length_um,603383
+spb,wire_length_um,606031
