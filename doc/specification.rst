@@ -849,10 +849,10 @@ At the top the mean is taken over two different sets of registers. The top's
 own timing, with each tile as its timing view, counts the top's 14,309
 core_clk registers alone, while chip integration times the whole block, whose
 121,101 core_clk registers are 88% tiles' registers. The top's tree takes
-each tile's clock pin as one sink, and on the routed layouts the registers
-behind the pins arrive earlier than the top's own, so the whole block's
-reference lies earlier by the difference of the two means. Flat timing prints
-these means (``make check-flat``):
+each tile's clock pin as one sink, so the whole block's reference lies earlier
+or later than the top's by the difference of the two means, which depends on
+the tree of each layout. Flat timing prints these means (``make check-flat
+FLAT_LEVELS=--levels``):
 
 .. list-table:: Mean clock arrival at core_clk's registers, routed, flat timing
    :header-rows: 1
@@ -887,6 +887,18 @@ these means (``make check-flat``):
      - 301.3 to 303.2 ps
      - 303.0 ps
      - 5.5 ps
+   * - top-route-10
+     - SS
+     - 520.4 ps
+     - 505.8 to 529.1 ps
+     - 517.9 ps
+     - 2.5 ps
+   * - top-route-10
+     - FF
+     - 318.4 ps
+     - 308.2 to 333.2 ps
+     - 320.6 ps
+     - -2.2 ps
 
 An earlier reference takes that much hold from every core_clk input path and
 that much setup from every core_clk output path, and gives it back to the
@@ -897,9 +909,9 @@ reference register and its mean. One margin serves both corners, because a
 port delay cannot differ by corner. The margin is a setting of the flow, and
 sign-off and the timing views keep the budgets above. The AXI ports need none,
 since the tiles hold no axi_clk register. The spread of the differences
-between layouts (9.9 and 5.5 ps at FF) comes from the tree, which is built
-anew on each placement, so a layout whose difference passes the margin fails
-flat timing rather than going unseen.
+between layouts (9.9, 5.5 and -2.2 ps at FF) comes from the tree, which is
+built anew on each placement, so a layout whose difference passes the margin
+fails flat timing rather than going unseen.
 
 Floorplan
 ---------

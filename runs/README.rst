@@ -385,3 +385,36 @@ last column.
      - 54,754 and 45,053 (synthesis); 63,071 and 60,950 routed
      - 14,886.1 and 143,503 (die)
      - signoff_6.rst
+   * - top-route-9
+     - spb
+     - synthesis to GDS with the feeders' root gate open while the write FIFO's ring holds a word, around tile-route-3
+     - -14.2 (flow)
+     - -46.4 (flow)
+     - +10.1 (FF, flow)
+     - 0
+     - 0
+     - 45,396 (synthesis)
+     - 143,503 (die)
+     - top_route_10.rst
+   * - top-route-10
+     - spb
+     - as top-route-9, with 25 ps of setup kept by the repair on global route
+     - +18.1 (flow), +16.3 (sign-off)
+     - 0
+     - +11.3 (FF, flow), +4.9 (sign-off, an axi_clk to core_clk crossing)
+     - 0
+     - 0
+     - 45,396 (synthesis), 60,330 routed, 1,531 hold buffers
+     - 143,503 (die)
+     - top_route_10.rst
+   * - signoff-7
+     - both
+     - release 1.0.2: recording run of the top, then make signoff under the release bars from a clean checkout of a2dc718: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed), every own check PASS; flat clock arrival means on the same layouts
+     - tile +23.6, top +16.3
+     - 0
+     - tile +7.0, top +4.9 (FF)
+     - 0
+     - 0
+     - 54,754 and 45,396 (synthesis); 63,071 and 60,330 routed
+     - 14,886.1 and 143,503 (die)
+     - signoff_7.rst
