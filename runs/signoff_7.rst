@@ -236,6 +236,9 @@ clock pins are 14.2 ps (SS) and 18.4 ps (FF) later than top-route-8's, and
 tiles 2, 3, 6 and 7 are some 21 ps earlier than tiles 0, 1, 4 and 5. The
 15 ps port margin now exceeds the difference at both corners.
 
+``.ci/run`` passed on commit 27642a0 in a fresh clone with an empty HOME, in
+22 minutes 57 seconds.
+
 What was not checked or stays open
 ----------------------------------
 
