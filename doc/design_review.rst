@@ -236,10 +236,10 @@ Findings of the second reading
        combination in a later one gives two segments of one crossing, and two
        muons whose newest hits share a crossing compete for one result.
      - serious
-     - Specified: the best segment of each fitted crossing, queued once after
-       its last batch (see Findings on the fitted-crossing change). The RTL is
-       not yet changed.
-     - open; listed in signoff/pending
+     - The tile keeps the best segment of each fitted crossing in its
+       crossing table and queues it once, after its last batch (see Findings
+       on the fitted-crossing change).
+     - tile bench ``+test=fitted`` and top bench ``+test=fitted``
    * - S3
      - core_clk and axi_clk arrive on separate pins, and 100 ps of skew
        between them breaks hold at the boundary while static timing with
