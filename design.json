@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=resets",
+      "+test=resets,first_bc0",
       "+test=stall",
       "+test=burst,fifo_wait",
       "+test=review",

@@ -663,7 +663,12 @@ once. The copies therefore carry no hold check from the active set (a hold
 exception whose condition the bench asserts at every axi_clk edge), and the
 units never see a value that changes at their own clock edge. The config bus
 repeats the tile part of the active set without pause, one word a crossing, so
-it costs little idle power. A commit, an AXI reset and the end of a core reset
+it costs little idle power. It forms each word in cycles 2 to 19 of a crossing,
+the products on one shared serial multiplier, and sends it in cycle 20. A bc0
+that loads the timer, the first one after a core reset or one out of place,
+resumes the count at cycle 2, so the word in hand is formed again from its
+start and still sent whole in that crossing, and the pass keeps its timing
+wherever the bc0 falls. A commit, an AXI reset and the end of a core reset
 each restart the pass at word 0. The tile stages the words of a pass and takes
 the set only after it has received words 0 to 8 in order without a restart,
 at the next crossing strobe. A word 0 that arrives before that strobe discards

@@ -18,8 +18,10 @@ module config_bus (
   output logic         configured
 );
 
-  // each word is formed in cycles 0 to 17 of a crossing and sent in cycle 20
-  localparam logic [4:0] LAST_STEP = 5'd17;
+  // each word is formed in cycles 2 to 19 of a crossing and sent in cycle 20; a bc0 that loads the
+  // timer's count always resumes it at cycle 2, so the word in hand is then formed again from its start
+  localparam logic [4:0] LOAD_CYCLE = 5'd2;
+  localparam logic [4:0] LAST_STEP = 5'd19;
   localparam logic [4:0] SEND_CYCLE = 5'd20;
   localparam logic [3:0] LAST_WORD = 4'd8;
 
@@ -76,7 +78,7 @@ module config_bus (
       if (restart) begin
         word <= 4'd0;
         armed <= 1'b0;
-      end else if (time_cycle == 5'd0) begin
+      end else if (time_cycle == LOAD_CYCLE) begin
         armed <= 1'b1;
       end else if (send) begin
         armed <= 1'b0;
@@ -126,14 +128,14 @@ module config_bus (
 
   clock_gate u_multiply_gate (
     .clk,
-    .enable(time_cycle <= LAST_STEP || !rst_n),
+    .enable((time_cycle >= LOAD_CYCLE && time_cycle <= LAST_STEP) || !rst_n),
     .test_enable(scan_en),
     .gated_clock(multiply_clk)
   );
 
 
   always_ff @(posedge multiply_clk) begin
-    if (time_cycle == 5'd0) begin
+    if (time_cycle == LOAD_CYCLE) begin
       multiplicand <= copy_vdrift;
       constant <= constant_of_word;
       product <= 18'd0;

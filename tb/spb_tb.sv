@@ -140,6 +140,9 @@ module spb_tb;
   bit sp_held_previous;
   bit burst_phase;
   longint core_release_cycle;
+  // the bench's number of the first edge at which core_rst_n is high, read here so that it does not
+  // depend on the order of the processes at the edge of the release
+  longint release_edge;
   longint flush_cycle;
   localparam longint NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
   int axi_aw_position;
@@ -208,6 +211,8 @@ module spb_tb;
 
     // the next cycle
     cycle++;
+    if (!core_rst_n) release_edge = -1;
+    else if (release_edge < 0) release_edge = cycle;
     next_cycle = xing_cycle + 1;
     next_num = xing_num;
     next_seq = xing_seq;
@@ -2601,14 +2606,18 @@ module spb_tb;
   function automatic void check_transfers(string label, string name, longint seen[$], longint planned[$]);
     bit same;
     string text;
+    string planned_text;
     same = seen.size() == planned.size();
     foreach (seen[i]) if (same && seen[i] != planned[i]) same = 0;
     if (!same) begin
       text = "";
       foreach (seen[i]) text = {text, $sformatf(" %0d:%0d", st.seq_of(seen[i]) - st.seq_of(planned[0]),
                                                 modulo(seen[i] - align_cycle, CYCLES_PER_CROSSING))};
-      sb.fail($sformatf("test schedule: %s: %s words taken at crossing:cycle%s, planned 0:5 0:6 0:8 1:0", label,
-                        name, text));
+      planned_text = "";
+      foreach (planned[i]) planned_text = {planned_text, $sformatf(" %0d:%0d", st.seq_of(planned[i]) - st.seq_of(planned[0]),
+                                                                  modulo(planned[i] - align_cycle, CYCLES_PER_CROSSING))};
+      sb.fail($sformatf("test schedule: %s: %s words taken at crossing:cycle%s, planned%s", label, name, text,
+                        planned_text));
     end
   endfunction
 
@@ -2715,6 +2724,99 @@ module spb_tb;
     fifo_wait_case(4, 0);
   endtask
 
+  // first bc0 after a core reset while the config bus forms a product word
+
+  // the timer leaves core reset three edges after the pin (two synchronizer stages and the
+  // distribution stage), so its free count shows cycle c of crossing n after edge 25 n + c + 3
+  localparam int TIMER_RESET_EDGES = 3;
+
+  // a core reset with every register at its default, committed before the reset ends; bc0 is high
+  // at the given edge, counted from the first edge at which core_rst_n is high
+  task automatic first_bc0_start(longint bc0_edge, output longint edge0);
+    core_reset_start();
+    wait_cycles(6);
+    configure(default_config());
+    while (cycle - core_reset_fall < 16) @(posedge core_clk);
+    core_release();
+    while (release_edge < 0) @(posedge core_clk);
+    // bc0 and a word are set at the edge before the one that takes them
+    edge0 = release_edge - 1;
+    bc0_cycle = edge0 + bc0_edge;
+  endtask
+
+  // the case's own sequence: DT hits of crossing 2 on stream 0 at given edges, and the one
+  // superprimitive that they give with the products of VDRIFT 44734
+  task automatic first_bc0_exact();
+    string label;
+    longint edge0;
+    longint transfer_at[$];
+    int unsigned hits[4] = '{32'hf4a00047, 32'h10a20047, 32'h18ac0047, 32'h80ae0047};
+    int first;
+    label = "first bc0 at edge 88, word 3 in hand";
+    first_bc0_start(88, edge0);
+    first = sb.observed[0].size();
+    transfer_at = '{edge0 + 241, edge0 + 243, edge0 + 245, edge0 + 247};
+    watched_dt = 0;
+    dt_transfers.delete();
+    foreach (hits[i]) st.send_hit(0, hits[i], transfer_at[i]);
+    drain();
+    watched_dt = -1;
+    check_transfers(label, "DT", dt_transfers, transfer_at);
+    if (sb.observed[0].size() - first != 1 || sb.observed[0][first].data != 64'h100006746ce00047) begin
+      sb.fail($sformatf("%s: tile 0 sent %0d superprimitives, expected one, 0x100006746ce00047", label,
+                        sb.observed[0].size() - first));
+      report_seen(0, first, label);
+    end
+    checkpoint(label);
+  endtask
+
+  // in every crossing, one muon a tile through the wires of cells c, c, c + 1 and c + 1, every hit at
+  // one time, with the layer sets that use each product: all four layers (VP(4), VS(20)), layers 0 to
+  // 2 or 1 to 3 (VP(12), VS(4)) and layers 0, 1 and 3 or 0, 2 and 3 (VP(28), VS(28))
+  task automatic run_product_muons(longint first, int count);
+    int layer_sets[5] = '{4'hF, 4'h7, 4'hE, 4'hB, 4'hD};
+    for (longint s = first; s < first + count; s++) begin
+      int time_value;
+      int cell_number;
+      int layers;
+      wait_seq(s, 0);
+      time_value = st.crossing_ahead(s) * 32 + 7;
+      cell_number = 10 + 6 * int'(s % 18);
+      for (int k = 0; k < TILES; k++) begin
+        layers = layer_sets[(k + int'(s)) % 5];
+        for (int i = 0; i < LAYERS; i++)
+          if (layers[i]) st.send_hit(k, make_hit(time_value, i, cell_number + i / 2, 0), st.moment_of(s, time_value) + 2 + i);
+      end
+    end
+  endtask
+
+  // the first bc0 while the timer's free count shows the given cycle in the crossing of one product
+  // word, of the first pass or of the second; muons follow from the first crossing in which the
+  // feeders are ready until two passes after the end of the pass that holds the bc0
+  task automatic first_bc0_case(int pass, int word, int position);
+    string label;
+    longint edge0;
+    longint crossing;
+    int errors_before;
+    crossing = PASS_WORDS * pass + word;
+    label = $sformatf("first bc0 in cycle %0d of the crossing of word %0d, pass %0d", position, word, pass + 1);
+    errors_before = sb.errors;
+    first_bc0_start(crossing * CYCLES_PER_CROSSING + position + TIMER_RESET_EDGES, edge0);
+    wait_ready();
+    run_product_muons(xing_seq, 2 * PASS_WORDS + 4);
+    checkpoint(label);
+    if (sb.errors != errors_before) $display("%s: %0d errors", label, sb.errors - errors_before);
+  endtask
+
+  task automatic test_first_bc0();
+    int positions[6] = '{0, 5, 10, 14, 17, 19};
+    if (!aligned) bring_up(default_config());
+    first_bc0_exact();
+    for (int pass = 0; pass < 2; pass++)
+      for (int word = 3; word <= 8; word++)
+        first_bc0_case(pass, word, positions[pass == 0 ? word - 3 : 8 - word]);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2730,6 +2832,7 @@ module spb_tb;
       "random": test_random();
       "fitted": test_fitted();
       "fifo_wait": test_fifo_wait();
+      "first_bc0": test_first_bc0();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2755,6 +2858,7 @@ module spb_tb;
     scan_en = 0;
     scan_in = 0;
     cycle = 0;
+    release_edge = -1;
     aligned = 0;
     xing_seq = 0;
     xing_num = 0;
@@ -2795,7 +2899,8 @@ module spb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s seed %0d", test_name, seed);
 
-    // a run may name several tests, separated by commas; only fifo_wait can follow another
+    // a run may name several tests, separated by commas; only fifo_wait and first_bc0, which start
+    // with a core reset of their own, can follow another
     name_start = 0;
     for (int i = 0; i <= test_name.len(); i++)
       if (i == test_name.len() || test_name[i] == ",") begin
@@ -2803,7 +2908,7 @@ module spb_tb;
         name_start = i + 1;
       end
     foreach (test_names[i]) begin
-      if (i > 0 && test_names[i] != "fifo_wait") begin
+      if (i > 0 && test_names[i] != "fifo_wait" && test_names[i] != "first_bc0") begin
         sb.fail($sformatf("test %s cannot follow another test", test_names[i]));
         break;
       end
