@@ -418,3 +418,14 @@ last column.
      - 54,754 and 45,396 (synthesis); 63,071 and 60,330 routed
      - 14,886.1 and 143,503 (die)
      - signoff_7.rst
+   * - top-route-11
+     - spb
+     - the config bus forms each word from cycle 2; rebuilt from synthesis with top-route-10's scripts
+     - +24.6 (flow), +30.8 (sign-off)
+     - 0
+     - +10.9 (FF, flow), +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 45,051 (synthesis), 60,769 routed
+     - 143,503 (die)
+     - top_route_11.rst

@@ -12,22 +12,22 @@ fit_tile,setup_slack_ns,0.023615
 fit_tile,synth_cells,54754
 fit_tile,timed_endpoints,53888
 fit_tile,wire_length_um,314930
-spb,bench_full_end_ns,2330
-spb,bench_full_start_ns,1580
+spb,bench_full_end_ns,2305
+spb,bench_full_start_ns,1555
 spb,bench_hypotheses_per_crossing,75
-spb,bench_idle_end_ns,7421
-spb,bench_idle_start_ns,4921
+spb,bench_idle_end_ns,7396
+spb,bench_idle_start_ns,4896
 spb,bench_segment_latency_cycles,8
-spb,cell_area_um2,10187.2
+spb,cell_area_um2,10225
 spb,core_area_um2,16713.2
 spb,die_area_um2,143503
 spb,excepted_endpoints,1068
 spb,exceptions,5
-spb,hold_slack_ns,0.004879
+spb,hold_slack_ns,0.005145
 spb,max_delays_ns,0.4
 spb,period_ns,1
-spb,power_mw,198.517
-spb,setup_slack_ns,0.016345
-spb,synth_cells,45396
+spb,power_mw,198.208
+spb,setup_slack_ns,0.030751
+spb,synth_cells,45033
 spb,timed_endpoints,64358
-spb,wire_length_um,606031
+spb,wire_length_um,602031
