@@ -265,7 +265,7 @@ MEASURE = python3 scripts/measure.py --record $(PARTS) --name
 own-checks-measured:
 	status=0; for check in $(OWN_CHECKS); do $(MEASURE) $$check -- $(MAKE) $$check || status=1; done; exit $$status
 
-# surviving mutants answered by proof: the top's 94 on the configuration registers and their
+# surviving mutants answered by proof: the top's 95 on the configuration registers and their
 # core-side copies, with a caught mutant seen to differ
 check-mutant-proof-spb:
 	python3 scripts/mutant_proof_spb.py --self-test --work $(M)/mutant_proof_spb

@@ -14,7 +14,7 @@ ROOT = os.path.abspath(os.path.join(HERE, ".."))
 # name: (sign-off number, cells as a selection of the mutated unit, output port, stuck value,
 # expected verdict); the low case was not drawn, and shows a change of the register taking effect
 MUTANTS = {
-    "active-changed-high": (94, "w:u_unit.u_axi_regs.active_changed %ci1 t:$dff %i", "Q", 1, "equivalent"),
+    "active-changed-high": (95, "w:u_unit.u_axi_regs.active_changed %ci1 t:$dff %i", "Q", 1, "equivalent"),
     "active-changed-low": (None, "w:u_unit.u_axi_regs.active_changed %ci1 t:$dff %i", "Q", 0, "different"),
     "config-decode-high": (22, "t:$eq a:src=*axi_regs.sv:88.59-88.76* %i w:u_unit.u_axi_regs.s_axi_rdata %ci* %i",
                            "Y", 1, "different"),
