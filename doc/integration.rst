@@ -10,9 +10,9 @@ flat timing of the whole block.
 
 Figures from the layouts name the run that gave them. The layouts are the tile
 of tile-route-3, rebuilt after the lanes' s5_signed_delta register was declared
-packed, and the top of top-route-10, rebuilt around it with the feeders' root
-gate held open while a write FIFO holds a word. signoff-7 is the clean run of
-exactly these two layouts (release 1.0.2). The tile's figures marked
+packed, and the top of top-route-11, rebuilt around it with the config bus
+forming each word from cycle 2 of a crossing. signoff-8 is the clean run of
+exactly these two layouts (release 1.0.3). The tile's figures marked
 signoff-5 were taken on the same tile layout. The top's figures marked
 top-route-7 or top-route-8 were taken on earlier tops, which have the same
 floorplan, pins and power grid but an earlier clock tree and repair, and were
@@ -55,19 +55,19 @@ top's core_clk tree. The tile's own tree lies inside the tile and is part of
 every arc of its Liberty views, so the top's timing counts it through the
 views. The SRAMs' clock pins join the register tree after it is built.
 
-In top-route-10 flat timing (``make check-flat FLAT_LEVELS=--levels``) reads
-the mean clock arrival at the top's 14,309 core_clk registers as 520.4 ps at
-SS and 318.4 ps at FF, and at each tile's 13,349 registers as 505.8 to 529.1
-ps at SS and 308.2 to 333.2 ps at FF. Over all 121,101 core_clk registers the
-mean is 517.9 ps (SS) and 320.6 ps (FF). A chip-level timer that takes the
+In top-route-11 flat timing (``make check-flat FLAT_LEVELS=--levels``) reads
+the mean clock arrival at the top's 14,309 core_clk registers as 498.2 ps at
+SS and 300.0 ps at FF, and at each tile's 13,349 registers as 482.7 to 492.0
+ps at SS and 292.3 to 297.1 ps at FF. Over all 121,101 core_clk registers the
+mean is 488.1 ps (SS) and 295.7 ps (FF). A chip-level timer that takes the
 block's port budgets from the mean over all of its registers therefore counts
-from a point 2.5 ps earlier (SS) and 2.2 ps later (FF) than the top's own
-timing, which counts the top's registers alone. On top-route-8 the whole
-block's reference lay 14.9 ps (SS) and 5.5 ps (FF) earlier. The top's repair
+from a point 10.1 ps (SS) and 4.3 ps (FF) earlier than the top's own timing,
+which counts the top's registers alone. On top-route-10 the whole block's
+reference lay 2.5 ps earlier (SS) and 2.2 ps later (FF). The top's repair
 keeps 15 ps on the core_clk port paths for that difference (specification,
-Pipeline and timing), and flat timing passes every port path of top-route-10
-with the whole block's reference, by at least 16.3 ps of hold and 44.3 ps of
-setup (signoff-7).
+Pipeline and timing), and flat timing passes every port path of top-route-11
+with the whole block's reference, by at least 15.2 ps of hold and 57.4 ps of
+setup (signoff-8).
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -78,60 +78,60 @@ setup (signoff-7).
      - FF
      - source
    * - mean arrival of core_clk, top's registers and clock gates
-     - 519.3 ps
-     - 393.9 ps
-     - 317.7 ps
-     - top-route-10 (TT: signoff-7, registers only)
+     - 496.8 ps
+     - 372.0 ps
+     - 299.2 ps
+     - top-route-11 (TT: signoff-8, registers only)
    * - mean arrival of axi_clk, top's registers and clock gates
-     - 521.9 ps
-     - 369.4 ps
-     - 281.7 ps
-     - top-route-10 (TT: signoff-7, registers only)
+     - 528.0 ps
+     - 371.9 ps
+     - 283.8 ps
+     - top-route-11 (TT: signoff-8, registers only)
    * - mean arrival of core_clk, the tiles' clock pins
-     - 243.4 ps
+     - 213.8 ps
      -
-     - 157.0 ps
-     - top-route-10
+     - 131.6 ps
+     - top-route-11
    * - mean arrival of core_clk, the SRAMs' clock pins
-     - 572.0 ps
+     - 550.4 ps
      -
-     - 349.2 ps
-     - top-route-10
+     - 329.7 ps
+     - top-route-11
    * - mean insertion delay of the tile's own tree, tile's registers
      - 289.4 ps
      - 213.2 ps
      - 171.0 ps
      - signoff-5
    * - clock tree path of core_clk in the top's views, min to max
-     - 426.9 to 551.6 ps
-     - 327.3 to 432.4 ps
-     - 270.2 to 364.5 ps
-     - top-route-10
+     - 404.0 to 530.6 ps
+     - 308.6 to 406.1 ps
+     - 254.6 to 337.1 ps
+     - top-route-11
    * - clock tree path of axi_clk in the top's views, min to max
-     - 452.3 to 480.6 ps
-     - 327.1 to 349.4 ps
-     - 254.0 to 273.8 ps
-     - top-route-10
+     - 457.2 to 486.0 ps
+     - 330.7 to 352.2 ps
+     - 256.7 to 275.1 ps
+     - top-route-11
    * - clock tree path of core_clk in the tile's views, min to max
      - 244.7 to 287.1 ps
      - 179.4 to 213.9 ps
      - 142.8 to 174.3 ps
      - tile-route-3
    * - skew at the top's registers, sign-off's figure
-     - 40.1 ps
+     - 37.8 ps
      -
      -
-     - signoff-7
+     - signoff-8
    * - skew at the top's port registers, sign-off's figure
-     - 18.8 ps
-     - 18.7 ps
-     - 18.0 ps
-     - signoff-7
+     - 12.7 ps
+     - 9.1 ps
+     - 10.8 ps
+     - signoff-8
    * - clock slew at the top's registers, worst pin
      -
-     - 47.2 ps
+     - 47.5 ps
      -
-     - signoff-7
+     - signoff-8
    * - skew at the tile's registers
      - 24.5 ps
      -
@@ -308,9 +308,9 @@ external path sees the block's insertion delay only through the budget. Every
 minimum delay is 0 ns. Inputs are driven by a BUFx2_ASAP7_75t_R, and every top
 output carries 4 fF (2 fF at a tile output). The budgets are those of
 ``constraints/spb/interface.sdc``, which both modes read. In the hand-off
-constraints of top-route-10 the core_clk budgets count from the clock pin of
-``u_dt_feeder6.slot_count[4][3]`` and the axi_clk budgets from that of
-``u_axi_regs.g_active[14].value[13]``, the registers nearest the mean arrival
+constraints of top-route-11 the core_clk budgets count from the clock pin of
+``u_tile_counters3.window_overflow[6]`` and the axi_clk budgets from that of
+``u_axi_regs.g_active[14].value[4]``, the registers nearest the mean arrival
 at SS.
 
 .. list-table:: Top port budgets
@@ -437,7 +437,7 @@ tile and 2.0% at the top. Each SRAM counts as 3 mW in the drop analysis.
      - 2.0%
      - 0.62% (4.37 mV)
      - 0.64% (4.49 mV)
-     - signoff-7, supplies ideal at the 810 feed points
+     - signoff-8, supplies ideal at the 810 feed points
 
 The two levels are analysed apart, each with ideal supplies at its own
 pins, so the sum of the two figures is an estimate of the drop from a bump to
@@ -454,7 +454,7 @@ chains keep their flops but walk them leaf by leaf, with each chain's last flop
 kept last (``flow/cts.tcl``). Each tile's two chains run in series inside top
 chain k.
 
-.. list-table:: Top chains (top-route-10)
+.. list-table:: Top chains (top-route-11)
    :header-rows: 1
 
    * - chain
@@ -462,16 +462,26 @@ chain k.
      - ports
      - length (flops)
      - contents
-   * - 0 to 3, 5 to 7
+   * - 0
+     - core_clk
+     - scan_in[0], scan_out[0]
+     - 15,136
+     - both chains of tile 0 (13,349 flops) and 1,787 of the top's core_clk flops
+   * - 1 to 3, 6, 7
      - core_clk
      - scan_in[k], scan_out[k]
      - 15,137
-     - both chains of tile k (13,349 flops) and 1,788 of the top's core_clk flops
+     - both chains of tile k and 1,788 of the top's core_clk flops
    * - 4
      - core_clk
      - scan_in[4], scan_out[4]
+     - 15,138
+     - both chains of tile 4 and 1,789 of the top's core_clk flops
+   * - 5
+     - core_clk
+     - scan_in[5], scan_out[5]
      - 15,132
-     - both chains of tile 4 and 1,783 of the top's core_clk flops
+     - both chains of tile 5 and 1,783 of the top's core_clk flops
    * - 8
      - axi_clk
      - scan_in[8], scan_out[8]
@@ -493,7 +503,7 @@ Views
 ``make handoff`` copies the views of both levels into ``build/handoff``, with a
 manifest, the output of the views check and the files' SHA-256 sums. The views
 there now were made from the final databases of tile-route-3 and
-top-route-10, whose sums the manifest records, and the views check found no
+top-route-11, whose sums the manifest records, and the views check found no
 fault at either level. Each Liberty view is written in a session that loads
 only its own corner's libraries (``make tile-views`` and ``make top-views``,
 ``flow/views.tcl``), and from
@@ -540,7 +550,7 @@ although the flow treats scan_en as a four-cycle path. In the mode
 constraints, the registers that port budgets count from were chosen at the
 slow corner.
 
-.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-route-3 and top-route-10
+.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-route-3 and top-route-11
    :header-rows: 1
 
    * - arc
@@ -552,9 +562,9 @@ slow corner.
      - 319.7 ps
      - 244.5 ps
    * - spb_top, core_clk to sp_valid
-     - 714.6 ps
-     - 528.9 ps
-     - 422.7 ps
+     - 707.3 ps
+     - 527.0 ps
+     - 424.3 ps
 
 .. list-table:: Which view each consumer reads
    :header-rows: 1
@@ -589,13 +599,13 @@ These figures have not been taken on the final layouts:
   arrivals by class are taken at SS and FF only.
 
 Flat timing (``make check-flat``) passes on these layouts: worst setup +16.4 ps
-at SS inside tile 1 and worst hold +8.0 ps at FF inside tile 2, and every port
-path at least +16.3 ps of hold and +44.3 ps of setup (signoff-7). The port budgets
+at SS inside tile 0 and worst hold +8.0 ps at FF inside tile 7, and every port
+path at least +15.2 ps of hold and +57.4 ps of setup (signoff-8). The port budgets
 there count from the whole block's mean clock arrival, as chip integration
 will time the block. The scan shift simulation passed on the routed netlists of both
 levels, and the floorplan check passed on the routed top. The ready outputs
 of the routed top read unknown in cycles 3 and 4 of the power-up reset in
-four-state netlist runs from an unknown start (signoff-7's power check). This is pessimism of the cell models at the feeders' root clock
+four-state netlist runs from an unknown start (signoff-8's power check). This is pessimism of the cell models at the feeders' root clock
 gates, whose enables are known from cycle 4, and the runs from a known start
 pass the bench, as the interface specification's Resets section gives (see
 Idle against full-load power in the measurements document).

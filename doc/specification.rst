@@ -904,6 +904,18 @@ FLAT_LEVELS=--levels``):
      - 308.2 to 333.2 ps
      - 320.6 ps
      - -2.2 ps
+   * - top-route-11
+     - SS
+     - 498.2 ps
+     - 482.7 to 492.0 ps
+     - 488.1 ps
+     - 10.1 ps
+   * - top-route-11
+     - FF
+     - 300.0 ps
+     - 292.3 to 297.1 ps
+     - 295.7 ps
+     - 4.3 ps
 
 An earlier reference takes that much hold from every core_clk input path and
 that much setup from every core_clk output path, and gives it back to the
@@ -914,7 +926,7 @@ reference register and its mean. One margin serves both corners, because a
 port delay cannot differ by corner. The margin is a setting of the flow, and
 sign-off and the timing views keep the budgets above. The AXI ports need none,
 since the tiles hold no axi_clk register. The spread of the differences
-between layouts (9.9, 5.5 and -2.2 ps at FF) comes from the tree, which is
+between layouts (9.9, 5.5, -2.2 and 4.3 ps at FF) comes from the tree, which is
 built anew on each placement, so a layout whose difference passes the margin
 fails flat timing rather than going unseen.
 

@@ -426,6 +426,17 @@ last column.
      - +10.9 (FF, flow), +5.1 (sign-off, FF)
      - 0
      - 0
-     - 45,051 (synthesis), 60,769 routed
+     - 45,051 (synthesis), 60,769 routed, 1,908 hold buffers (signoff-8)
      - 143,503 (die)
      - top_route_11.rst
+   * - signoff-8
+     - both
+     - release 1.0.3: recording run of the top, then make signoff under the release bars from a clean checkout of d329285: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed), every own check PASS; flat clock arrival means on the same layouts
+     - tile +23.6, top +30.8
+     - 0
+     - tile +7.0, top +5.1 (FF)
+     - 0
+     - 0
+     - 54,754 and 45,033 (synthesis); 63,071 and 60,769 routed
+     - 14,886.1 and 143,503 (die)
+     - signoff_8.rst

@@ -30,6 +30,17 @@ probe of the bus's output in that run saw every product word sent with its
 right value (VP(4) 11183, VP(12) 3727, VP(28) 1597, VS(4) 55057, VS(20) 11011,
 VS(28) 7865, 999 words in all). The other eleven runs pass.
 
+The other sequences that the timer's count steps or times were read for the
+same hazard, at both levels. The tiles' crossing strobe (count at 0) only
+times the take of a set already staged whole. The feeders' crossing start
+clears a slot count and samples a batch, but the feeders accept nothing and
+start no batch before the timer is aligned, and their copy of the aligned
+flag follows the load. The readers, the cluster history and the matcher run
+only from batch starts, the status counters read the count as a value, and
+the tile's window, former, lanes and queue run from batches, not from the
+count. None of them runs across the first alignment, so only the bus changed.
+This was decided by reading the RTL; no probe was run for these units.
+
 The bus also no longer loses a word slot when a load comes in cycles 21 to 24,
 after the word was sent and before the next cycle 0: it arms at cycle 2, which
 the load brings. The bench's workload run therefore has its feeders ready a
