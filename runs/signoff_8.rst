@@ -250,6 +250,9 @@ passes every port path by at least 15.2 ps of hold. The tiles' clock pins are
 some 30 ps (SS) and 25 ps (FF) earlier than top-route-10's, and the tiles'
 means now lie within 9.3 ps of each other at SS.
 
+``.ci/run`` passed on commit 1bee8f4 in a fresh clone with an empty HOME, in
+23 minutes 49 seconds.
+
 What was not checked or stays open
 ----------------------------------
 
@@ -263,4 +266,3 @@ What was not checked or stays open
 - The tile's register check and the top's equivalence rest partly on random
   simulation (823 of 40,172 and 96 of 47,409 compare points), and the
   design-rule check ran on a sample of windows.
-- ``.ci/run`` was not run on this commit from a fresh clone.
