@@ -664,15 +664,21 @@ exception whose condition the bench asserts at every axi_clk edge), and the
 units never see a value that changes at their own clock edge. The config bus
 repeats the tile part of the active set without pause, one word a crossing, so
 it costs little idle power. It forms each word in cycles 2 to 19 of a crossing,
-the products on one shared serial multiplier, and sends it in cycle 20. A bc0
-that loads the timer, the first one after a core reset or one out of place,
-resumes the count at cycle 2, so the word in hand is formed again from its
-start and still sent whole in that crossing, and the pass keeps its timing
-wherever the bc0 falls. A commit, an AXI reset and the end of a core reset
-each restart the pass at word 0. The tile stages the words of a pass and takes
-the set only after it has received words 0 to 8 in order without a restart,
-at the next crossing strobe. A word 0 that arrives before that strobe discards
-the pass, and the tile keeps its old set until the next pass is whole. A tile
+the products on one shared serial multiplier, and sends it in cycle 20. A
+commit, an AXI reset and the end of a core reset each restart the pass at word
+0. The tile stages the words of a pass and takes the set only after it has
+received words 0 to 8 in order without a restart, at the next crossing strobe,
+which the top makes in cycle 0. A word 0 that arrives before that strobe
+discards the pass, and the tile keeps its old set until the next pass is
+whole. The bus therefore sends word 0 only once the count has shown cycle 0
+since it sent its last word, so every tile takes each pass that the bus sends
+whole. A bc0 that loads the timer, the first one after a core reset or one out
+of place, resumes the count at cycle 2 from whatever cycle it shows. A load in
+cycles 0 to 19 leaves the word in hand to be formed again from its start, and
+that word is still sent whole in the resumed crossing. A load in cycles 20 to
+24 of the crossing in which word 8 went out skips cycle 0, so word 0 waits one
+crossing and the tiles take that pass at the strobe that ends the resumed
+crossing. Every other load leaves the pass's timing as it was. A tile
 therefore never holds a mixture of two sets, and every fit of one crossing
 uses one set.
 
@@ -713,7 +719,8 @@ divisor, so that each fitted value needs one product. The constants are
 must agree: ``TMAX * VDRIFT / 2^16`` is the half cell, 336 (21 mm). The
 defaults, 492 and 44,734 (54.6 um/ns), give 335.8.
 
-A full pass takes 9 crossings. After a core reset the feeders stay not ready
+A full pass takes 9 crossings, and 10 when a load skipped cycle 0 before its
+word 0. After a core reset the feeders stay not ready
 until the timer is aligned and one whole pass has been sent since the tiles
 left reset.
 

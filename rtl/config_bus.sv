@@ -19,7 +19,10 @@ module config_bus (
 );
 
   // each word is formed in cycles 2 to 19 of a crossing and sent in cycle 20; a bc0 that loads the
-  // timer's count always resumes it at cycle 2, so the word in hand is then formed again from its start
+  // timer's count always resumes it at cycle 2, so the word in hand is then formed again from its start.
+  // Word 0 is armed only once the count has shown cycle 0 since the last word went out, so that the
+  // tiles' crossing strobe always falls between word 8 of a pass and word 0 of the next, also when a
+  // load in cycles 20 to 24 skips cycle 0
   localparam logic [4:0] LOAD_CYCLE = 5'd2;
   localparam logic [4:0] LAST_STEP = 5'd19;
   localparam logic [4:0] SEND_CYCLE = 5'd20;
@@ -66,8 +69,17 @@ module config_bus (
   logic       send;
   logic       pass_clean;
   logic       tiles_left_reset;
+  logic       strobe_since_send;
 
   assign send = armed && time_cycle == SEND_CYCLE && !restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || time_cycle == 5'd0) begin
+      strobe_since_send <= 1'b1;
+    end else if (send) begin
+      strobe_since_send <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +90,7 @@ module config_bus (
       if (restart) begin
         word <= 4'd0;
         armed <= 1'b0;
-      end else if (time_cycle == LOAD_CYCLE) begin
+      end else if (time_cycle == LOAD_CYCLE && (word != 4'd0 || strobe_since_send)) begin
         armed <= 1'b1;
       end else if (send) begin
         armed <= 1'b0;

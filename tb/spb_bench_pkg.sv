@@ -183,6 +183,14 @@ package spb_bench_pkg;
       uncertain_until = -1;
     endfunction
 
+    // a commit made after a core reset and before the first alignment: the feeders take no hit
+    // until the pass that it starts is whole, so the tiles fit every hit with the committed set
+    function void commit_before_alignment();
+      for (int k = 0; k < TILES; k++) in_force[k] = tile_set_of(active, k);
+      transitions.delete();
+      uncertain_until = -1;
+    endfunction
+
     function void set_budget(int value);
       budget = value;
       for (int k = 0; k < TILES; k++) tiles[k].budget = value;

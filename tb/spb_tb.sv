@@ -2732,10 +2732,16 @@ module spb_tb;
 
   // a core reset with every register at its default, committed before the reset ends; bc0 is high
   // at the given edge, counted from the first edge at which core_rst_n is high
-  task automatic first_bc0_start(longint bc0_edge, output longint edge0);
+  task automatic first_bc0_start(longint bc0_edge, output longint edge0, input bit stage = 0,
+                                 input config_t staged = default_config());
     core_reset_start();
     wait_cycles(6);
     configure(default_config());
+    // a set written and left uncommitted
+    if (stage)
+      for (int address = ADDR_LAG; address < ADDR_RPC_MASK + 4 * RPC_STREAMS; address += 4)
+        if (region_of(address) == REGION_CONFIG && config_read(staged, address) != config_read(sb.shadow, address))
+          write_register(address, config_read(staged, address));
     while (cycle - core_reset_fall < 16) @(posedge core_clk);
     core_release();
     while (release_edge < 0) @(posedge core_clk);
@@ -2808,6 +2814,108 @@ module spb_tb;
     if (sb.errors != errors_before) $display("%s: %0d errors", label, sb.errors - errors_before);
   endtask
 
+  // the first bc0 in the crossing in which the bus sends word 8
+
+  // a commit made at the start of crossing 1 of the free count restarts the pass, whose word 0
+  // then goes out in crossing 2 and word 8 in crossing 10
+  localparam int COMMIT_CROSSING = 1;
+  localparam int LATER_WORD8_CROSSING = COMMIT_CROSSING + PASS_WORDS;
+  // with the bc0 before the send of word 8, the feeders go ready this many edges after the send
+  // in the resumed crossing; with the bc0 after it, this many edges after the bc0's edge
+  localparam int READY_AFTER_SEND = 3;
+  localparam int READY_AFTER_BC0 = 4;
+
+  // the case's own sequence: DT hits of crossing 1 on stream 0 at given edges, and the one
+  // superprimitive that they give with the products of VDRIFT 44734
+  task automatic word8_bc0_exact();
+    string label;
+    longint edge0;
+    longint transfer_at[$];
+    int unsigned hits[4] = '{32'hf0a00027, 32'h94a20027, 32'h48ac0027, 32'h54ae0027};
+    int first;
+    label = "first bc0 at edge 225, two cycles after word 8 of the first pass";
+    first_bc0_start(225, edge0);
+    first = sb.observed[0].size();
+    transfer_at = '{edge0 + 353, edge0 + 355, edge0 + 357, edge0 + 359};
+    watched_dt = 0;
+    dt_transfers.delete();
+    foreach (hits[i]) st.send_hit(0, hits[i], transfer_at[i]);
+    drain();
+    watched_dt = -1;
+    check_transfers(label, "DT", dt_transfers, transfer_at);
+    if (sb.observed[0].size() - first != 1 || sb.observed[0][first].data != 64'h100006746ce00027) begin
+      sb.fail($sformatf("%s: tile 0 sent %0d superprimitives, expected one, 0x100006746ce00027", label,
+                        sb.observed[0].size() - first));
+      report_seen(0, first, label);
+    end
+    checkpoint(label);
+  endtask
+
+  // the first bc0 while the free count shows the given cycle of the crossing in which the bus
+  // sends word 8: of the first pass, or of the pass that a commit in crossing 1 starts with another
+  // set. Muons follow from the first crossing in which the feeders are ready for a pass and four
+  // crossings, and the edge at which the feeders go ready shows that the case is as planned.
+  task automatic word8_bc0_case(bit later, int position);
+    string label;
+    longint edge0;
+    longint crossing;
+    longint bc0_edge;
+    longint send_edge;
+    longint ready_edge;
+    int errors_before;
+    config_t other;
+    other = standard_config();
+    other.tmax = 470;
+    other.vdrift = 47000;
+    crossing = later ? LATER_WORD8_CROSSING : PASS_WORDS - 1;
+    label = $sformatf("first bc0 in cycle %0d of the crossing of word 8, %s", position,
+                      later ? "pass after a commit" : "first pass");
+    errors_before = sb.errors;
+    bc0_edge = crossing * CYCLES_PER_CROSSING + position + TIMER_RESET_EDGES;
+    first_bc0_start(bc0_edge, edge0, later, other);
+    if (later) begin
+      while (cycle < edge0 + COMMIT_CROSSING * CYCLES_PER_CROSSING + TIMER_RESET_EDGES) @(posedge core_clk);
+      commit();
+      sb.commit_before_alignment();
+    end
+    wait_ready();
+    // the load resumes the count at cycle 2 in the cycle after the bc0 is seen
+    send_edge = position < 20 ? bc0_edge + 1 + 18 : crossing * CYCLES_PER_CROSSING + 20 + TIMER_RESET_EDGES;
+    ready_edge = position < 20 ? send_edge + READY_AFTER_SEND : bc0_edge + READY_AFTER_BC0;
+    if (ready_rise - edge0 != ready_edge)
+      sb.fail($sformatf("test schedule: %s: feeders ready at edge %0d, planned %0d", label,
+                        ready_rise - edge0, ready_edge));
+    run_product_muons(xing_seq, PASS_WORDS + 4);
+    checkpoint(label, 0);
+    if (sb.errors != errors_before) $display("%s: %0d errors", label, sb.errors - errors_before);
+  endtask
+
+  // a bc0 out of place while the free count shows the given cycle of a crossing in which the bus
+  // sends word 8. The bench's crossing begins in the cycle in which the timer shows cycle 1, and,
+  // after an alignment in that crossing, the bus sends word 8 in the crossing of the alignment
+  // (where the load came before the send) or nine after it, and in every ninth from there.
+  task automatic word8_realign_case(int position);
+    string label;
+    longint target;
+    longint ready_edge;
+    int errors_before;
+    label = $sformatf("bc0 out of place in cycle %0d of the crossing of word 8", position);
+    errors_before = sb.errors;
+    target = align_seq + PASS_WORDS * ((xing_seq + 3 - align_seq + PASS_WORDS - 1) / PASS_WORDS);
+    bc0_cycle = st.cycle_of(target) + position - 1;
+    while (cycle <= bc0_cycle) @(posedge core_clk);
+    wait_ready();
+    // the flush ends within the crossing, and the first pass whose word 0 follows it is whole
+    // nine crossings on
+    ready_edge = st.cycle_of(align_seq + PASS_WORDS) + 19 + READY_AFTER_SEND;
+    if (ready_rise != ready_edge)
+      sb.fail($sformatf("test schedule: %s: feeders ready at cycle %0d, planned %0d", label, ready_rise,
+                        ready_edge));
+    run_product_muons(xing_seq, PASS_WORDS + 4);
+    checkpoint(label, 0);
+    if (sb.errors != errors_before) $display("%s: %0d errors", label, sb.errors - errors_before);
+  endtask
+
   task automatic test_first_bc0();
     int positions[6] = '{0, 5, 10, 14, 17, 19};
     if (!aligned) bring_up(default_config());
@@ -2815,6 +2923,11 @@ module spb_tb;
     for (int pass = 0; pass < 2; pass++)
       for (int word = 3; word <= 8; word++)
         first_bc0_case(pass, word, positions[pass == 0 ? word - 3 : 8 - word]);
+    word8_bc0_exact();
+    for (int later = 0; later < 2; later++)
+      for (int position = 0; position < CYCLES_PER_CROSSING; position++)
+        word8_bc0_case(later, position);
+    for (int position = 0; position < CYCLES_PER_CROSSING; position++) word8_realign_case(position);
   endtask
 
   task automatic run_test(string name);
