@@ -440,3 +440,14 @@ last column.
      - 54,754 and 45,033 (synthesis); 63,071 and 60,769 routed
      - 14,886.1 and 143,503 (die)
      - signoff_8.rst
+   * - top-route-12
+     - spb
+     - the config bus sends word 0 only once the timer has shown cycle 0 since its last word; rebuilt from synthesis with top-route-11's scripts
+     - +31.0 (flow), +34.1 (sign-off)
+     - 0
+     - +11.2 (FF, flow), +5.1 (sign-off, FF)
+     - 0
+     - 0
+     - 45,076 (synthesis), 765 hold buffers added by the ECO
+     - 143,503 (die)
+     - top_route_12.rst

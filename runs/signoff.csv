@@ -18,16 +18,16 @@ spb,bench_hypotheses_per_crossing,75
 spb,bench_idle_end_ns,7396
 spb,bench_idle_start_ns,4896
 spb,bench_segment_latency_cycles,8
-spb,cell_area_um2,10225
+spb,cell_area_um2,10208.9
 spb,core_area_um2,16713.2
 spb,die_area_um2,143503
 spb,excepted_endpoints,1068
 spb,exceptions,5
-spb,hold_slack_ns,0.005145
+spb,hold_slack_ns,0.005067
 spb,max_delays_ns,0.4
 spb,period_ns,1
-spb,power_mw,198.208
-spb,setup_slack_ns,0.030751
-spb,synth_cells,45033
-spb,timed_endpoints,64358
-spb,wire_length_um,602031
+spb,power_mw,198.393
+spb,setup_slack_ns,0.034105
+spb,synth_cells,45058
+spb,timed_endpoints,64362
+spb,wire_length_um,607069
