@@ -10,9 +10,9 @@ flat timing of the whole block.
 
 Figures from the layouts name the run that gave them. The layouts are the tile
 of tile-route-3, rebuilt after the lanes' s5_signed_delta register was declared
-packed, and the top of top-route-11, rebuilt around it with the config bus
-forming each word from cycle 2 of a crossing. signoff-8 is the clean run of
-exactly these two layouts (release 1.0.3). The tile's figures marked
+packed, and the top of top-route-12, rebuilt around it with the config bus
+holding word 0 of a pass until the timer has shown cycle 0. signoff-9 is the
+clean run of exactly these two layouts (release 1.0.4). The tile's figures marked
 signoff-5 were taken on the same tile layout. The top's figures marked
 top-route-7 or top-route-8 were taken on earlier tops, which have the same
 floorplan, pins and power grid but an earlier clock tree and repair, and were
@@ -55,19 +55,17 @@ top's core_clk tree. The tile's own tree lies inside the tile and is part of
 every arc of its Liberty views, so the top's timing counts it through the
 views. The SRAMs' clock pins join the register tree after it is built.
 
-In top-route-11 flat timing (``make check-flat FLAT_LEVELS=--levels``) reads
-the mean clock arrival at the top's 14,309 core_clk registers as 498.2 ps at
-SS and 300.0 ps at FF, and at each tile's 13,349 registers as 482.7 to 492.0
-ps at SS and 292.3 to 297.1 ps at FF. Over all 121,101 core_clk registers the
-mean is 488.1 ps (SS) and 295.7 ps (FF). A chip-level timer that takes the
+In top-route-12 flat timing (``make check-flat FLAT_LEVELS=--levels``) reads
+the mean clock arrival at the top's 14,310 core_clk registers as 497.1 ps at
+SS and 297.2 ps at FF, and at each tile's 13,349 registers as 486.8 to 492.9
+ps at SS and 291.4 to 298.9 ps at FF. Over all 121,102 core_clk registers the
+mean is 490.9 ps (SS) and 295.5 ps (FF). A chip-level timer that takes the
 block's port budgets from the mean over all of its registers therefore counts
-from a point 10.1 ps (SS) and 4.3 ps (FF) earlier than the top's own timing,
-which counts the top's registers alone. On top-route-10 the whole block's
-reference lay 2.5 ps earlier (SS) and 2.2 ps later (FF). The top's repair
-keeps 15 ps on the core_clk port paths for that difference (specification,
-Pipeline and timing), and flat timing passes every port path of top-route-11
-with the whole block's reference, by at least 15.2 ps of hold and 57.4 ps of
-setup (signoff-8).
+from a point 6.2 ps (SS) and 1.7 ps (FF) earlier than the top's own timing,
+which counts the top's registers alone. The top's repair keeps 15 ps on the
+core_clk port paths for that difference (specification, Pipeline and timing),
+and flat timing passes every port path of top-route-12 with the whole block's
+reference, by at least 16.1 ps of hold and 53.2 ps of setup (signoff-9).
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -78,60 +76,60 @@ setup (signoff-8).
      - FF
      - source
    * - mean arrival of core_clk, top's registers and clock gates
-     - 496.8 ps
-     - 372.0 ps
-     - 299.2 ps
-     - top-route-11 (TT: signoff-8, registers only)
+     - 495.8 ps
+     - 370.6 ps
+     - 296.5 ps
+     - top-route-12 (TT: signoff-9, registers only)
    * - mean arrival of axi_clk, top's registers and clock gates
-     - 528.0 ps
-     - 371.9 ps
-     - 283.8 ps
-     - top-route-11 (TT: signoff-8, registers only)
+     - 519.8 ps
+     - 367.0 ps
+     - 281.4 ps
+     - top-route-12 (TT: signoff-9, registers only)
    * - mean arrival of core_clk, the tiles' clock pins
-     - 213.8 ps
+     - 216.4 ps
      -
      - 131.6 ps
-     - top-route-11
+     - top-route-12
    * - mean arrival of core_clk, the SRAMs' clock pins
-     - 550.4 ps
+     - 548.3 ps
      -
-     - 329.7 ps
-     - top-route-11
+     - 325.8 ps
+     - top-route-12
    * - mean insertion delay of the tile's own tree, tile's registers
      - 289.4 ps
      - 213.2 ps
      - 171.0 ps
      - signoff-5
    * - clock tree path of core_clk in the top's views, min to max
-     - 404.0 to 530.6 ps
-     - 308.6 to 406.1 ps
-     - 254.6 to 337.1 ps
-     - top-route-11
+     - 408.3 to 528.4 ps
+     - 309.8 to 405.3 ps
+     - 254.0 to 335.2 ps
+     - top-route-12
    * - clock tree path of axi_clk in the top's views, min to max
-     - 457.2 to 486.0 ps
-     - 330.7 to 352.2 ps
-     - 256.7 to 275.1 ps
-     - top-route-11
+     - 448.6 to 478.1 ps
+     - 326.1 to 347.6 ps
+     - 254.2 to 272.8 ps
+     - top-route-12
    * - clock tree path of core_clk in the tile's views, min to max
      - 244.7 to 287.1 ps
      - 179.4 to 213.9 ps
      - 142.8 to 174.3 ps
      - tile-route-3
    * - skew at the top's registers, sign-off's figure
-     - 37.8 ps
+     - 35.7 ps
      -
      -
-     - signoff-8
+     - signoff-9
    * - skew at the top's port registers, sign-off's figure
-     - 12.7 ps
-     - 9.1 ps
-     - 10.8 ps
-     - signoff-8
+     - 18.4 ps
+     - 14.5 ps
+     - 14.1 ps
+     - signoff-9
    * - clock slew at the top's registers, worst pin
      -
-     - 47.5 ps
+     - 41.9 ps
      -
-     - signoff-8
+     - signoff-9
    * - skew at the tile's registers
      - 24.5 ps
      -
@@ -308,10 +306,10 @@ external path sees the block's insertion delay only through the budget. Every
 minimum delay is 0 ns. Inputs are driven by a BUFx2_ASAP7_75t_R, and every top
 output carries 4 fF (2 fF at a tile output). The budgets are those of
 ``constraints/spb/interface.sdc``, which both modes read. In the hand-off
-constraints of top-route-11 the core_clk budgets count from the clock pin of
-``u_tile_counters3.window_overflow[6]`` and the axi_clk budgets from that of
-``u_axi_regs.g_active[14].value[4]``, the registers nearest the mean arrival
-at SS.
+constraints of top-route-12 the core_clk budgets count from the clock pin of
+``u_dt_feeder0.u_fifo.g_entry[4].value[7]`` and the axi_clk budgets from that
+of ``u_axi_regs.g_register[23].g_byte[1].g_used.value[3]``, the registers
+nearest the mean arrival at SS.
 
 .. list-table:: Top port budgets
    :header-rows: 1
@@ -437,7 +435,7 @@ tile and 2.0% at the top. Each SRAM counts as 3 mW in the drop analysis.
      - 2.0%
      - 0.62% (4.37 mV)
      - 0.64% (4.49 mV)
-     - signoff-8, supplies ideal at the 810 feed points
+     - signoff-9, supplies ideal at the 810 feed points
 
 The two levels are analysed apart, each with ideal supplies at its own
 pins, so the sum of the two figures is an estimate of the drop from a bump to
@@ -454,7 +452,7 @@ chains keep their flops but walk them leaf by leaf, with each chain's last flop
 kept last (``flow/cts.tcl``). Each tile's two chains run in series inside top
 chain k.
 
-.. list-table:: Top chains (top-route-11)
+.. list-table:: Top chains (top-route-12)
    :header-rows: 1
 
    * - chain
@@ -462,26 +460,16 @@ chain k.
      - ports
      - length (flops)
      - contents
-   * - 0
-     - core_clk
-     - scan_in[0], scan_out[0]
-     - 15,136
-     - both chains of tile 0 (13,349 flops) and 1,787 of the top's core_clk flops
-   * - 1 to 3, 6, 7
+   * - 0 to 4, 6, 7
      - core_clk
      - scan_in[k], scan_out[k]
      - 15,137
-     - both chains of tile k and 1,788 of the top's core_clk flops
-   * - 4
-     - core_clk
-     - scan_in[4], scan_out[4]
-     - 15,138
-     - both chains of tile 4 and 1,789 of the top's core_clk flops
+     - both chains of tile k (13,349 flops) and 1,788 of the top's core_clk flops
    * - 5
      - core_clk
      - scan_in[5], scan_out[5]
-     - 15,132
-     - both chains of tile 5 and 1,783 of the top's core_clk flops
+     - 15,133
+     - both chains of tile 5 and 1,784 of the top's core_clk flops
    * - 8
      - axi_clk
      - scan_in[8], scan_out[8]
@@ -492,7 +480,7 @@ The top's lengths are those of the stitch stage's log, and the scan shift
 simulation passes every bit through each chain of the routed netlist. The
 tile's two core_clk chains (scan_in[1:0],
 scan_out[1:0]) hold 6,675 and 6,674 of its 13,349 flops in the routed netlist
-of tile-route-3. Every register of the block is a scan flop, 15,469 at the
+of tile-route-3. Every register of the block is a scan flop, 15,470 at the
 top and 13,349 in each tile. scan_en reaches every scan flop through a buffer tree
 and must be high for the whole shift. Both clocks shift at 250 MHz, and
 scan_in and scan_out have 300 ps budgets against their chain's clock.
@@ -503,7 +491,7 @@ Views
 ``make handoff`` copies the views of both levels into ``build/handoff``, with a
 manifest, the output of the views check and the files' SHA-256 sums. The views
 there now were made from the final databases of tile-route-3 and
-top-route-11, whose sums the manifest records, and the views check found no
+top-route-12, whose sums the manifest records, and the views check found no
 fault at either level. Each Liberty view is written in a session that loads
 only its own corner's libraries (``make tile-views`` and ``make top-views``,
 ``flow/views.tcl``), and from
@@ -550,7 +538,7 @@ although the flow treats scan_en as a four-cycle path. In the mode
 constraints, the registers that port budgets count from were chosen at the
 slow corner.
 
-.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-route-3 and top-route-11
+.. list-table:: Clock-to-output at the first table entry (0 ps clock slew, least load), ``build/handoff/checks.txt`` of the layouts of tile-route-3 and top-route-12
    :header-rows: 1
 
    * - arc
@@ -562,9 +550,9 @@ slow corner.
      - 319.7 ps
      - 244.5 ps
    * - spb_top, core_clk to sp_valid
-     - 707.3 ps
-     - 527.0 ps
-     - 424.3 ps
+     - 681.4 ps
+     - 504.1 ps
+     - 401.8 ps
 
 .. list-table:: Which view each consumer reads
    :header-rows: 1
@@ -599,13 +587,13 @@ These figures have not been taken on the final layouts:
   arrivals by class are taken at SS and FF only.
 
 Flat timing (``make check-flat``) passes on these layouts: worst setup +16.4 ps
-at SS inside tile 0 and worst hold +8.0 ps at FF inside tile 7, and every port
-path at least +15.2 ps of hold and +57.4 ps of setup (signoff-8). The port budgets
+at SS inside tile 1 and worst hold +8.0 ps at FF inside tile 4, and every port
+path at least +16.1 ps of hold and +53.2 ps of setup (signoff-9). The port budgets
 there count from the whole block's mean clock arrival, as chip integration
 will time the block. The scan shift simulation passed on the routed netlists of both
 levels, and the floorplan check passed on the routed top. The ready outputs
 of the routed top read unknown in cycles 3 and 4 of the power-up reset in
-four-state netlist runs from an unknown start (signoff-8's power check). This is pessimism of the cell models at the feeders' root clock
+four-state netlist runs from an unknown start (signoff-9's power check). This is pessimism of the cell models at the feeders' root clock
 gates, whose enables are known from cycle 4, and the runs from a known start
 pass the bench, as the interface specification's Resets section gives (see
 Idle against full-load power in the measurements document).

@@ -923,6 +923,18 @@ FLAT_LEVELS=--levels``):
      - 292.3 to 297.1 ps
      - 295.7 ps
      - 4.3 ps
+   * - top-route-12
+     - SS
+     - 497.1 ps
+     - 486.8 to 492.9 ps
+     - 490.9 ps
+     - 6.2 ps
+   * - top-route-12
+     - FF
+     - 297.2 ps
+     - 291.4 to 298.9 ps
+     - 295.5 ps
+     - 1.7 ps
 
 An earlier reference takes that much hold from every core_clk input path and
 that much setup from every core_clk output path, and gives it back to the
@@ -933,7 +945,7 @@ reference register and its mean. One margin serves both corners, because a
 port delay cannot differ by corner. The margin is a setting of the flow, and
 sign-off and the timing views keep the budgets above. The AXI ports need none,
 since the tiles hold no axi_clk register. The spread of the differences
-between layouts (9.9, 5.5, -2.2 and 4.3 ps at FF) comes from the tree, which is
+between layouts (9.9, 5.5, -2.2, 4.3 and 1.7 ps at FF) comes from the tree, which is
 built anew on each placement, so a layout whose difference passes the margin
 fails flat timing rather than going unseen.
 

@@ -448,6 +448,17 @@ last column.
      - +11.2 (FF, flow), +5.1 (sign-off, FF)
      - 0
      - 0
-     - 45,076 (synthesis), 765 hold buffers added by the ECO
+     - 45,076 (synthesis), 60,647 routed, 2,059 hold buffers (signoff-9)
      - 143,503 (die)
      - top_route_12.rst
+   * - signoff-9
+     - both
+     - release 1.0.4: recording run of the top, then make signoff under the release bars from a clean checkout of d9df42b: tile SIGNOFF PASS (28 passed), top SIGNOFF PASS (30 passed), every own check PASS; flat clock arrival means on the same layouts
+     - tile +23.6, top +34.1
+     - 0
+     - tile +7.0, top +5.1 (FF)
+     - 0
+     - 0
+     - 54,754 and 45,058 (synthesis); 63,071 and 60,647 routed
+     - 14,886.1 and 143,503 (die)
+     - signoff_9.rst
