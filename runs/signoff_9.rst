@@ -252,6 +252,9 @@ ps earlier at FF, where top-route-11 had 10.1 ps and 4.3 ps. The 15 ps port
 margin exceeds the difference at both corners, and flat timing passes every
 port path by at least 16.1 ps of hold.
 
+``.ci/run`` passed on commit 2e7dafa in a fresh clone with an empty HOME, in
+23 minutes 41 seconds.
+
 What was not checked or stays open
 ----------------------------------
 
